@@ -1,0 +1,358 @@
+Rattlesnake-BC cluster specification
+====================================
+
+Rattlesnake-BC calls bases from flow-space signals. A cluster holds eight identical engines (``bc_engine``) around a
+thin spine of top logic (``bc_cluster``). Each engine runs a best-first tree search over homopolymer calls for one well at
+a time, and the spine hands wells to engines with room and collects their result records. The cluster is built in ASAP7
+at 850 MHz as two hardened levels, ``engine`` and ``cluster``, and is replicated four times on the accelerator die.
+
+This document is the reference for the model (``model/bc_model.py``), the RTL and the testbenches. Ports, packet formats
+and registers are specified in the interface specification (``doc/interface.rst``).
+
+Main figures
+------------
+
+=============================  ===========================  ==========================================
+item                           value                        source or derivation
+=============================  ===========================  ==========================================
+core clock ``clk``             1,176 ps (850 MHz)           SS, 0.63 V, 100 C with 5% OCV
+AXI4-Lite clock ``axil_clk``   2,352 ps                     divided by two at the chip level
+flows per well                 512                          128 beats of four 16-bit signals
+window                         32 positions, 8 state words  four 16-bit fractions a word
+``WINDOW_LANES``               4                            positions a cycle; 2 is the fallback
+commit depth D                 4 flows                      tail held in every queue entry
+longest homopolymer call       8                            keeps the window from overflowing
+children per pop               4                            one extension each
+extension budget               4,096 a well (default)       register ``EXT_BUDGET``
+queue                          16 entries in flops          one insertion and one head a cycle
+state slots                    2 banks of 16                two ``fakeram7_128x64``
+metric latency                 10 cycles                    last parent word read to queue insertion
+=============================  ===========================  ==========================================
+
+Search algorithm
+----------------
+
+We describe one well. The model implements exactly this arithmetic, and the RTL must match it bit for bit.
+
+Number formats
+~~~~~~~~~~~~~~
+
+* A fraction is unsigned Q1.15: ``0x8000`` is 1.0. ``mul(x, y) = (x * y) >> 15``, truncated. Every fraction in the
+  recursion stays at or below ``0x8000`` because truncation only rounds down.
+* A flow signal, observed or predicted, is unsigned Q5.11: one base is ``0x0800``.
+* A nucleotide is two bits: A = 0, C = 1, G = 2, T = 3. Flow ``f`` uses nucleotide ``n(f) = order[f mod 32]`` of the
+  flow order captured with the well.
+* The path metric is 24 bits unsigned, lower is better.
+
+Path state
+~~~~~~~~~~
+
+A path is a sequence of homopolymer calls, one per flow, from flow 0 up to its frontier ``F`` (flows ``0`` to ``F - 1``
+are called). Its state describes the template population over a window of 32 base positions:
+
+``a[i]``
+  Fraction of templates that have incorporated exactly the bases before window position ``i`` (i = 0 to 31).
+``base[i]``
+  Nucleotide of the path's base at window position ``i`` (64 bits in all).
+``fill``
+  Window position just past the path's last base (0 to 23 between extensions). Positions at or beyond ``fill`` hold no
+  base yet.
+
+The root path has ``F = 0``, metric 0, ``fill = 0``, ``a[0] = 0x8000`` and every other ``a[i] = 0``.
+
+In memory a state is eight 64-bit words. Word ``j`` holds positions ``4j`` to ``4j + 3``, position ``4j + k`` in bits
+``[16k + 15 : 16k]``. ``base[i]`` sits in bits ``[2i + 1 : 2i]`` of a 64-bit field of the queue entry.
+
+One extension
+~~~~~~~~~~~~~
+
+A child of a parent at frontier ``F`` calls ``h`` bases of ``n(F)`` at flow ``F``. Its state follows in four steps.
+
+1. Append the new bases: ``base[fill + m] = n(F)`` for ``m < h``, and ``fill' = fill + h`` (at most 31).
+2. Transfer fractions. For each position ``i``:
+
+   * ``t[i] = 0`` if ``i >= fill'``;
+   * else ``t[i] = PE = 0x8000 - IE`` if ``base[i] = n(F)`` (incorporation, with incomplete extension ``IE``);
+   * else ``t[i] = CF`` if ``F >= 1`` and ``base[i] = n(F - 1)`` (carry-forward);
+   * else ``t[i] = 0``.
+
+   ``CF`` and ``IE`` are the captured register values, each clamped to ``0x8000``.
+3. Run the recursion in look-ahead form. For word ``w`` with positions ``4w + k`` (k = 0 to 3), fractions ``a_k`` and
+   transfers ``t_k``:
+
+   * prefix products ``Q1 = t0``, ``Q2 = mul(Q1, t1)``, ``Q3 = mul(Q2, t2)``, ``Q4 = mul(Q3, t3)``;
+   * own terms ``U0 = 0``, ``U(k+1) = mul(U(k) + a_k, t_k)``;
+   * with ``C(0) = 0`` entering word 0, the carry at the word's positions is ``c(4w + k) = mul(C(w), Q(k)) + U(k)``
+     for k = 1 to 3, and the carry into the next word is ``C(w + 1) = mul(C(w), Q4) + U4``. This last line is the only
+     loop from word to word, one 16 x 16 multiply-add.
+
+   Write ``c(4w) = C(w)``. The new fractions are ``a'[i] = c(i) + a[i] - c(i + 1)``, and the predicted signal of flow
+   ``F`` is ``P = min(0xFFFF, (c(1) + c(2) + ... + c(32)) >> 4)``. Because ``t[31] = 0``, ``c(32)`` is 0 and the
+   population is conserved exactly.
+4. Slide the window. If ``fill' >= 24`` the window moves by ``s = (fill' >> 2) - 5`` words (1 or 2), else ``s = 0``.
+   Child word ``j`` is the new word ``j + s``, the top ``s`` words are zero, ``base`` moves down by ``4s`` positions (zeros
+   enter at the top) and ``fill`` becomes ``fill' - 4s``. Templates in the dropped words lag the frontier by 20 bases or
+   more and are lost.
+
+The child's metric is ``clamp(m + ((r * r) >> 14) - BIAS, 0, 0xFFFFFF)`` with ``r = O(F) - P`` as a signed 17-bit
+residual, ``O(F)`` the observed signal, ``m`` the parent's metric and ``BIAS`` the captured metric bias. One unit of the
+metric is 1/256 of a squared base.
+
+The four children
+~~~~~~~~~~~~~~~~~
+
+A popped parent at frontier ``F`` gets the four lengths ``h`` in 0 to 8 nearest ``O(F)``, ordered by the distance
+``|O(F) - 0x800 * h|``; a tie goes to the longer length. With ``k = O(F) >> 11`` the four are ``lo`` to ``lo + 3`` where
+``lo = min(max(k - 1, 0), 5)``. For example ``O = 0x0A00`` (1.25 bases) gives 1, 2, 0, 3, and ``O = 0x0C00`` (1.5) gives
+2, 1, 3, 0.
+
+Queue
+~~~~~
+
+The queue holds up to 16 paths sorted by metric. A new path goes behind every entry of equal or lower metric, so ties go
+to the older entry. When the queue is full, a new path whose metric is at least the last entry's is dropped, and otherwise
+the last entry is dropped to make room. Each entry holds the metric, ``F``, the state location (bank, slot), ``fill``,
+``base`` and the tail: the calls and predicted signals of flows ``F - 4`` to ``F - 1``, stored by flow number modulo 4 so
+that every entry finds flow ``c`` at the same index ``c mod 4``.
+
+State locations
+~~~~~~~~~~~~~~~
+
+The state pair holds two banks of 16 slots. A location is held by a queue entry, by a child in flight (reserved and not
+yet inserted or dropped) or by the parent being expanded, and is free otherwise. The root sits in bank 0, slot 0.
+Children always go to the bank that their parent is not in, each to the lowest free slot, in child order.
+
+Commit
+~~~~~~
+
+The commit point ``cp`` counts the flows already committed (0 at the start). Committed calls never change.
+
+Pop rule
+~~~~~~~~
+
+A pop takes the head of the queue, the parent ``P`` at frontier ``F``, and does the following in order.
+
+1. End. If ``F = 512``, or the extensions used so far reach the budget, the search ends with ``P`` as the best path
+   (see below).
+2. Commit. If ``F = cp + 4``, flow ``cp`` is committed with ``P``'s call and predicted signal for it, and every queue
+   entry whose frontier is at most ``cp`` or whose call at flow ``cp`` differs is dropped. ``cp`` then grows by one.
+3. Reserve. Let ``B`` be the bank opposite ``P``'s. While ``B`` has fewer than four free slots, the worst queue entry held
+   in ``B`` is dropped. Four slots are then reserved in ``B``.
+4. Expand. The extensions used grow by four, and the four children are computed in child order.
+
+The previous parent's slot is free at the pop. The children enter the queue in child order, but the next pop comes before
+the last ones are in: with four lanes the next pop sees the first two children of the current parent and the last two enter
+right after it, and with two lanes it sees the first three and the last enters right after it. A child that enters after a
+commit (one made by the pop it followed) is dropped if its call at the committed flow differs from the committed call.
+The queue is never empty at a pop, because the first child of every parent enters before the next pop.
+
+End of search
+~~~~~~~~~~~~~
+
+The best path's remaining tail, flows ``cp`` to ``F - 1``, is committed in order. Flows ``F`` to 511 are then filled from
+the signal alone: call ``min(8, (O + 0x400) >> 11)`` with bit 7 of the call byte set, predicted signal ``call << 11``.
+The record's metric is the best path's, and its flags say whether the budget ended the search.
+
+Committed values
+~~~~~~~~~~~~~~~~
+
+For every flow the result buffers hold a call byte (bits 3 to 0 the call, bit 7 set for a filled flow), the predicted
+signal and the residual ``O - P`` saturated to a signed 16-bit value. The residual is recomputed from the flow-vector
+buffer at the commit.
+
+Engine
+------
+
+The engine is five units around five SRAMs. Every SRAM sits behind a wrapper in ``rtl/common/``, and an assertion in each
+wrapper fails on a cycle with a read and a write at once (the macros are single-port) and on an access with an unknown
+address.
+
+================================  ====================  =====================================================
+unit                              memory                contents
+================================  ====================  =====================================================
+flow-vector buffer                ``fakeram_256x64``    well ``w`` in words ``128 (w mod 2)`` to ``+127``; word
+                                                        ``k`` holds flows ``4k`` to ``4k + 3``, flow ``4k`` in
+                                                        bits 15 to 0
+phasing recursion                 2 x                   bank ``b``, slot ``s``, word ``j``: macro
+                                  ``fakeram7_128x64``   ``(j + b) mod 2``, address ``{b, s, j >> 1}``
+residual and metric               none
+path queue                        none (flops)          16 entries, about 190 bits each
+search controller                 ``fakeram_256x128``   per flow: predicted signal (bits 15 to 0) and residual
+                                                        (31 to 16), four flows a word, well halves as above
+search controller                 ``fakeram7_256x32``   per flow: call byte, four flows a word
+================================  ====================  =====================================================
+
+A state sweep reads the parent's eight words once for each child and writes the child's eight words. With four lanes a word
+is read every cycle and the eight reads of a child take eight cycles. With two lanes a word is read every second cycle and
+the loop's multiply-add runs once every two cycles, so a child takes 16 cycles. The arithmetic is the same at both settings.
+
+Sweep timing and parity
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Child word ``j`` is written a fixed number of cycles ``L`` after parent word ``j`` is read, whatever the window shift, so
+a shifted child's word is held for ``2 - s`` cycles before it is written. ``L`` is even with four lanes and odd with two,
+and every write of a child ends no later than the cycle in which its metric reaches the queue.
+
+* Four lanes: reads of one parent fall in the macros ``(j + b) mod 2`` and the child's writes in ``(j + 1 - b) mod 2``, so
+  a sweep's reads and writes never meet in one macro. If the next parent lies in the bank still being written, its first
+  read is put off by one bubble cycle. The bubble cannot change the search order, because the pop happens before it.
+* Two lanes: reads fall in even cycles of a sweep and writes (``L`` odd) in odd cycles, and no bubble is needed.
+
+Latency and pop timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+A child's metric reaches the queue exactly 10 cycles after its last parent-word read. The pop of the next parent comes
+in the cycle after the last child's reads end. With four lanes (child ``k``'s reads end at ``8k + 7`` after the sweep start)
+the children enter at 17, 25, 33 and 41 and the pop is at 32; with two lanes they enter at 25, 41, 57 and 73 and the pop
+is at 64. This is the rule that the model follows. An assertion in the queue fails if any insertion comes at another
+latency.
+
+Cycle budget
+~~~~~~~~~~~~
+
+With four lanes, 4,096 extensions of eight cycles take 32,768 cycles. Parity bubbles add at most 1,024 (one a pop), the
+handover about 50 (the root's state is written while the next well is already in its buffer half), and filling the flows
+that the search never reached at most 512 at the end. That gives at most 34,354 cycles against the 36,000 that the
+requirements allow. With two lanes the figure is about 65,600, which is why four lanes is planned. The bench prints
+``FIGURE well_cycles N``, the largest interval between two consecutive records of one engine under sustained load,
+which is the search time of the later well plus the handover.
+
+Buffering of wells
+~~~~~~~~~~~~~~~~~~
+
+Wells alternate between the two halves of the flow-vector buffer and of both result buffers. A well is loaded into the
+half that is not being searched while the other is searched. The search of a well starts when it is loaded, the previous
+search has ended and the record of the well two before it has left the engine. The record of a well is read out of its
+result half while the next well is searched in the other. The search and the commits have priority on every macro, and the
+loader and the record reader wait for a free cycle.
+
+Cluster top
+-----------
+
+The spine runs west to east between the two engine rows. The dispatcher and the AXI4-Lite register file sit at its west
+end and the merger at its east end. A link slice in each engine column (column ``c`` serves engines ``c`` and ``c + 4``)
+carries the well bus and the call bus. Every register on a link is a two-entry register slice with registered ready, so
+ready held low or toggled every cycle loses no beat.
+
+Dispatcher
+~~~~~~~~~~
+
+The dispatcher takes a header only while ``CTRL.ENABLE`` is set and some engine has room, and gives the well to the
+lowest-numbered engine with the most room. Each engine has room for two wells, and a well's room comes back when the last
+beat of its record leaves ``m_axis_call``. In the cycle it accepts the header it captures the active parameter set, and it
+sends the engine a 131-beat packet: two parameter beats, the 128 signal beats and a trailer beat with the well identifier
+and the packet flags. The header becomes a trailer because the packet's flags are known only at its end.
+
+* A packet whose TLAST comes before its 129th beat is short: the missing signals are sent as zero.
+* A packet with no TLAST on its 129th beat is long: its well is sent after the 129th beat, and the following beats up to
+  and including TLAST are dropped.
+
+Either way the record is flagged and ``ERRORS`` counts the packet once.
+
+Call bus and merger
+~~~~~~~~~~~~~~~~~~~
+
+The call bus runs west to east. Each slice arbitrates whole records round robin among the stream from the west and its two
+engines, so a record waits behind at most seven others. The merger forwards records on ``m_axis_call`` in the order they
+arrive, so the output order is free across engines and each record names its well.
+
+Register file and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Parameters are written to shadow registers and copied to the active set by ``CTRL.APPLY`` in one ``axil_clk`` cycle. A
+header accepted in the ``clk`` cycle of an apply gets the old set. The counters of wells in, records out and malformed
+packets live in the ``clk`` domain and are read directly, because the clocks are synchronous and only levels cross between
+them. Both directions are timed over one ``clk`` period.
+
+Clocks, resets and modes
+------------------------
+
+===========  ==========  ==========  =====================================================================
+clock        port        period      notes
+===========  ==========  ==========  =====================================================================
+``clk``      ``clk``     1,176 ps    engines and spine
+``axil_clk`` ``axil_clk`` 2,352 ps   register file and AXI4-Lite; rising edges aligned with every second
+                                     ``clk`` edge
+===========  ==========  ==========  =====================================================================
+
+In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` is high. Setup uncertainty is 35 ps and hold uncertainty 5 ps
+at SS and FF, and every cell and net carries 5% OCV (10% on the SRAMs, which have only a typical view).
+
+Resets
+~~~~~~
+
+``rst_n`` and ``axil_rst_n`` each pass through a two-flop synchronizer in their own domain, for assertion and release
+alike, and every register uses a synchronous reset, because ASAP7's scan flops have no asynchronous reset. A reset pin that
+fell just before a clock edge would otherwise reach some synchronous-reset registers in one cycle and others in the next.
+While a domain's reset is asserted, every clock gate in it is enabled, so the registers behind a gate reset too. The
+synchronized core reset reaches the engines through two register stages in the spine and one in the engine.
+
+=================  ===========================================  ===========================================
+reset              clears                                       keeps
+=================  ===========================================  ===========================================
+``rst_n``          engines, dispatcher, link slices, merger,    register file (shadow and active sets,
+                   counters; holds ``s_axis_well_tready`` and    ``CTRL``)
+                   ``m_axis_call_tvalid`` low
+``axil_rst_n``     ``CTRL`` (enable first), then one            wells in flight, which keep the parameters
+                   ``axil_clk`` cycle later the shadow and      they captured; the counters
+                   active sets; holds the AXI4-Lite ready and
+                   valid outputs low
+=================  ===========================================  ===========================================
+
+The enable is cleared one ``axil_clk`` cycle before the active set returns to its defaults. ``s_axis_well_tready`` is a
+registered ``clk`` output, so it is still high in the ``clk`` cycle after the enable clears, and a header accepted then
+must still see the old parameters.
+
+Minimum lengths: ``rst_n`` low for at least 4 ``clk`` cycles, ``axil_rst_n`` low for at least 2 ``axil_clk`` cycles
+(4 ``clk`` cycles), and an engine's own ``rst_n`` low for at least 2 ``clk`` cycles. A synchronous reset needs only one
+cycle at every register; the lengths cover the synchronizer's sampling and the two steps of the AXI4-Lite reset. After
+``rst_n`` rises, ``s_axis_well_tready`` stays low until every engine has left reset.
+
+Floorplan
+---------
+
+The engine is planned at 90 um by 130 um with every port on its south edge, facing the spine. Its macros stand in two
+columns flush with the west and east edges, with their pins (all on the macro's left edge) facing the logic between them:
+the west column is mirrored. The west column holds the flow-vector buffer at the south end, near the well pins, and the
+state pair above it. The east column holds the 256x128 at the south end, near the call pins, and the 256x32 above it.
+
+=====================================  ==============
+engine area item                       um2
+=====================================  ==============
+core, 90 x 130                         11,700
+macros (702 + 2 x 361 + 1,404 + 351)   3,180
+left for standard cells                8,520
+planned cells after scan, tree, repair 4,800 (56%)
+=====================================  ==============
+
+Utilization is standard-cell area over the core less the macros. The width moves by about 1.2 um for every 100 um2 of
+cells, and trial synthesis sets it.
+
+The cluster is 390 um by 270 um: two rows of four engines with 10 um channels, the north row as placed and the south row
+mirrored about the x axis, so both face the 10 um spine between them. Wells, AXI4-Lite, clocks, resets and scan enter on
+the west edge over its middle 120 um, and calls leave on the east edge. Engines route M1 to M5 and the top M1 to M7, with
+power on M8 and M9.
+
+Power
+-----
+
+Engine supply pins are M5 straps over the M1 and M2 rails, crossing the SRAMs' M4 supply pins. The cluster's grid is on M8
+and M9, joined to the engines' M5 pins by via stacks through M6 and M7, with its supply pins on M9. The 2% static IR
+budget is split 1% to each level, because their drops add. The SRAMs are counted at 2.0 mW for the 256x128 and 1.2 mW for
+each other one.
+
+Test
+----
+
+Full scan at both levels, with clock gates whose test enable is ``scan_en``. An engine has four chains. In the cluster the
+chains of each column's north and south engine are joined in the spine, and each clock domain of the spine has one chain of
+its own, 18 chains in all. The reset synchronizers stay out of the chains, and no chain ends on a synchronizer's first
+stage.
+
+Stepping
+--------
+
+The second stepping tightens hold uncertainty to 10 ps and the transition limit to 90 ps, as an ECO on the routed
+databases that touches at most 3% of each level's instances. The base therefore repairs hold to a margin of at least 5 ps
+and transitions to 90 ps, although its own limit is 120 ps, and every base run records its count of nets above 90 ps
+against that allowance. Room for the ECO is kept around the queue and along the SRAM pins.
