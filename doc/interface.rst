@@ -150,15 +150,18 @@ header with ``ENABLE`` low or no engine with room  ``s_axis_well_tready`` stays 
 Resets at the ports
 -------------------
 
-``rst_n`` must be held low for at least 4 ``clk`` cycles and ``axil_rst_n`` for at least 2 ``axil_clk`` cycles.
+``rst_n`` must be held low for at least 6 ``clk`` cycles and ``axil_rst_n`` for at least 3 ``axil_clk`` cycles. Both pins
+pass a two-flop synchronizer, so a reset reaches the AXI4-Lite ports on the third ``axil_clk`` rising edge after its pin
+falls and the stream ports on the fifth ``clk`` rising edge. A transfer that completes before then is lost with the
+reset like any other in flight.
 
 * During a core reset and until every engine has left it, ``s_axis_well_tready`` and ``m_axis_call_tvalid`` are low.
   Wells in the cluster are lost, and no record of them is sent. The register file keeps its contents. The well source must
   abandon a packet that it was sending and start again with a header, and the result DMA must discard a record that it was
   receiving, because the cluster takes the first beat after the reset as a header and never finishes a record it cut.
 * During an AXI4-Lite reset ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready`` and
-  ``s_axil_rvalid`` are low, and a pending response is lost. ``CTRL`` clears first, so no new header is accepted from the
-  second ``clk`` cycle of the reset on, and the parameters return to their defaults one ``axil_clk`` cycle later. Wells
+  ``s_axil_rvalid`` are low, and a pending response is lost. ``CTRL`` clears first, so no header is accepted from the
+  second ``clk`` cycle after the internal reset begins, and the parameters return to their defaults one ``axil_clk`` cycle later. Wells
   already accepted keep the parameters they captured.
 
 Engine ports

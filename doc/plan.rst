@@ -190,8 +190,10 @@ Sweep timing and parity
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Child word ``j`` is written a fixed number of cycles ``L`` after parent word ``j`` is read, whatever the window shift, so
-a shifted child's word is held for ``2 - s`` cycles before it is written. ``L`` is even with four lanes and odd with two,
-and every write of a child ends no later than the cycle in which its metric reaches the queue.
+a shifted child's word is held for ``2 - s`` cycles before it is written. ``L`` is 10 with four lanes and 13 with two. It must be even with
+four lanes and odd with two, and it cannot be shorter, because a child word shifted by two needs a parent word read two
+words later. A slot freed by a dropped child is therefore still being written for up to three cycles at two lanes, which is
+harmless: a slot reserved at a pop is first written ``L`` cycles after the next sweep starts.
 
 * Four lanes: reads of one parent fall in the macros ``(j + b) mod 2`` and the child's writes in ``(j + 1 - b) mod 2``, so
   a sweep's reads and writes never meet in one macro. If the next parent lies in the bank still being written, its first
@@ -303,10 +305,13 @@ The enable is cleared one ``axil_clk`` cycle before the active set returns to it
 registered ``clk`` output, so it is still high in the ``clk`` cycle after the enable clears, and a header accepted then
 must still see the old parameters.
 
-Minimum lengths: ``rst_n`` low for at least 4 ``clk`` cycles, ``axil_rst_n`` low for at least 2 ``axil_clk`` cycles
-(4 ``clk`` cycles), and an engine's own ``rst_n`` low for at least 2 ``clk`` cycles. A synchronous reset needs only one
-cycle at every register; the lengths cover the synchronizer's sampling and the two steps of the AXI4-Lite reset. After
-``rst_n`` rises, ``s_axis_well_tready`` stays low until every engine has left reset.
+Minimum lengths: ``rst_n`` low for at least 6 ``clk`` cycles, ``axil_rst_n`` low for at least 3 ``axil_clk`` cycles
+(6 ``clk`` cycles), and an engine's own ``rst_n`` low for at least 2 ``clk`` cycles. A synchronous reset needs only one
+cycle at every register, but the synchronizer delays it. The AXI4-Lite ports go quiet on the third ``axil_clk`` edge after
+the pin falls and the stream ports on the fifth ``clk`` edge, so the pin must stay low until then. Otherwise a transfer
+offered in the first cycle after the pin rises would be accepted on the same edge that resets the logic behind the port,
+and lost. The AXI4-Lite reset also needs its two steps. After ``rst_n`` rises, ``s_axis_well_tready`` stays low until every
+engine has left reset.
 
 Floorplan
 ---------

@@ -19,6 +19,12 @@ package bc_pkg;
   localparam int SWEEP_CYCLES = STATE_WORDS * WORD_CYCLES;
   localparam int METRIC_LATENCY = 10;
 
+  // Read request of parent word j to the write of child word j: even at four lanes, so reads
+  // and writes of a sweep fall in different macros, and odd at two, so writes fill the cycles
+  // without a read. Two lanes need 13 because a shifted child word comes from the parent word
+  // read four cycles later, so there the last write follows the child's metric by 3 cycles.
+  localparam int STATE_WRITE_LATENCY = (WINDOW_LANES == 4) ? 10 : 13;
+
   // Link packets
   localparam int WELL_BEATS = 129;
   localparam int ENGINE_WELL_BEATS = 131;

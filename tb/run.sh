@@ -1,0 +1,95 @@
+#!/usr/bin/env bash
+# Builds the engine or cluster testbench with Verilator and runs its list of runs
+set -u
+cd "$(dirname "$0")/.."
+
+level=${1:-}
+shift || true
+case $level in
+  engine)
+    top=engine_tb
+    rtl=(rtl/bc_pkg.sv rtl/common/*.sv rtl/engine/*.sv)
+    runs=(
+      "+test=smoke"
+      "+test=workload"
+      "+test=dr1"
+      "+test=edge"
+      "+test=backpressure +seed=3"
+      "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+12"
+    )
+    ;;
+  cluster)
+    top=cluster_tb
+    rtl=(rtl/bc_pkg.sv rtl/common/*.sv rtl/engine/*.sv rtl/cluster/*.sv)
+    runs=(
+      "+test=smoke"
+      "+test=workload"
+      "+test=regs +seed=4"
+      "+test=params"
+      "+test=counters +seed=5"
+      "+test=malformed"
+      "+test=backpressure +seed=6"
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+21"
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+22"
+    )
+    ;;
+  *)
+    echo "usage: tb/run.sh engine|cluster [plusargs...]" >&2
+    exit 2
+    ;;
+esac
+if [ $# -gt 0 ]; then
+  runs=("$*")
+fi
+
+for file in "${rtl[@]}" tb/bc_tb_pkg.sv tb/$top.sv; do
+  if [ ! -f "$file" ]; then
+    echo "missing $file" >&2
+    exit 1
+  fi
+done
+
+# Build as the sign-off bench check does: warnings stop nothing, registers start unique
+build=build/bench/$level
+threads=3
+mkdir -p "$build"
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+  --top-module "$top" -o bench --Mdir "$build/obj" --build-jobs $threads \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+  "${rtl[@]}" rtl/macros/*.v tb/models/*.v tb/bc_tb_pkg.sv "tb/$top.sv" > "$build/build.log" 2>&1
+if [ $? -ne 0 ] || [ ! -x "$build/obj/bench" ]; then
+  grep -m 5 "%Error" "$build/build.log" >&2
+  echo "$level bench does not build; see $build/build.log" >&2
+  exit 1
+fi
+
+# Runs, with the clock period added last as the sign-off check adds it
+failed=0
+total=0
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  log="$build/run.$(echo "$name" | tr ',=+' '___').log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/obj/bench" +verilator+seed+1 $run +period_ns=1.176 > "$log" 2>&1
+  code=$?
+  seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { printf "%.1f", end - start }')
+  cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -1)
+  last=$(grep -v -E '^- |^FIGURE |^$' "$log" | tail -1)
+  if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -E "BENCH FAIL|%Error|%Fatal" "$log"; then
+    verdict=PASS
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  total=$((total + 1))
+  printf '%-4s %-60s %6s s cpu %6s s wall\n' "$verdict" "$name" "${cpu:-?}" "$seconds"
+  grep '^FIGURE ' "$log"
+  if [ $verdict = FAIL ]; then
+    grep -m 3 -E "^FAIL|BENCH FAIL|%Error|%Fatal" "$log" | cut -c1-300
+  fi
+done
+echo "$((total - failed)) passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,0 +1,272 @@
+// Unit test of bc_extend against the reference model, and of bc_child_order over every signal
+module extend_tb;
+  import bc_pkg::*;
+
+  localparam int MAX_SWEEPS = 1024;
+  localparam int MAX_CYCLES = 65536 + 64;
+  localparam int TAG_W = 32;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #1 clk = !clk;
+
+  // Stimulus and expectations from gen_sweeps.py
+  logic [247:0] setup [MAX_SWEEPS];
+  logic [63:0]  parent [MAX_SWEEPS * 8];
+  logic [63:0]  child [MAX_SWEEPS * 8];
+  logic [111:0] result [MAX_SWEEPS];
+  logic [15:0]  order [65536];
+  logic [31:0]  count [1];
+  string        folder;
+
+  // Device under test
+  logic             sweep_start;
+  logic [3:0]       sweep_call;
+  logic [4:0]       sweep_fill;
+  logic [63:0]      sweep_bases;
+  logic [1:0]       sweep_nuc;
+  logic [1:0]       sweep_prev_nuc;
+  logic             sweep_prev_valid;
+  logic [15:0]      sweep_pe;
+  logic [15:0]      sweep_cf;
+  logic [15:0]      sweep_observed;
+  logic [23:0]      sweep_metric;
+  logic [15:0]      sweep_bias;
+  logic [TAG_W-1:0] sweep_tag;
+  logic             word_valid;
+  logic [63:0]      word_data;
+  logic             wr_valid;
+  logic [2:0]       wr_word;
+  logic [63:0]      wr_data;
+  logic [TAG_W-1:0] wr_tag;
+  logic             child_valid;
+  logic [23:0]      child_metric;
+  logic [15:0]      child_pred;
+  logic [63:0]      child_bases;
+  logic [4:0]       child_fill;
+  logic [TAG_W-1:0] child_tag;
+
+  bc_extend #(
+    .TAG_W (TAG_W)
+  ) dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .sweep_start      (sweep_start),
+    .sweep_call       (sweep_call),
+    .sweep_fill       (sweep_fill),
+    .sweep_bases      (sweep_bases),
+    .sweep_nuc        (sweep_nuc),
+    .sweep_prev_nuc   (sweep_prev_nuc),
+    .sweep_prev_valid (sweep_prev_valid),
+    .sweep_pe         (sweep_pe),
+    .sweep_cf         (sweep_cf),
+    .sweep_observed   (sweep_observed),
+    .sweep_metric     (sweep_metric),
+    .sweep_bias       (sweep_bias),
+    .sweep_tag        (sweep_tag),
+    .word_valid       (word_valid),
+    .word_data        (word_data),
+    .wr_valid         (wr_valid),
+    .wr_word          (wr_word),
+    .wr_data          (wr_data),
+    .wr_tag           (wr_tag),
+    .child_valid      (child_valid),
+    .child_metric     (child_metric),
+    .child_pred       (child_pred),
+    .child_bases      (child_bases),
+    .child_fill       (child_fill),
+    .child_tag        (child_tag)
+  );
+
+  logic [15:0] order_observed;
+  logic [15:0] order_calls;
+
+  bc_child_order u_order (
+    .observed (order_observed),
+    .calls    (order_calls)
+  );
+
+  // Schedule, indexed by cycle after the first reset: who starts, which word arrives, what is written
+  int start_at [MAX_CYCLES];
+  int word_at [MAX_CYCLES];
+  int write_at [MAX_CYCLES];
+  int result_at [MAX_CYCLES];
+  bit reset_at [MAX_CYCLES];
+  int sweep_start_cycle [MAX_SWEEPS];
+  int reset_cycle [MAX_SWEEPS];
+  int cycle = -1;
+  int sweeps;
+  int errors = 0;
+  int writes_expected = 0;
+  int results_expected = 0;
+  int writes_seen = 0;
+  int results_seen = 0;
+  int resets = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("FAIL %s", text);
+    end
+  endtask
+
+  initial begin
+    int start;
+    int last_cycle;
+
+    if (!$value$plusargs("cases=%s", folder)) begin
+      $fatal(1, "no +cases=FOLDER");
+    end
+    $readmemh({folder, "/count.hex"}, count);
+    sweeps = count[0];
+    if (sweeps < 1 || sweeps > MAX_SWEEPS) begin
+      $fatal(1, "bad sweep count %0d", sweeps);
+    end
+    $readmemh({folder, "/setup.hex"}, setup, 0, sweeps - 1);
+    $readmemh({folder, "/parent.hex"}, parent, 0, 8 * sweeps - 1);
+    $readmemh({folder, "/child.hex"}, child, 0, 8 * sweeps - 1);
+    $readmemh({folder, "/result.hex"}, result, 0, sweeps - 1);
+    $readmemh({folder, "/order.hex"}, order);
+
+    for (int c = 0; c < MAX_CYCLES; c++) begin
+      start_at[c] = -1;
+      word_at[c] = -1;
+      write_at[c] = -1;
+      result_at[c] = -1;
+      reset_at[c] = 1'b0;
+    end
+
+    // Read request of word j at start + j * WORD_CYCLES, data one cycle later. A reset cuts
+    // short every sweep still running; nothing of it may appear after the reset's first cycle.
+    start = 0;
+    for (int n = 0; n < sweeps; n++) begin
+      start += int'(setup[n][211:204]);
+      sweep_start_cycle[n] = start;
+      if (setup[n][198]) begin
+        reset_cycle[n] = start + int'(setup[n][203:199]);
+        reset_at[reset_cycle[n]] = 1'b1;
+        reset_at[reset_cycle[n] + 1] = 1'b1;
+        resets++;
+      end else begin
+        reset_cycle[n] = MAX_CYCLES;
+      end
+    end
+    for (int n = 0; n < sweeps; n++) begin
+      int cut;
+
+      cut = MAX_CYCLES;
+      for (int m = sweeps - 1; m >= n; m--) begin
+        if (reset_cycle[m] < cut) begin
+          cut = reset_cycle[m];
+        end
+      end
+      start = sweep_start_cycle[n];
+      start_at[start] = n;
+      for (int j = 0; j < 8; j++) begin
+        if (start + j * WORD_CYCLES + 1 < cut) begin
+          word_at[start + j * WORD_CYCLES + 1] = 8 * n + j;
+        end
+        if (start + j * WORD_CYCLES + STATE_WRITE_LATENCY <= cut) begin
+          write_at[start + j * WORD_CYCLES + STATE_WRITE_LATENCY] = 8 * n + j;
+          writes_expected++;
+        end
+      end
+      if (start + 7 * WORD_CYCLES + METRIC_LATENCY <= cut) begin
+        result_at[start + 7 * WORD_CYCLES + METRIC_LATENCY] = n;
+        results_expected++;
+      end
+      last_cycle = start + 7 * WORD_CYCLES + METRIC_LATENCY;
+    end
+    if (last_cycle + 20 >= 65536) begin
+      $fatal(1, "sweeps run past the child order sweep");
+    end
+  end
+
+  // Drive and check, one cycle at a time
+
+
+  always @(posedge clk) begin
+    int n;
+    int w;
+
+    if (cycle >= 0 || rst_n) begin
+      cycle++;
+    end
+
+    // Outputs of the cycle that just ended
+    if (cycle >= 1) begin
+      w = write_at[cycle - 1];
+      if (wr_valid !== (w >= 0)) begin
+        fail($sformatf("cycle %0d: wr_valid %b, expected %b", cycle - 1, wr_valid, w >= 0));
+      end else if (w >= 0) begin
+        writes_seen++;
+        if (wr_word !== 3'(w % 8) || wr_data !== child[w] || wr_tag !== setup[w / 8][31:0]) begin
+          fail($sformatf("cycle %0d: sweep %0d write %0d: word %0d data %016x tag %08x, expected %016x tag %08x",
+                         cycle - 1, w / 8, w % 8, wr_word, wr_data, wr_tag, child[w], setup[w / 8][31:0]));
+        end
+      end
+      n = result_at[cycle - 1];
+      if (child_valid !== (n >= 0)) begin
+        fail($sformatf("cycle %0d: child_valid %b, expected %b", cycle - 1, child_valid, n >= 0));
+      end else if (n >= 0) begin
+        results_seen++;
+        if (child_metric !== result[n][108:85] || child_pred !== result[n][84:69] || child_bases !== result[n][68:5]
+            || child_fill !== result[n][4:0] || child_tag !== setup[n][31:0]) begin
+          fail($sformatf("sweep %0d: metric %06x pred %04x bases %016x fill %0d, expected %06x %04x %016x %0d",
+                         n, child_metric, child_pred, child_bases, child_fill,
+                         result[n][108:85], result[n][84:69], result[n][68:5], result[n][4:0]));
+        end
+      end
+      if (order_calls !== order[order_observed]) begin
+        fail($sformatf("child order of %04x: %04x, expected %04x", order_observed, order_calls, order[order_observed]));
+      end
+    end
+
+    // Inputs of this cycle; the set-up and the data carry junk outside their valid cycles
+    sweep_start <= 1'b0;
+    word_valid <= 1'b0;
+    {sweep_call, sweep_fill, sweep_bases, sweep_nuc, sweep_prev_nuc, sweep_prev_valid, sweep_pe, sweep_cf,
+     sweep_observed, sweep_metric, sweep_bias, sweep_tag} <= {$urandom, $urandom, $urandom, $urandom, $urandom,
+                                                              $urandom, $urandom};
+    word_data <= {$urandom, $urandom};
+    if (cycle >= 0) begin
+      rst_n <= !reset_at[cycle];
+    end
+    if (cycle >= 0 && !reset_at[cycle]) begin
+      n = start_at[cycle];
+      if (n >= 0) begin
+        sweep_start <= 1'b1;
+        {sweep_call, sweep_fill, sweep_bases, sweep_nuc, sweep_prev_nuc, sweep_prev_valid, sweep_pe, sweep_cf,
+         sweep_observed, sweep_metric, sweep_bias, sweep_tag} <= setup[n][197:0];
+      end
+      w = word_at[cycle];
+      if (w >= 0) begin
+        word_valid <= 1'b1;
+        word_data <= parent[w];
+      end
+    end
+    order_observed <= 16'(cycle);
+  end
+
+  initial begin
+    sweep_start = 1'b0;
+    word_valid = 1'b0;
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+    wait (cycle == 65536 + 1);
+    if (writes_seen != writes_expected || results_seen != results_expected) begin
+      fail($sformatf("%0d writes and %0d results, expected %0d and %0d", writes_seen, results_seen,
+                     writes_expected, results_expected));
+    end
+    $display("lanes %0d, write latency %0d: %0d sweeps, %0d resets, %0d writes, %0d results, %0d child orders",
+             WINDOW_LANES, STATE_WRITE_LATENCY, sweeps, resets, writes_seen, results_seen, 65536);
+    if (errors == 0) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
