@@ -203,19 +203,23 @@ harmless: a slot reserved at a pop is first written ``L`` cycles after the next 
 Latency and pop timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A child's metric reaches the queue exactly 10 cycles after its last parent-word read. The pop of the next parent comes
-in the cycle after the last child's reads end. With four lanes (child ``k``'s reads end at ``8k + 7`` after the sweep start)
-the children enter at 17, 25, 33 and 41 and the pop is at 32; with two lanes they enter at 25, 41, 57 and 73 and the pop
-is at 64. This is the rule that the model follows. An assertion in the queue fails if any insertion comes at another
-latency.
+A child's metric reaches the queue exactly 10 cycles after its last parent-word read request. With four lanes child ``k``'s
+reads end at ``8k + 7`` cycles after the sweep start, so the children enter at 17, 25, 33 and 41, and the next parent's
+first read follows the current parent's last one at 32 (33 after a bubble). The pop, its commit and its victims take the
+cycles from 26 to 32, after the second child's insertion and before the third's. With two lanes the children enter at 24,
+40, 56 and 72, the pop and its operations fall between 57 and 63, and the next parent's first read is at 64. The queue
+takes one operation a cycle, and nothing else touches it in the pop window, so the model's rule (the pop sees the first
+two children at four lanes and the first three at two) is exact. The root's state is written at the search start and the
+root itself is taken as the first parent without passing through the queue. An assertion in the controller fails if any
+insertion comes at another latency.
 
 Cycle budget
 ~~~~~~~~~~~~
 
 With four lanes, 4,096 extensions of eight cycles take 32,768 cycles. Parity bubbles add at most 1,024 (one a pop), the
 handover about 50 (the root's state is written while the next well is already in its buffer half), and filling the flows
-that the search never reached at most 512 at the end. That gives at most 34,354 cycles against the 36,000 that the
-requirements allow. With two lanes the figure is about 65,600, which is why four lanes is planned. The bench prints
+that the search never reached, four a cycle, at most 128 at the end. That gives at most 33,970 cycles against the 36,000
+that the requirements allow. With two lanes the figure is about 65,600, which is why four lanes is planned. The bench prints
 ``FIGURE well_cycles N``, the largest interval between two consecutive records of one engine under sustained load,
 which is the search time of the later well plus the handover.
 

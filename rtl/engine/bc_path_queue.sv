@@ -7,6 +7,7 @@ module bc_path_queue
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        checks_on,
   input  logic        scan_en,
   input  logic [2:0]  op,
   input  path_entry_t ins_entry,
@@ -398,7 +399,7 @@ module bc_path_queue
   assign valid_count = ones({head_valid_q, rest_valid_q});
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       assert (op <= OP_CLEAR) else $error("path queue: operation %0d out of range", op);
       assert (head_valid_q || rest_valid_q == '0) else $error("path queue: rest entries without a head");
       assert (count_q == valid_count) else $error("path queue: count %0d, valid entries %0d", count_q, valid_count);

@@ -27,6 +27,7 @@ module bc_path_queue_tb;
   bc_path_queue dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .checks_on   (rst_n),
     .scan_en     (scan_en),
     .op          (op),
     .ins_entry   (ins_entry),

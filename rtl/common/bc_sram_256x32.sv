@@ -1,0 +1,40 @@
+// Call buffer behind one single-port fakeram7_256x32
+module bc_sram_256x32 (
+  input  logic         clk,
+  input  logic         checks_on,
+  input  logic         rd_en,
+  input  logic [7:0]   rd_addr,
+  output logic [31:0]  rd_data,
+  input  logic         wr_en,
+  input  logic [7:0]   wr_addr,
+  input  logic [31:0]  wr_data
+);
+
+  logic [7:0] addr;
+
+  assign addr = wr_en ? wr_addr : rd_addr;
+
+  fakeram7_256x32 u_macro (
+    .rd_out  (rd_data),
+    .addr_in (addr),
+    .we_in   (wr_en),
+    .wd_in   (wr_data),
+    .clk     (clk),
+    .ce_in   (rd_en || wr_en)
+  );
+
+  // Access checks
+  logic access;
+
+  assign access = (rd_en === 1'b1) || (wr_en === 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (checks_on) begin
+      assert (!((rd_en === 1'b1) && (wr_en === 1'b1)))
+        else $error("two accesses to one macro in a cycle");
+      assert (!(access && ((^addr) === 1'bx)))
+        else $error("access with an unknown address");
+    end
+  end
+
+endmodule
