@@ -5,8 +5,8 @@ module cluster_tb;
 
   localparam int ENGINES = 8;
   localparam int ENGINE_ROOM = 2;
-  localparam int CORE_RESET_CYCLES = 4;
-  localparam int AXIL_RESET_CYCLES = 4;
+  localparam int CORE_RESET_CYCLES = 6;
+  localparam int AXIL_RESET_CYCLES = 6;
   localparam int DISPATCH_GUARD = 64;
   localparam int APPLY_WINDOW = 6;
   localparam int MAX_FAILURES = 20;
