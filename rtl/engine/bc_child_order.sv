@@ -46,10 +46,15 @@ module bc_child_order (
     end
   end
 
+  // Yosys's reader sized a variable part-select index by its operand, so each slot picks its call instead
   always_comb begin
     calls = 16'd0;
-    for (int i = 0; i < 4; i++) begin
-      calls[4*rank[i] +: 4] = call[i];
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (rank[i] == 2'(slot)) begin
+          calls[4*slot +: 4] = call[i];
+        end
+      end
     end
   end
 

@@ -234,8 +234,12 @@ module bc_search_ctrl
   always_comb begin
     child_tail_call = child_prev ? prev_tail_call_q : cur_tail_call;
     child_tail_pred = child_prev ? prev_tail_pred_q : cur_tail_pred;
-    child_tail_call[4 * child_parent_frontier[1:0] +: 4] = child_call;
-    child_tail_pred[16 * child_parent_frontier[1:0] +: 16] = child_pred;
+    for (int flow = 0; flow < COMMIT_DEPTH; flow++) begin
+      if (child_parent_frontier[1:0] == 2'(flow)) begin
+        child_tail_call[4*flow +: 4] = child_call;
+        child_tail_pred[16*flow +: 16] = child_pred;
+      end
+    end
   end
 
   always_comb begin
@@ -394,8 +398,10 @@ module bc_search_ctrl
     end else if (picking) begin
       reserve_free_q <= reserve_free_q & ~pick_bits;
     end
-    if (picking) begin
-      cur_slots_q[4 * pick_child +: 4] <= pick_slot;
+    for (int child = 0; child < CHILDREN; child++) begin
+      if (picking && (pick_child == 2'(child))) begin
+        cur_slots_q[4*child +: 4] <= pick_slot;
+      end
     end
   end
 
