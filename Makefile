@@ -1,0 +1,48 @@
+# Rattlesnake-BC: checks, benches and the physical flow
+#
+#   make ci          what CI runs on every landing
+#   make bench       both testbenches, every run
+#   make engine-place / cluster-place and the other flow targets: see flow/Makefile
+
+SIGNOFF_CORES ?= 3
+OUT = build/signoff
+
+.PHONY: ci cases-check unit bench signoff-function engine-early cluster-early flow-ci
+
+ci: cases-check unit signoff-function flow-ci engine-early cluster-early
+
+# Generated cases equal a fresh run of their generator
+cases-check:
+	python3 model/gen_cases.py --check
+
+# Unit tests of the recursion and the queue
+unit:
+	tb/unit/extend/run.sh
+	tb/unit/queue/run.sh
+
+bench:
+	tb/run.sh engine
+	tb/run.sh cluster
+
+# Lock, design, bench and mutants at both levels
+signoff-function:
+	signoff run signoff/engine.toml --only lock,design,bench,mutants \
+	  -j $(SIGNOFF_CORES) --out $(OUT)/ci-engine
+	signoff run signoff/cluster.toml --only lock,design,bench,mutants \
+	  -j $(SIGNOFF_CORES) --out $(OUT)/ci-cluster
+
+# The engine through global placement, with the flow's own checks
+flow-ci:
+	$(MAKE) -C flow engine-ci
+
+ENGINE_EARLY_ODB = build/flow/results/asap7/engine/base/3_3_place_gp.odb
+CLUSTER_EARLY_NETLIST = build/flow/results/asap7/cluster/base/1_2_yosys.v
+
+engine-early: flow-ci
+	signoff run signoff/engine.toml --early $(ENGINE_EARLY_ODB) \
+	  -j $(SIGNOFF_CORES) --out $(OUT)/early-engine
+
+cluster-early:
+	$(MAKE) -C flow cluster-synth
+	signoff run signoff/cluster.toml --early $(CLUSTER_EARLY_NETLIST) \
+	  -j $(SIGNOFF_CORES) --out $(OUT)/early-cluster
