@@ -1,22 +1,27 @@
-# Placement picture of a database: openroad -no_splash -exit scripts/layout_picture.tcl,
-# with PICTURE_ODB and PICTURE_PNG set
+# Writes the outline, macros, cells and pins of a database as text for scripts/layout_picture.py:
+# openroad -no_splash -exit scripts/layout_picture.tcl, with PICTURE_ODB and PICTURE_TXT set
 read_db $::env(PICTURE_ODB)
+set block [ord::get_db_block]
+set out [open $::env(PICTURE_TXT) w]
 
-proc draw_picture {} {
-  gui::clear_highlights -1
-  gui::clear_selections
-  gui::fit
-
-  # Cells, macros and pins; no routing or supply straps
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Shape Types/Pins" visible true
-  gui::set_display_controls "Misc/Scale bar" visible true
-
-  set width_um [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
-  save_image -resolution [expr {$width_um / 400.0}] $::env(PICTURE_PNG)
+proc um {value} {
+  return [format %.3f [ord::dbu_to_microns $value]]
 }
 
-gui::show "draw_picture" false
+set die [$block getDieArea]
+puts $out "die [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} continue
+  set box [$inst getBBox]
+  set kind [expr {[$master isBlock] ? "macro" : "cell"}]
+  puts $out "$kind [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
+}
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} continue
+  foreach pin [$term getBPins] {
+    set box [$pin getBBox]
+    puts $out "pin [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
+  }
+}
+close $out

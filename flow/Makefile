@@ -1,0 +1,123 @@
+# Physical flow of the engine and the cluster over OpenROAD-flow-scripts
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_ROOT := $(abspath $(FLOW_DIR)/..)
+WORK_HOME ?= $(REPO_ROOT)/build/flow
+FLOW_VARIANT ?= base
+NUM_CORES ?= 8
+RTL_DIR ?= $(REPO_ROOT)/rtl
+
+# The platform sets its own list, so ours goes on the command line. DFFHQx4 has
+# no scan twin, and the others are the platform's.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(WORK_HOME) \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR) \
+  DONT_USE_CELLS='$(DONT_USE)'
+results = $(WORK_HOME)/results/asap7/$(1)/$(FLOW_VARIANT)
+# Settings that may come from the command line count as stage inputs too.
+stale = STALE_VALUES='$(foreach v,$(2),$(v)=$($(v)))' $(FLOW_DIR)/lib/stale.sh $(call results,$(1))
+SYNTH_SETTINGS = RTL_DIR ASAP7_USE_VT
+FLOORPLAN_SETTINGS = ENGINE_WIDTH PLACE_DENSITY
+
+.PHONY: engine-stale engine-synth engine-floorplan engine-global-place engine-place \
+  engine-check engine-ci engine-ci-checks engine-report engine-abstract
+.PHONY: cluster-stale cluster-synth cluster-floorplan cluster-global-place \
+  cluster-place cluster-check cluster-ci-checks cluster-report
+
+# Stage inputs that make can't see
+engine-stale:
+	@$(call stale,engine,$(SYNTH_SETTINGS)) 1_1_yosys_canonicalize.rtlil $(FLOW_DIR)/lib/asap7.mk \
+	  $(RTL_DIR)/bc_pkg.sv $(sort $(wildcard $(RTL_DIR)/common/*.sv $(RTL_DIR)/engine/*.sv))
+	@$(call stale,engine,$(FLOORPLAN_SETTINGS)) 2_1_floorplan.odb $(FLOW_DIR)/engine/config.mk $(FLOW_DIR)/lib/asap7.mk \
+	  $(FLOW_DIR)/lib/post_floorplan.tcl $(FLOW_DIR)/lib/scan.tcl
+	@$(call stale,engine) 2_2_floorplan_macro.odb $(FLOW_DIR)/engine/macros.tcl
+	@$(call stale,engine) 2_4_floorplan_pdn.odb $(FLOW_DIR)/engine/pdn.tcl $(FLOW_DIR)/engine/pins.tcl
+	@$(call stale,engine) 3_5_place_dp.odb $(FLOW_DIR)/lib/post_detail_place.tcl
+	@$(call stale,engine) 3_3_place_gp.odb $(FLOW_DIR)/lib/post_global_place.tcl \
+	  $(FLOW_DIR)/lib/scan.tcl $(FLOW_DIR)/lib/parasitics.tcl
+
+engine-synth: engine-stale
+	$(call orfs,engine) synth
+
+engine-floorplan: engine-stale
+	$(call orfs,engine) floorplan
+
+engine-global-place: engine-stale
+	$(call orfs,engine) 3_3_place_gp
+
+engine-place: engine-stale
+	$(call orfs,engine) place
+
+# CI: the engine through global placement, then its checks
+engine-ci: engine-global-place
+	$(MAKE) -f $(FLOW_DIR)/Makefile engine-ci-checks CHECK_ODB=3_3_place_gp.odb
+
+CHECK_ODB ?= 3_5_place_dp.odb
+MODE ?= func
+
+engine-ci-checks:
+	$(foreach mode,func shift,$(call orfs,engine) run RUN_SCRIPT=$(FLOW_DIR)/lib/ci_checks.tcl \
+	  RUN_LOG_NAME_STEM=ci_checks_$(mode) CHECK_ODB=$(CHECK_ODB) \
+	  CHECK_SDC=$(REPO_ROOT)/constraints/engine_$(mode).sdc &&) true
+	$(MAKE) -f $(FLOW_DIR)/Makefile engine-check CHECK_ODB=$(CHECK_ODB)
+
+engine-report:
+	$(call orfs,engine) run RUN_SCRIPT=$(FLOW_DIR)/lib/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=report_$(MODE) CHECK_ODB=$(CHECK_ODB) \
+	  CHECK_SDC=$(REPO_ROOT)/constraints/engine_$(MODE).sdc
+
+engine-check:
+	$(call orfs,engine) run RUN_SCRIPT=$(REPO_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CHECK_ODB)
+
+# Engine views for the cluster, one corner a session, from the placed engine
+ABSTRACT_SOURCE ?= 3_place
+ENGINE_VIEWS = $(addprefix $(call results,engine)/bc_engine,.lef _slow.lib _fast.lib)
+
+engine-abstract: engine-place
+	$(MAKE) -f $(FLOW_DIR)/Makefile $(ENGINE_VIEWS)
+
+$(ENGINE_VIEWS) &: $(call results,engine)/$(ABSTRACT_SOURCE).odb $(FLOW_DIR)/lib/abstract.tcl
+	$(foreach corner,slow fast,$(call orfs,engine) run RUN_SCRIPT=$(FLOW_DIR)/lib/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) &&) true
+
+# Cluster
+cluster-stale: engine-abstract
+	@$(call stale,cluster,$(SYNTH_SETTINGS)) 1_1_yosys_canonicalize.rtlil $(FLOW_DIR)/lib/asap7.mk \
+	  $(RTL_DIR)/bc_pkg.sv $(sort $(wildcard $(RTL_DIR)/common/*.sv $(RTL_DIR)/cluster/*.sv))
+	@$(call stale,cluster,$(FLOORPLAN_SETTINGS)) 2_1_floorplan.odb $(FLOW_DIR)/cluster/config.mk $(FLOW_DIR)/lib/asap7.mk \
+	  $(FLOW_DIR)/lib/post_floorplan.tcl $(FLOW_DIR)/lib/scan.tcl
+	@$(call stale,cluster) 2_2_floorplan_macro.odb $(FLOW_DIR)/cluster/macros.tcl
+	@$(call stale,cluster) 2_4_floorplan_pdn.odb $(FLOW_DIR)/cluster/pdn.tcl $(FLOW_DIR)/cluster/pins.tcl
+	@$(call stale,cluster) 3_5_place_dp.odb $(FLOW_DIR)/lib/post_detail_place.tcl
+	@$(call stale,cluster) 3_3_place_gp.odb $(FLOW_DIR)/cluster/post_global_place.tcl \
+	  $(FLOW_DIR)/lib/scan.tcl $(FLOW_DIR)/lib/parasitics.tcl
+
+cluster-synth: cluster-stale
+	$(call orfs,cluster) synth
+
+cluster-floorplan: cluster-stale
+	$(call orfs,cluster) floorplan
+
+cluster-global-place: cluster-stale
+	$(call orfs,cluster) 3_3_place_gp
+
+cluster-place: cluster-stale
+	$(call orfs,cluster) place
+
+cluster-ci-checks:
+	$(foreach mode,func shift,$(call orfs,cluster) run RUN_SCRIPT=$(FLOW_DIR)/lib/ci_checks.tcl \
+	  RUN_LOG_NAME_STEM=ci_checks_$(mode) CHECK_ODB=$(CHECK_ODB) \
+	  CHECK_SDC=$(REPO_ROOT)/constraints/cluster_$(mode).sdc &&) true
+	$(MAKE) -f $(FLOW_DIR)/Makefile cluster-check CHECK_ODB=$(CHECK_ODB)
+
+cluster-report:
+	$(call orfs,cluster) run RUN_SCRIPT=$(FLOW_DIR)/lib/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=report_$(MODE) CHECK_ODB=$(CHECK_ODB) \
+	  CHECK_SDC=$(REPO_ROOT)/constraints/cluster_$(MODE).sdc
+
+cluster-check:
+	$(call orfs,cluster) run RUN_SCRIPT=$(REPO_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CHECK_ODB)

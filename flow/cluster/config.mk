@@ -1,0 +1,63 @@
+# bc_cluster, the top: eight hardened engines around the spine
+
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../lib/asap7.mk)
+CLUSTER_FLOW := $(FLOW_LIB)/../cluster
+
+export DESIGN_NAME = bc_cluster
+export DESIGN_NICKNAME = cluster
+
+# Sources and constraints
+export VERILOG_FILES = $(RTL_DIR)/bc_pkg.sv \
+  $(sort $(wildcard $(RTL_DIR)/common/*.sv)) \
+  $(sort $(wildcard $(RTL_DIR)/cluster/*.sv))
+export SDC_FILE = $(REPO_ROOT)/constraints/cluster_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# Engine views
+# The engine's abstract comes from its placed database (see the engine-abstract
+# target), so its timing has ideal clocks and estimated wires.
+ENGINE_VIEWS ?= $(WORK_HOME)/results/asap7/engine/$(FLOW_VARIANT)
+export ADDITIONAL_LEFS = $(ENGINE_VIEWS)/bc_engine.lef
+export ADDITIONAL_LIBS = $(ENGINE_VIEWS)/bc_engine_slow.lib
+export MACRO_SLOW_LIBS = $(ENGINE_VIEWS)/bc_engine_slow.lib
+export MACRO_FAST_LIBS = $(ENGINE_VIEWS)/bc_engine_fast.lib
+
+# Floorplan
+# Two rows of four engines with 10 um channels and a 10 um spine, 390 um by
+# 270 um at the planned engine. The core is inset by one row and four sites,
+# so that no rail reaches the edge, and the engines stand flush with the core.
+CLUSTER_WIDTH := $(shell awk 'BEGIN { print 4 * $(ENGINE_WIDTH) + 30 }')
+CLUSTER_HEIGHT := $(shell awk 'BEGIN { print 2 * $(ENGINE_HEIGHT) + 10 }')
+export DIE_AREA = 0 0 $(CLUSTER_WIDTH) $(CLUSTER_HEIGHT)
+export CORE_AREA = 0.216 0.27 $(shell awk 'BEGIN { print $(CLUSTER_WIDTH) - 0.216, $(CLUSTER_HEIGHT) - 0.27 }')
+export MACRO_PLACEMENT_TCL = $(CLUSTER_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.5
+export PDN_TCL = $(CLUSTER_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(CLUSTER_FLOW)/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/layer_rc.tcl
+
+# Placement
+# With the default grid of 512 by 512 bins (0.76 by 0.53 um) the placer
+# diverged (GPL-0305) in the narrow rows beside the engines. Coarser bins
+# converge.
+export PLACE_DENSITY = 0.60
+export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 128
+# Repair puts buffers on long wires wherever the route runs, over the engines
+# too, up to 65 um from the nearest row. The detailed placer may move cells
+# that far (500 rows is 135 um).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 500}
+export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/post_global_place.tcl
+
+# Scan
+# Chains 0 to 15 run through the engines, 4 x column + engine chain, north
+# engine first. Chain 16 is the spine's clk domain, chain 17 its axil_clk one.
+export SCAN_CHAINS = 18
+export SCAN_EXCLUDE = u_reset_tree.u_core_sync.* u_reset_tree.u_axil_sync.*
+
+# Targets held by the floorplan check, kept apart so that a change to them
+# redoes no stage
+include $(CLUSTER_FLOW)/targets.mk
