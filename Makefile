@@ -7,9 +7,9 @@
 SIGNOFF_CORES ?= 3
 OUT = build/signoff
 
-.PHONY: ci cases-check unit bench signoff-function engine-early cluster-early flow-ci
+.PHONY: ci cases-check unit bench signoff-function flow-ci
 
-ci: cases-check unit signoff-function flow-ci engine-early cluster-early
+ci: cases-check unit signoff-function flow-ci
 
 # Generated cases equal a fresh run of their generator
 cases-check:
@@ -31,18 +31,15 @@ signoff-function:
 	signoff run signoff/cluster.toml --only lock,design,bench,mutants \
 	  -j $(SIGNOFF_CORES) --out $(OUT)/ci-cluster
 
-# The engine through global placement, with the flow's own checks
-flow-ci:
-	$(MAKE) -C flow engine-ci
-
+# The physical flow in one chain, since its stages share a build folder: the engine through global
+# placement with the flow's checks and the early sign-off on that database, then the engine's views
+# and the cluster's synthesis with the early sign-off on its netlist
 ENGINE_EARLY_ODB = build/flow/results/asap7/engine/base/3_3_place_gp.odb
 CLUSTER_EARLY_NETLIST = build/flow/results/asap7/cluster/base/1_2_yosys.v
 
-engine-early: flow-ci
-	signoff run signoff/engine.toml --early $(ENGINE_EARLY_ODB) \
-	  -j $(SIGNOFF_CORES) --out $(OUT)/early-engine
-
-cluster-early:
+flow-ci:
+	$(MAKE) -C flow engine-ci
+	signoff run signoff/engine.toml --early $(ENGINE_EARLY_ODB) -j $(SIGNOFF_CORES) --out $(OUT)/early-engine
+	$(MAKE) -C flow engine-abstract
 	$(MAKE) -C flow cluster-synth
-	signoff run signoff/cluster.toml --early $(CLUSTER_EARLY_NETLIST) \
-	  -j $(SIGNOFF_CORES) --out $(OUT)/early-cluster
+	signoff run signoff/cluster.toml --early $(CLUSTER_EARLY_NETLIST) -j $(SIGNOFF_CORES) --out $(OUT)/early-cluster

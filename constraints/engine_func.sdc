@@ -48,8 +48,11 @@ set_input_delay {*}$outside -min 0 [get_ports call_ready]
 set_input_delay {*}$outside -max 588 [get_ports call_ready]
 
 # Scan data
-# The chains carry nothing in this mode. Their ports are timed against the
-# clock, with the whole period inside the block, so that every endpoint stays
-# constrained.
-set_input_delay {*}$outside 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside 0 [get_ports {scan_out[*]}]
+# The chains carry nothing in this mode. Their ports get the link budget, so that
+# every endpoint stays constrained and a chain joined at the top fits either way.
+set scan_data_in [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 $scan_data_in
+set_input_delay {*}$outside -max 588 $scan_data_in
+set scan_data_out [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 $scan_data_out
+set_output_delay {*}$outside -max 588 $scan_data_out

@@ -74,13 +74,13 @@ engine-check:
 
 # Engine views for the cluster, one corner a session, from the placed engine
 ABSTRACT_SOURCE ?= 3_place
-ENGINE_VIEWS = $(addprefix $(call results,engine)/bc_engine,.lef _slow.lib _fast.lib)
+ENGINE_VIEWS = $(addprefix $(call results,engine)/bc_engine,.lef _slow.lib _fast.lib _typical.lib)
 
 engine-abstract: engine-place
 	$(MAKE) -f $(FLOW_DIR)/Makefile $(ENGINE_VIEWS)
 
 $(ENGINE_VIEWS) &: $(call results,engine)/$(ABSTRACT_SOURCE).odb $(FLOW_DIR)/lib/abstract.tcl
-	$(foreach corner,slow fast,$(call orfs,engine) run RUN_SCRIPT=$(FLOW_DIR)/lib/abstract.tcl \
+	$(foreach corner,slow fast typical,$(call orfs,engine) run RUN_SCRIPT=$(FLOW_DIR)/lib/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) &&) true
 
 # Cluster

@@ -21,6 +21,7 @@ modes = ["func"]
 input_ns = [0.0, 0.588]
 output_ns = [0.0, 0.588]
 
+# Scan ports carry nothing in func; they get the link budget so that every endpoint is constrained
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]

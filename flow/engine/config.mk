@@ -19,6 +19,7 @@ export ADDITIONAL_LEFS = $(foreach ram,$(ENGINE_SRAMS),$(PLATFORM_DIR)/lef/$(ram
 export ADDITIONAL_LIBS = $(foreach ram,$(ENGINE_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 export MACRO_SLOW_LIBS = $(ADDITIONAL_LIBS)
 export MACRO_FAST_LIBS = $(ADDITIONAL_LIBS)
+export MACRO_TYPICAL_LIBS = $(ADDITIONAL_LIBS)
 
 # Floorplan
 export DIE_AREA = 0 0 $(ENGINE_WIDTH) $(ENGINE_HEIGHT)

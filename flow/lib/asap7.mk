@@ -32,6 +32,7 @@ export CORNERS = slow fast
 # MACRO_FAST_LIBS. An SRAM has one typical view, used at both corners.
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_TYPICAL_LIBS)
 
 # Floorplan and placement
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/post_floorplan.tcl
