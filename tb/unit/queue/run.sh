@@ -5,6 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/rtl_queue/unit}
 jobs=${JOBS:-2}
+mkdir -p "$build"
 
 verilator --binary --timing -j "$jobs" -Wall -Wno-fatal \
   --top-module bc_path_queue_tb --Mdir "$build" -o queue_tb \
