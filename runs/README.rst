@@ -1,0 +1,99 @@
+Runs
+====
+
+One row a run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty and the
+committed functional SDC, on placement estimates with ideal clocks; hold is at FF before the clock tree. The SRAMs and the
+engine abstract have typical or placement-based views, so every timing figure here is an estimate. Overflow and DRC are
+blank until a run reaches global and detailed routing. Flow variants are folders under ``build/flow/`` (``FLOW_VARIANT``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - lanes4, lanes2
+     - 3a63a78
+     - engine
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 38,962 / 34,480 cells
+     - `engine trial synthesis <2026-12-22-engine-trial-synthesis.rst>`_
+   * - trial (90 um)
+     - 68f7b71
+     - engine
+     - global placement
+     -
+     -
+     -
+     -
+     -
+     - 72.8% utilization
+     - `engine width <2026-12-22-engine-width.rst>`_
+   * - w104
+     - 68f7b71
+     - engine
+     - detailed placement
+     - -3.8
+     - -3.8
+     -
+     -
+     -
+     - 59.5% utilization
+     - `engine width <2026-12-22-engine-width.rst>`_
+   * - w110
+     - 3a63a78
+     - engine
+     - detailed placement
+     - -4.8
+     - -49.1
+     - -6.6
+     -
+     -
+     - 55.7% utilization
+     - `engine width <2026-12-22-engine-width.rst>`_
+   * - r1
+     - dd1b584
+     - engine
+     - detailed placement
+     - +20.2
+     - 0
+     - -6.2
+     -
+     -
+     - 56.1%, 6,181 um2 cells
+     - `engine width <2026-12-22-engine-width.rst>`_
+   * - r1
+     - dd1b584
+     - cluster
+     - detailed placement
+     - +118.8
+     - 0
+     - -3.6
+     -
+     -
+     - 470 x 270 um, 3,200 um2 cells
+     - `cluster placement <2026-12-22-cluster-placement.rst>`_
+   * - ci-engine, ci-cluster
+     - 3a63a78
+     - both
+     - bench and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `mutants and Yosys part-selects <2026-12-22-mutants.rst>`_
