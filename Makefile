@@ -4,7 +4,7 @@
 #   make bench       both testbenches, every run
 #   make engine-place / cluster-place and the other flow targets: see flow/Makefile
 
-SIGNOFF_CORES ?= 3
+SIGNOFF_CORES ?= 6
 OUT = build/signoff
 
 .PHONY: ci cases-check unit bench signoff-function flow-ci
@@ -37,9 +37,10 @@ signoff-function:
 ENGINE_EARLY_ODB = build/flow/results/asap7/engine/base/3_3_place_gp.odb
 CLUSTER_EARLY_NETLIST = build/flow/results/asap7/cluster/base/1_2_yosys.v
 
+# The flow scripts' make rules are not safe in parallel, so the chain runs them one at a time
 flow-ci:
-	$(MAKE) -C flow engine-ci
+	$(MAKE) -j1 -C flow engine-ci
 	signoff run signoff/engine.toml --early $(ENGINE_EARLY_ODB) -j $(SIGNOFF_CORES) --out $(OUT)/early-engine
-	$(MAKE) -C flow engine-abstract
-	$(MAKE) -C flow cluster-synth
+	$(MAKE) -j1 -C flow engine-abstract
+	$(MAKE) -j1 -C flow cluster-synth
 	signoff run signoff/cluster.toml --early $(CLUSTER_EARLY_NETLIST) -j $(SIGNOFF_CORES) --out $(OUT)/early-cluster

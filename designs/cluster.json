@@ -84,7 +84,8 @@
     "fakeram_256x64",
     "fakeram7_128x64",
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "bc_engine"
   ],
   "platform": "asap7",
   "flow": {
