@@ -61,8 +61,8 @@ with the flow's checks (unconstrained endpoints, constraints that match nothing,
 the floorplan check (`scripts/check_floorplan.tcl`), and runs `signoff run --early` on the placed engine and on the
 synthesized cluster. `make bench` runs both testbenches alone (`tb/run.sh engine|cluster`).
 
-The CI run takes longer than the 20 minutes aimed at, because the cluster's mutant check alone takes about 27 minutes on
-three cores.
+The CI run takes about 35 minutes against the 20 aimed at: the flow chain takes 18 minutes, and the cluster's bench and
+mutant checks, which run beside it, about 30.
 
 ## Repository
 
