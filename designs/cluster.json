@@ -73,6 +73,7 @@
       "+test=params",
       "+test=counters +seed=5",
       "+test=malformed",
+      "+test=corners +seed=8",
       "+test=backpressure +seed=6",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+21",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+22"

@@ -51,6 +51,8 @@
       "+test=workload",
       "+test=dr1",
       "+test=edge",
+      "+test=digits",
+      "+test=short +seed=7",
       "+test=backpressure +seed=3",
       "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+12"

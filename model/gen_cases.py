@@ -29,6 +29,13 @@ REPEAT_ORDER = [3, 3, 0, 1, 2, 2, 1, 0, 3, 2, 1, 0, 0, 1, 2, 3,
 # G C A T repeated, for the third parameter set of cluster_params
 GCAT_ORDER = [2, 1, 0, 3] * 8
 
+# CF and PE (0x8000 - IE) of engine_digits. With the defaults and the clamped 0x8000 of engine_edge, the
+# transfers recode to every radix-4 digit pattern at every digit of the multipliers.
+DIGIT_SETS = ((0x0280, 0x0180, 3), (0x09B7, 0x2B2B, 0), (0x1BEA, 0x5382, 9), (0x2622, 0x5000, 64))
+
+# A A C G T T A C repeated, for the first set of cluster_corners. Flows 0 and 1 call the same nucleotide.
+PAIRED_ORDER = [0, 0, 1, 2, 3, 3, 0, 1] * 4
+
 # Seeds found with --search-dr1: late-child drops and bank-full victims at both lane settings
 DR1_BUDGET = 300
 DR1_WELLS = ((9071, 0.20), (9109, 0.20), (9227, 0.20), (9292, 0.20))
@@ -92,7 +99,7 @@ class Well:
     """One well of a case: how its signals are made and how its packet is sent."""
 
     def __init__(self, well_id, param_index=0, seed=None, noise=0.0, signal=None, last=model.WELL_BEATS - 1,
-                 header_bits=0):
+                 header_bits=0, lead=()):
         self.well_id = well_id
         self.param_index = param_index
         self.seed = seed
@@ -100,12 +107,15 @@ class Well:
         self.signal = signal
         self.last = last
         self.header_bits = header_bits
+        self.lead = list(lead)
         self.truth = None
 
     def signals(self, params):
         rng = random.Random(self.seed)
         if self.signal == "random":
             return [rng.randrange(0x2000) for _ in range(model.FLOWS)]
+        if self.signal == "wide":
+            return self.lead + [rng.randrange(0x10000) for _ in range(model.FLOWS - len(self.lead))]
         if self.signal is not None:
             return [self.signal] * model.FLOWS
         self.truth = true_calls(rng, params.order)
@@ -183,8 +193,8 @@ def build_case(case):
         wrong = wrong_calls(result, well.truth)
         if well.signal is None:
             source = "seed %d noise %.2f" % (well.seed, well.noise)
-        elif well.signal == "random":
-            source = "seed %d random" % well.seed
+        elif well.signal in ("random", "wide"):
+            source = "seed %d %s" % (well.seed, well.signal)
         else:
             source = "signal 0x%04x" % well.signal
         info_lines.append(
@@ -252,6 +262,27 @@ def engine_edge():
     return Case("engine_edge", param_sets, wells)
 
 
+def engine_digits():
+    param_sets = [default_params(cf=cf, ie=ie, bias=bias, budget=128) for cf, ie, bias in DIGIT_SETS]
+    wells = [Well(0x0D40 + 2 * i + j, i, 740 + 2 * i + j, 0.08) for i in range(len(DIGIT_SETS)) for j in range(2)]
+    return Case("engine_digits", param_sets, wells)
+
+
+def cluster_corners():
+    # In the first set CF and IE above 1.0 are clamped, so flows 0 and 1 incorporate nothing and at flow 2
+    # every template crosses the A bases called there: children with 8 + 8 of them predict 0x8000. The
+    # signals of the later flows span the whole range, so the flows that the search leaves are filled
+    # with calls clamped to 8. In the second set, PE (0x7DE0) to the fourth power has the digit pattern
+    # 011 in bits 11 to 9.
+    param_sets = [
+        default_params(order=PAIRED_ORDER, cf=0x8C00, ie=0x8200, budget=256),
+        default_params(cf=0x0C37, ie=0x0220, budget=128),
+    ]
+    wells = [Well(0x0C00 + i, 0, 900 + i, signal="wide", lead=[0x3000] * 3) for i in range(8)]
+    wells += [Well(0x0C10 + i, 1, 760 + i, 0.08) for i in range(8)]
+    return Case("cluster_corners", param_sets, wells)
+
+
 def cluster_malformed():
     wells = []
     for i, last in enumerate((0, 60, 127, 140, 200)):
@@ -267,6 +298,7 @@ def all_cases():
              noisy_wells(0x0200, 201, 4, 0.10) + [Well(0x0204, 0, 205, signal="random")]),
         Case("engine_dr1", [default_params(budget=DR1_BUDGET)], dr1_wells()),
         engine_edge(),
+        engine_digits(),
         Case("cluster_smoke", [default_params(budget=128)], noisy_wells(0x0500, 501, 16, 0.08)),
         Case("cluster_params",
              [default_params(budget=128),
@@ -275,6 +307,7 @@ def all_cases():
              noisy_wells(0x0600, 601, 4, 0.08, 0) + noisy_wells(0x0610, 611, 4, 0.08, 1)
              + noisy_wells(0x0620, 621, 4, 0.08, 2)),
         cluster_malformed(),
+        cluster_corners(),
         Case("cluster_workload", [default_params()], noisy_wells(0x0800, 801, 24, 0.10)),
         Case("engine_smoke_lanes2", [default_params(budget=256)], noisy_wells(0x0100, 101, 4, 0.05), lanes=2),
         Case("engine_dr1_lanes2", [default_params(budget=DR1_BUDGET)], dr1_wells(), lanes=2),

@@ -26,4 +26,27 @@ cluster  23 of 30 (76.7%)        passed                      1,608 s
 Engine survivors: recoding digits of a phasing multiplier and of the metric squarer, the loader's trailer on an early
 ``well_last``, the word select of a shifted child, and the reset term of a clock-gate enable. Cluster survivors: mostly
 mutants inside the engines that the cluster bench's small budgets do not reach, plus the call arbiter's first grant and a
-link slice's skid path. Better tests for them are under way; the cluster's shortfall stands in ``signoff/pending``.
+link slice's skid path. The benches then gained directed runs (see below).
+
+Directed runs for the survivors
+-------------------------------
+
+The engine bench gained ``digits`` (CF and IE values that put every radix-4 digit pattern into every recoded transfer
+digit) and ``short`` (engine packets whose ``well_last`` comes early or late, with random idle values on the link). The
+cluster bench gained ``corners`` (clamped CF and IE above 1.0, full-range signals that clamp filled calls to 8, and an IE
+whose fourth power reaches a rare digit), a check that no packet is held up for 1,000 cycles once started, and gaps in the
+workload's source. The RTL is unchanged, so the same mutants are drawn.
+
+=======  ======================  ==========================
+level    all modules             control
+=======  ======================  ==========================
+engine   28 of 30                19 of 20
+cluster  28 of 30                18 of 20
+=======  ======================  ==========================
+
+Six survivors remain, and no input reaches what they change. In the squarer a zero digit becomes minus zero, which the
+next row's carry cancels exactly (all 65,536 magnitudes were checked). A child shifted by one word has zeros in positions
+28 to 31 anyway. The loader's gated parameter registers have no reset and are always loaded before use. Column 0's west
+call input is tied off, so the arbiter never grants it. A trailer on engine beat 1 is overwritten by the zero fill, and the
+dispatcher never sends one. An extra state write in the first cycle of a reset goes to a slot that is written again before
+it is read, and the metric total's extra add could only land at two lanes.

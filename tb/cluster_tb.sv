@@ -12,6 +12,9 @@ module cluster_tb;
   localparam int MAX_FAILURES = 20;
   localparam int MAX_TRIALS = 16;
   localparam int AXIL_TIMEOUT = 200;
+  // The loader waits only while the search reads the flow-vector buffer, longest at the end of a
+  // search (128 cycles of filled flows); the runs see about 250 cycles at most.
+  localparam int PACKET_STALL_LIMIT = 1000;
 
   // Register map
   localparam logic [7:0] ADDR_CTRL = 8'h00;
@@ -181,6 +184,23 @@ module cluster_tb;
   longint largest_interval = 0;
   int interval_count = 0;
   int engine_records [ENGINES];
+
+  // Back-pressure inside a packet whose header was taken
+  int packet_stall = 0;
+  int largest_stall = 0;
+
+  // Parameter sets of the case that each engine received
+  int unsigned engine_sets [ENGINES];
+
+  // Idle values on the well port. A private generator keeps the sequence's own draws unchanged.
+  logic [63:0] idle_state = 64'h6A09_E667_F3BC_C908;
+
+  function automatic logic [64:0] idle_beat();
+    idle_state ^= idle_state << 13;
+    idle_state ^= idle_state >> 7;
+    idle_state ^= idle_state << 17;
+    return {idle_state[63] ^ idle_state[0], idle_state};
+  endfunction
 
   // Records
   record_t record_buffer;
@@ -454,6 +474,7 @@ module cluster_tb;
     sent_t well;
     packet_t packet;
     logic [64:0] beat;
+    logic [64:0] idle;
     params_t older;
     params_t newer;
     int choices;
@@ -561,10 +582,24 @@ module cluster_tb;
       end
     end
 
+    // An engine loads a well while it searches another, so a packet, once its header is taken, is
+    // never held up for long
+    if (s_axis_well_tvalid && !s_axis_well_tready && source_beat != 0 && rst_n && !in_core_window(cycle)) begin
+      packet_stall++;
+      if (packet_stall > largest_stall) begin
+        largest_stall = packet_stall;
+      end
+      if (packet_stall == PACKET_STALL_LIMIT) begin
+        fail($sformatf("well id %04h held up for %0d cycles after its header was taken", packets[0].id,
+                       PACKET_STALL_LIMIT));
+      end
+    end
+
     // Well beats
     if (well_taken) begin
       packet = packets[0];
       if (source_beat == 0) begin
+        packet_stall = 0;
         header_params(cycle, older, newer, choices);
         if (!enable && cycle >= enable_off_since + 2) begin
           fail($sformatf("header of well id %04h taken %0d cycles after ENABLE cleared", packet.id,
@@ -577,6 +612,7 @@ module cluster_tb;
           fail($sformatf("header of well id %04h taken while every engine holds two wells", packet.id));
         end
         engine = dispatch_choice();
+        engine_sets[engine] |= 1 << well_set(packet.well);
         room[engine]--;
         engine_wells[engine].push_back(cycle);
         well.well = packet.well;
@@ -667,9 +703,13 @@ module cluster_tb;
       end
     end
 
-    // Well source; after a core reset the first header is offered in the cycle the reset ends
+    // Well source; after a core reset the first header is offered in the cycle the reset ends. Data
+    // and last carry random values whenever valid is low.
+    idle = idle_beat();
     if (core_reset_left > 0) begin
       s_axis_well_tvalid <= 1'b0;
+      s_axis_well_tdata <= idle[63:0];
+      s_axis_well_tlast <= idle[64];
       next_valid = 1'b0;
     end else if (!s_axis_well_tvalid || well_taken || !rst_n) begin
       next_valid = 1'b0;
@@ -689,6 +729,10 @@ module cluster_tb;
           s_axis_well_tlast <= beat[64];
           next_valid = 1'b1;
         end
+      end
+      if (!next_valid) begin
+        s_axis_well_tdata <= idle[63:0];
+        s_axis_well_tlast <= idle[64];
       end
       s_axis_well_tvalid <= next_valid;
     end else begin
@@ -1118,6 +1162,7 @@ module cluster_tb;
     end
     $display("%s: %0d headers, %0d records, %0d core and %0d AXI4-Lite resets, %0d cycles", test_name, headers_taken,
              records_done, core_resets, axil_resets, cycle);
+    $display("longest hold-up inside a packet: %0d cycles", largest_stall);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1188,7 +1233,8 @@ module cluster_tb;
   endtask
 
   // The case uses the default set, which the wells get from ENABLE alone after an AXI4-Lite reset
-  // that follows a different set
+  // that follows a different set. The source leaves a few cycles empty, as a DMA does; the loads are
+  // hidden behind the searches, so the figure does not move.
   task automatic test_workload();
     start_case("cluster_workload");
     apply_set(trial_set(case_params(0), 0));
@@ -1198,6 +1244,7 @@ module cluster_tb;
     wait_cycles(2 * APPLY_WINDOW);
     measure_intervals = 1'b1;
     source_enable = 1'b1;
+    gap_percent = 8;
     send_case_wells();
     wait_drained();
     wait_cycles(200);
@@ -1220,6 +1267,35 @@ module cluster_tb;
     wait_drained();
     wait_cycles(200);
     check_counts_exact();
+  endtask
+
+  // Each set of the corner case goes out a round at a time to idle engines, which the dispatch rule
+  // fills in engine order, so every engine searches a well of every set
+  task automatic test_corners();
+    start_case("cluster_corners");
+    source_enable = 1'b1;
+    gap_percent = 40;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      engine_sets[engine] = 0;
+    end
+    for (int set = 0; set < set_count; set++) begin
+      apply_set(case_params(set));
+      for (int well = 0; well < well_count; well++) begin
+        if (well_set(well) == set) begin
+          send(well);
+        end
+      end
+      wait_drained();
+    end
+    wait_cycles(200);
+    check_counts_exact();
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (engine_sets[engine] != (1 << set_count) - 1) begin
+        fail($sformatf("engine %0d received wells of parameter sets %b only", engine, engine_sets[engine]));
+      end
+    end
   endtask
 
   task automatic test_backpressure();
@@ -1898,6 +1974,7 @@ module cluster_tb;
       "params": watchdog_cycles = 160000;
       "counters": watchdog_cycles = 60000;
       "malformed": watchdog_cycles = 60000;
+      "corners": watchdog_cycles = 60000;
       "backpressure": watchdog_cycles = 80000;
       "resets": watchdog_cycles = 100000;
       default: begin
@@ -1917,6 +1994,7 @@ module cluster_tb;
       "params": test_params();
       "counters": test_counters();
       "malformed": test_malformed();
+      "corners": test_corners();
       "backpressure": test_backpressure();
       "resets": test_resets();
       default: ;

@@ -6,6 +6,10 @@ module engine_tb;
   localparam int RESET_CYCLES = 2;
   localparam int MAX_FAILURES = 20;
 
+  // The loader waits only while the search reads the flow-vector buffer, longest at the end of a
+  // search (128 cycles of filled flows)
+  localparam int PACKET_STALL_LIMIT = 1000;
+
   typedef enum int {
     READY_HIGH,
     READY_LOW,
@@ -95,6 +99,20 @@ module engine_tb;
   longint ignore_calls_until = RESET_CYCLES;
   int resets_done = 0;
 
+  // Idle values on the well port. A private generator keeps the sequence's own draws unchanged.
+  logic [63:0] idle_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic logic [64:0] idle_beat();
+    idle_state ^= idle_state << 13;
+    idle_state ^= idle_state >> 7;
+    idle_state ^= idle_state << 17;
+    return {idle_state[63] ^ idle_state[0], idle_state};
+  endfunction
+
+  // Back-pressure inside a packet that the engine has begun to take
+  int packet_stall = 0;
+  int largest_stall = 0;
+
   // Port hold check
   bit hold_check = 1'b0;
   logic [63:0] held_data = '0;
@@ -116,12 +134,27 @@ module engine_tb;
 
   // Packets on the well port. Variant 1 repeats the trailer without well_last and adds three
   // more beats before the real trailer; the engine must drop everything after beat 129 that has
-  // no well_last.
-  function automatic int packet_length(int variant);
-    return (variant == 1) ? ENGINE_BEATS + 4 : ENGINE_BEATS;
+  // no well_last. Variant 2 sends the trailer right after the last signal beat that a short
+  // well packet carried, so the engine itself must read the missing flows as zero.
+  function automatic int carried_beats(int well);
+    return packet_length(well) + 1;
+  endfunction
+
+  function automatic int sent_length(int well, int variant);
+    case (variant)
+      1: return ENGINE_BEATS + 4;
+      2: return carried_beats(well) + 1;
+      default: return ENGINE_BEATS;
+    endcase
   endfunction
 
   function automatic logic [64:0] packet_beat(int well, int variant, int beat);
+    if (variant == 2) begin
+      if (beat < carried_beats(well)) begin
+        return engine_beat(well, beat);
+      end
+      return engine_beat(well, ENGINE_BEATS - 1);
+    end
     if (variant != 1 || beat < ENGINE_BEATS - 1) begin
       return engine_beat(well, beat);
     end
@@ -159,6 +192,7 @@ module engine_tb;
     int well;
     int variant;
     logic [64:0] beat;
+    logic [64:0] idle;
 
     well_taken = well_valid && well_ready;
     call_taken = call_valid && call_ready;
@@ -214,10 +248,26 @@ module engine_tb;
       end
     end
 
+    // An engine loads a well while it searches another, so a packet it has begun is never held up
+    // for long
+    if (well_valid && !well_ready && source_beat != 0 && rst_n && reset_left == 0) begin
+      packet_stall++;
+      if (packet_stall > largest_stall) begin
+        largest_stall = packet_stall;
+      end
+      if (packet_stall == PACKET_STALL_LIMIT) begin
+        fail($sformatf("well %0d held up for %0d cycles inside its packet", send_wells[source_position],
+                       PACKET_STALL_LIMIT));
+      end
+    end
+
     // Well beats
     if (well_taken) begin
+      if (source_beat == 0) begin
+        packet_stall = 0;
+      end
       source_beat++;
-      if (source_beat == packet_length(send_variants[source_position])) begin
+      if (source_beat == sent_length(send_wells[source_position], send_variants[source_position])) begin
         pending_wells.push_back(send_wells[source_position]);
         source_position++;
         source_beat = 0;
@@ -246,9 +296,13 @@ module engine_tb;
       end
     end
 
-    // Well source; the first beat after a reset is offered in the cycle the reset ends
+    // Well source; the first beat after a reset is offered in the cycle the reset ends. Data and
+    // last carry random values whenever valid is low.
+    idle = idle_beat();
     if (reset_left > 0) begin
       well_valid <= 1'b0;
+      well_last <= idle[64];
+      well_data <= idle[63:0];
     end else if (!well_valid || well_taken || !rst_n) begin
       if (source_position < send_wells.size() && (source_enable || source_beat != 0)
           && (gap_percent == 0 || random_range(0, 99) >= gap_percent)) begin
@@ -260,6 +314,8 @@ module engine_tb;
         well_data <= beat[63:0];
       end else begin
         well_valid <= 1'b0;
+        well_last <= idle[64];
+        well_data <= idle[63:0];
       end
     end
 
@@ -332,6 +388,7 @@ module engine_tb;
     end
     $display("%s: %0d resets, %0d wells taken, %0d records, %0d cycles", test_name, resets_done, wells_taken,
              records_done, cycle);
+    $display("longest hold-up inside a packet: %0d cycles", largest_stall);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -390,6 +447,30 @@ module engine_tb;
     send_case();
     send(0, 1);
     send(well_count - 1, 1);
+    source_enable = 1'b1;
+    drain();
+  endtask
+
+  // The well packets of the malformed cluster case as an engine sees them when its own source cuts
+  // them short or runs them long, with gaps and a slow call port. The last packet is short too, so
+  // the port stays idle while the engine fills its missing beats.
+  task automatic test_short();
+    int variant;
+    start_case("cluster_malformed");
+    for (int well = 0; well < well_count; well++) begin
+      if (packet_length(well) < WELL_BEATS) begin
+        variant = 2;
+      end else if (packet_length(well) > WELL_BEATS) begin
+        variant = 1;
+      end else begin
+        variant = 0;
+      end
+      send(well, variant);
+    end
+    send(0, 2);
+    gap_percent = 40;
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
     source_enable = 1'b1;
     drain();
   endtask
@@ -501,6 +582,8 @@ module engine_tb;
       "workload": watchdog_cycles = 200000;
       "dr1": watchdog_cycles = 60000;
       "edge": watchdog_cycles = 120000;
+      "digits": watchdog_cycles = 60000;
+      "short": watchdog_cycles = 60000;
       "backpressure": watchdog_cycles = 120000;
       "reset": watchdog_cycles = 120000;
       default: begin
@@ -513,6 +596,8 @@ module engine_tb;
       "workload": test_workload();
       "dr1": test_plain("engine_dr1");
       "edge": test_edge();
+      "digits": test_plain("engine_digits");
+      "short": test_short();
       "backpressure": test_backpressure();
       "reset": test_reset();
       default: ;

@@ -14,6 +14,8 @@ case $level in
       "+test=workload"
       "+test=dr1"
       "+test=edge"
+      "+test=digits"
+      "+test=short +seed=7"
       "+test=backpressure +seed=3"
       "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+11"
       "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+12"
@@ -29,6 +31,7 @@ case $level in
       "+test=params"
       "+test=counters +seed=5"
       "+test=malformed"
+      "+test=corners +seed=8"
       "+test=backpressure +seed=6"
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+21"
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+22"
@@ -50,8 +53,9 @@ for file in "${rtl[@]}" tb/bc_tb_pkg.sv tb/$top.sv; do
   fi
 done
 
-# Build as the sign-off bench check does: warnings stop nothing, registers start unique
-build=build/bench/$level
+# Build as the sign-off bench check does: warnings stop nothing, registers start unique.
+# BENCH_BUILD moves the build folder.
+build=${BENCH_BUILD:-build/bench/$level}
 threads=3
 mkdir -p "$build"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
