@@ -20,10 +20,13 @@ results = $(WORK_HOME)/results/asap7/$(1)/$(FLOW_VARIANT)
 stale = STALE_VALUES='$(foreach v,$(2),$(v)=$($(v)))' $(FLOW_DIR)/lib/stale.sh $(call results,$(1))
 SYNTH_SETTINGS = RTL_DIR ASAP7_USE_VT
 FLOORPLAN_SETTINGS = ENGINE_WIDTH PLACE_DENSITY
+CTS_SETTINGS =
+CTS_FILES = $(addprefix $(FLOW_DIR)/lib/,backend.mk pre_cts.tcl post_cts.tcl scan_reorder.tcl free_scan_enable.tcl)
 
 .PHONY: engine-stale engine-synth engine-floorplan engine-global-place engine-place \
-  engine-check engine-ci engine-ci-checks engine-report engine-abstract
-.PHONY: cluster-stale cluster-synth cluster-floorplan cluster-global-place \
+  engine-check engine-ci engine-ci-checks engine-report engine-abstract \
+  engine-cts engine-route engine-final
+.PHONY: cluster-stale cluster-inputs cluster-synth cluster-floorplan cluster-global-place \
   cluster-place cluster-check cluster-ci-checks cluster-report
 
 # Stage inputs that make can't see
@@ -31,12 +34,13 @@ engine-stale:
 	@$(call stale,engine,$(SYNTH_SETTINGS)) 1_1_yosys_canonicalize.rtlil $(FLOW_DIR)/lib/asap7.mk \
 	  $(RTL_DIR)/bc_pkg.sv $(sort $(wildcard $(RTL_DIR)/common/*.sv $(RTL_DIR)/engine/*.sv))
 	@$(call stale,engine,$(FLOORPLAN_SETTINGS)) 2_1_floorplan.odb $(FLOW_DIR)/engine/config.mk $(FLOW_DIR)/lib/asap7.mk \
-	  $(FLOW_DIR)/lib/post_floorplan.tcl $(FLOW_DIR)/lib/scan.tcl
+	  $(FLOW_DIR)/lib/post_floorplan.tcl $(FLOW_DIR)/lib/scan.tcl $(FLOW_DIR)/lib/free_scan_enable.tcl
 	@$(call stale,engine) 2_2_floorplan_macro.odb $(FLOW_DIR)/engine/macros.tcl
 	@$(call stale,engine) 2_4_floorplan_pdn.odb $(FLOW_DIR)/engine/pdn.tcl $(FLOW_DIR)/engine/pins.tcl
 	@$(call stale,engine) 3_5_place_dp.odb $(FLOW_DIR)/lib/post_detail_place.tcl
 	@$(call stale,engine) 3_3_place_gp.odb $(FLOW_DIR)/lib/post_global_place.tcl \
 	  $(FLOW_DIR)/lib/scan.tcl $(FLOW_DIR)/lib/parasitics.tcl
+	@$(call stale,engine,$(CTS_SETTINGS)) 4_1_cts.odb $(CTS_FILES) $(REPO_ROOT)/constraints/engine_func.sdc
 
 engine-synth: engine-stale
 	$(call orfs,engine) synth
@@ -49,6 +53,15 @@ engine-global-place: engine-stale
 
 engine-place: engine-stale
 	$(call orfs,engine) place
+
+engine-cts: engine-stale
+	$(call orfs,engine) cts
+
+engine-route: engine-stale
+	$(call orfs,engine) route
+
+engine-final: engine-stale
+	$(call orfs,engine) finish
 
 # CI: the engine through global placement, then its checks
 engine-ci: engine-global-place
@@ -84,16 +97,22 @@ $(ENGINE_VIEWS) &: $(call results,engine)/$(ABSTRACT_SOURCE).odb $(FLOW_DIR)/lib
 	  RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) &&) true
 
 # Cluster
-cluster-stale: engine-abstract
+cluster-stale: engine-abstract cluster-inputs
+
+# The cluster's own stage inputs, without the engine's views
+cluster-inputs:
 	@$(call stale,cluster,$(SYNTH_SETTINGS)) 1_1_yosys_canonicalize.rtlil $(FLOW_DIR)/lib/asap7.mk \
 	  $(RTL_DIR)/bc_pkg.sv $(sort $(wildcard $(RTL_DIR)/common/*.sv $(RTL_DIR)/cluster/*.sv))
 	@$(call stale,cluster,$(FLOORPLAN_SETTINGS)) 2_1_floorplan.odb $(FLOW_DIR)/cluster/config.mk $(FLOW_DIR)/lib/asap7.mk \
-	  $(FLOW_DIR)/lib/post_floorplan.tcl $(FLOW_DIR)/lib/scan.tcl
+	  $(FLOW_DIR)/lib/post_floorplan.tcl $(FLOW_DIR)/lib/scan.tcl $(FLOW_DIR)/lib/free_scan_enable.tcl
+	@$(call stale,cluster) 1_synth.odb $(wildcard $(call results,engine)/bc_engine.lef)
 	@$(call stale,cluster) 2_2_floorplan_macro.odb $(FLOW_DIR)/cluster/macros.tcl
 	@$(call stale,cluster) 2_4_floorplan_pdn.odb $(FLOW_DIR)/cluster/pdn.tcl $(FLOW_DIR)/cluster/pins.tcl
 	@$(call stale,cluster) 3_5_place_dp.odb $(FLOW_DIR)/lib/post_detail_place.tcl
 	@$(call stale,cluster) 3_3_place_gp.odb $(FLOW_DIR)/cluster/post_global_place.tcl \
 	  $(FLOW_DIR)/lib/scan.tcl $(FLOW_DIR)/lib/parasitics.tcl
+	@$(call stale,cluster,$(CTS_SETTINGS)) 4_1_cts.odb $(CTS_FILES) $(REPO_ROOT)/constraints/cluster_func.sdc \
+	  $(wildcard $(ENGINE_VIEWS))
 
 cluster-synth: cluster-stale
 	$(call orfs,cluster) synth

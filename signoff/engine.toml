@@ -1,10 +1,13 @@
 include = "signoff/engine.limits.toml"
 design = "designs/engine.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/engine/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/engine/base/6_final.odb"
-gds = "build/flow/results/asap7/engine/base/6_final.gds"
+synth = "build/flow/results/asap7/engine/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/engine/$variant/6_final.odb"
+gds = "build/flow/results/asap7/engine/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -29,6 +29,7 @@ export CORE_AREA = 0.216 0.27 $(shell awk 'BEGIN { print $(ENGINE_WIDTH) - 0.216
 export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
+export SRAM_STACK_GAP = 1.08
 export SRAM_PIN_ROOM = 3
 export SRAM_PIN_ROOM_DENSITY = 50
 export PDN_TCL = $(ENGINE_FLOW)/pdn.tcl

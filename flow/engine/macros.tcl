@@ -24,7 +24,9 @@ proc instances_of {master_name} {
 }
 
 # Fakeram pins sit on the macro's left edge, so the west column is mirrored
-# (MY) to turn them east, and the east column stays as drawn.
+# (MY) to turn them east, and the east column stays as drawn. A macro's lowest
+# pin lies 48 nm above its edge, too close to the obstruction of an abutting
+# macro below for the router, so stacked macros stand a few rows apart.
 proc stack_column {names side core_left core_right core_bottom} {
   set y $core_bottom
   foreach name $names {
@@ -37,7 +39,7 @@ proc stack_column {names side core_left core_right core_bottom} {
       place_macro -macro_name $name -location [list [expr {$core_right - $width}] $y] -orientation R0
     }
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [ord::dbu_to_microns [$master getHeight]]}]
+    set y [expr {$y + [ord::dbu_to_microns [$master getHeight]] + $::env(SRAM_STACK_GAP)}]
   }
 }
 

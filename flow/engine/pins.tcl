@@ -24,8 +24,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Strap edges on M5, widened by the spacing rule
-set clearance [expr {[ord::dbu_to_microns [$layer getSpacing]] + [ord::dbu_to_microns [$layer getWidth]] / 2.0}]
+# Strap edges on M5, widened by the spacing rule and one track
+# The wide straps need more than the minimum spacing, and a pin one track
+# closer left the router a spacing fault where the wire lands on the pin.
+set pitch [ord::dbu_to_microns [$layer getPitch]]
+set clearance [expr {[ord::dbu_to_microns [$layer getSpacing]] + [ord::dbu_to_microns [$layer getWidth]] / 2.0 + $pitch}]
 set straps {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} continue

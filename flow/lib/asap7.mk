@@ -42,7 +42,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export SKIP_REPORT_METRICS ?= 0
 
-# Clock tree and repair
+# Repair
 # Hold is repaired to a 10 ps margin and transitions to 90 ps (25% under the
 # 120 ps limit), because the stepping ECO must find both already there.
 export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl
@@ -55,3 +55,7 @@ export SCAN_ENABLE_PORT = scan_en
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 export SCAN_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+
+# Clock tree, routing and finishing, kept apart so that a change to them redoes
+# only the stages from the clock tree on
+include $(FLOW_LIB)/backend.mk

@@ -2,11 +2,5 @@
 source $::env(FLOW_LIB)/scan.tcl
 scan_swap_flops
 
-# The flow leaves scan enable free, timed against the first clock, so that
-# placement and repair also see the shift paths and their hold. The sign-off
-# modes hold it by case analysis instead.
-set scan_enable [get_ports $::env(SCAN_ENABLE_PORT)]
-set scan_clock [lindex [all_clocks] 0]
-unset_case_analysis $scan_enable
-set_input_delay -clock $scan_clock -min 0 $scan_enable
-set_input_delay -clock $scan_clock -max [expr {[get_property $scan_clock period] / 2}] $scan_enable
+# Scan enable free for placement and repair
+source $::env(FLOW_LIB)/free_scan_enable.tcl

@@ -1,0 +1,116 @@
+# After the tree: SRAM clock pins on the register tree, the committed
+# constraints again, and timing repair against the built tree
+
+# A clock net is free when buffers and inverters alone lie between it and a port
+proc flow_free_clock_net {net} {
+  if {[info exists ::flow_free_nets([$net getName])]} {
+    return $::flow_free_nets([$net getName])
+  }
+  set free 1
+  if {![llength [$net getBTerms]]} {
+    set free 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master_name]} {
+        set free [flow_free_clock_net [[[$iterm getInst] findITerm A] getNet]]
+      }
+    }
+  }
+  set ::flow_free_nets([$net getName]) $free
+  return $free
+}
+
+# Each SRAM gets a buffer of the leaf level, fed from the net that feeds the leaf
+# buffer of the register nearest its clock pin. The SRAM's clock then arrives
+# with the registers' and not on a macro tree of its own.
+proc flow_hang_sram_clocks {} {
+  set block [ord::get_db_block]
+  # Leaf buffers of the free tree: clock buffers that drive registers and are
+  # fed from a clock net, each with one register's location
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set leaf [$clock_pin getNet]
+    if {$leaf eq "NULL"} continue
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL" || ![flow_free_clock_net $input]} continue
+    lassign [$inst getLocation] x y
+    lappend leaves [list $x $y $driver $input]
+  }
+  set index 0
+  foreach entry $::flow_sram_clock_pins {
+    lassign $entry inst_name root_name
+    set sram [$block findInst $inst_name]
+    set pin [$sram findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    if {!$found} {
+      set box [$sram getBBox]
+      set pin_x [$box xCenter]
+      set pin_y [$box yCenter]
+    }
+    # Nearest register whose leaf buffer hangs on the free (ungated) tree
+    set best ""
+    set best_distance 0
+    foreach candidate $leaves {
+      lassign $candidate x y driver input
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 943 "No leaf buffer of the free clock tree found for SRAM $inst_name."
+    }
+    lassign $best x y driver input
+    set buffer [odb::dbInst_create $block [$driver getMaster] "sram_clkbuf_$index"]
+    set net [odb::dbNet_create $block "sram_clk_$index"]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $input
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    $pin connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 946 "SRAM $inst_name clocked from [$input getName] by [$buffer getName] ([[$driver getMaster] getName], beside leaf buffer [$driver getName])."
+    incr index
+  }
+  global_connect
+}
+
+source $::env(FLOW_LIB)/scan_reorder.tcl
+scan_reorder_by_leaf
+flow_hang_sram_clocks
+
+# The tree is built: the committed constraints again, so that port budgets count
+# from the registers' mean arrival (signoff's sdc.tcl reads this flag).
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+source $::env(FLOW_LIB)/free_scan_enable.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+set result [catch { detailed_placement } message]
+if {$result != 0} {
+  utl::error FLW 947 "Detailed placement after the tree's repair failed: $message"
+}
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_clock_skew
