@@ -40,6 +40,9 @@ PAIRED_ORDER = [0, 0, 1, 2, 3, 3, 0, 1] * 4
 DR1_BUDGET = 300
 DR1_WELLS = ((9071, 0.20), (9109, 0.20), (9227, 0.20), (9292, 0.20))
 
+# The ceiling well's budget takes its best path one flow beyond the first clamped metric
+CEILING_BUDGET = 3000
+
 
 # Signals
 
@@ -291,6 +294,13 @@ def cluster_malformed():
     return Case("cluster_malformed", [default_params(budget=64)], wells)
 
 
+def metric_ceiling():
+    # IE above 1.0 is clamped, so nothing incorporates and every child predicts zero. Each flow of 0xFFFF then
+    # adds 262,140 less the bias, and every path of more than 64 flows sits at the metric's ceiling of 0xFFFFFF.
+    param_sets = [default_params(cf=0, ie=0xFFFF, budget=CEILING_BUDGET)]
+    return Case("metric_ceiling", param_sets, [Well(0x0E10, 0, signal=0xFFFF)])
+
+
 def all_cases():
     cases = [
         Case("engine_smoke", [default_params(budget=256)], noisy_wells(0x0100, 101, 4, 0.05)),
@@ -308,6 +318,7 @@ def all_cases():
              + noisy_wells(0x0620, 621, 4, 0.08, 2)),
         cluster_malformed(),
         cluster_corners(),
+        metric_ceiling(),
         Case("cluster_workload", [default_params()], noisy_wells(0x0800, 801, 24, 0.10)),
         Case("engine_smoke_lanes2", [default_params(budget=256)], noisy_wells(0x0100, 101, 4, 0.05), lanes=2),
         Case("engine_dr1_lanes2", [default_params(budget=DR1_BUDGET)], dr1_wells(), lanes=2),
@@ -352,6 +363,15 @@ def check_dr1(cases):
                         case.name, well.well_id))
 
 
+def check_ceiling(cases):
+    for case in cases:
+        if case.name == "metric_ceiling":
+            for well in case.wells:
+                params = case.param_sets[well.param_index]
+                if model.search_well(well.signals(params), params, case.lanes).metric != model.METRIC_MAX:
+                    raise SystemExit("%s well 0x%04x no longer reaches the metric ceiling" % (case.name, well.well_id))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Generate the test cases under tests/cases/.")
     parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
@@ -366,6 +386,7 @@ def main():
     start = time.time()
     cases = all_cases()
     check_dr1(cases)
+    check_ceiling(cases)
     with tempfile.TemporaryDirectory() as scratch:
         out = scratch if args.check else args.out
         for case in cases:

@@ -1296,6 +1296,13 @@ module cluster_tb;
         fail($sformatf("engine %0d received wells of parameter sets %b only", engine, engine_sets[engine]));
       end
     end
+
+    // Metrics clamped at their ceiling
+    start_case("metric_ceiling");
+    send_case_wells();
+    wait_drained();
+    wait_cycles(200);
+    check_counts_exact();
   endtask
 
   task automatic test_backpressure();
@@ -1974,7 +1981,7 @@ module cluster_tb;
       "params": watchdog_cycles = 160000;
       "counters": watchdog_cycles = 60000;
       "malformed": watchdog_cycles = 60000;
-      "corners": watchdog_cycles = 60000;
+      "corners": watchdog_cycles = 80000;
       "backpressure": watchdog_cycles = 80000;
       "resets": watchdog_cycles = 100000;
       default: begin

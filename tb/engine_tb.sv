@@ -449,6 +449,11 @@ module engine_tb;
     send(well_count - 1, 1);
     source_enable = 1'b1;
     drain();
+
+    // Metrics clamped at their ceiling
+    start_case("metric_ceiling");
+    send_case();
+    drain();
   endtask
 
   // The well packets of the malformed cluster case as an engine sees them when its own source cuts
@@ -581,7 +586,7 @@ module engine_tb;
       "smoke": watchdog_cycles = 60000;
       "workload": watchdog_cycles = 200000;
       "dr1": watchdog_cycles = 60000;
-      "edge": watchdog_cycles = 120000;
+      "edge": watchdog_cycles = 150000;
       "digits": watchdog_cycles = 60000;
       "short": watchdog_cycles = 60000;
       "backpressure": watchdog_cycles = 120000;

@@ -54,9 +54,9 @@ for file in "${rtl[@]}" tb/bc_tb_pkg.sv tb/$top.sv; do
 done
 
 # Build as the sign-off bench check does: warnings stop nothing, registers start unique.
-# BENCH_BUILD moves the build folder.
+# BENCH_BUILD moves the build folder and BENCH_THREADS sets the build jobs.
 build=${BENCH_BUILD:-build/bench/$level}
-threads=3
+threads=${BENCH_THREADS:-3}
 mkdir -p "$build"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
