@@ -7,7 +7,7 @@
 SIGNOFF_CORES ?= 6
 OUT = build/signoff
 
-.PHONY: ci cases-check unit bench signoff-function flow-ci
+.PHONY: ci cases-check unit bench signoff-function flow-ci fourstate
 
 ci: cases-check unit signoff-function flow-ci
 
@@ -23,6 +23,10 @@ unit:
 bench:
 	tb/run.sh engine
 	tb/run.sh cluster
+
+# Four-state Icarus runs of both levels after reset
+fourstate:
+	scripts/fourstate.sh
 
 # Lock, design, bench and mutants at both levels
 signoff-function:
