@@ -65,7 +65,9 @@ including the one with TLAST. Both kinds are flagged in the well's record and co
 Result record
 -------------
 
-Each well gives one record of 321 beats on ``m_axis_call``, with TLAST on the last beat only.
+Each well gives one record of 321 beats on ``m_axis_call``, with TLAST on the last beat only. As in AXI4-Stream, TDATA and
+TLAST mean something only while TVALID is high. They come from registers without a reset, so after a reset they can be
+unknown until the first beat.
 
 ===========  =====================================================================================
 beat         contents
@@ -198,6 +200,9 @@ beat    contents
 130     trailer: well identifier (15 to 0), short flag (16), long flag (17); other bits ignored
 ======  =======================================================================================
 
-The beat with ``well_last`` is taken as the trailer. Beats after beat 130 without ``well_last`` are dropped. The engine
+The beat with ``well_last`` is taken as the trailer. Beats after beat 130 without ``well_last`` are dropped. A packet whose
+``well_last`` comes on beat 0 or 1 is still one well: the flow order, parameters and flows that it did not carry read as
+zero. The cluster never sends such a packet. ``call_data`` and ``call_last`` mean something only while ``call_valid`` is
+high, as on the cluster's call stream. The engine
 holds at most two wells, one searched and one loaded, and ``well_ready`` stays low while it has no room. Its records
 leave on the ``call_`` port in the format above, one at a time and in the order its wells arrived.

@@ -267,8 +267,9 @@ Register file and counters
 
 Parameters are written to shadow registers and copied to the active set by ``CTRL.APPLY`` in one ``axil_clk`` cycle. A
 header accepted in the ``clk`` cycle of an apply gets the old set. The counters of wells in, records out and malformed
-packets live in the ``clk`` domain and are read directly, because the clocks are synchronous and only levels cross between
-them. Both directions are timed over one ``clk`` period.
+packets live in the ``clk`` domain, where each event is registered before it enables its counter's clock gate, so a
+count shows one cycle after its event. They are read directly, because the clocks are synchronous and only levels cross
+between them. Both directions are timed over one ``clk`` period.
 
 Clocks, resets and modes
 ------------------------

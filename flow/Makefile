@@ -27,7 +27,7 @@ CTS_FILES = $(addprefix $(FLOW_DIR)/lib/,backend.mk pre_cts.tcl post_cts.tcl sca
   engine-check engine-ci engine-ci-checks engine-report engine-abstract \
   engine-cts engine-route engine-final
 .PHONY: cluster-stale cluster-inputs cluster-synth cluster-floorplan cluster-global-place \
-  cluster-place cluster-check cluster-ci-checks cluster-report
+  cluster-place cluster-check cluster-ci-checks cluster-report cluster-cts cluster-route cluster-final
 
 # Stage inputs that make can't see
 engine-stale:
@@ -89,7 +89,7 @@ engine-check:
 ABSTRACT_SOURCE ?= 3_place
 ENGINE_VIEWS = $(addprefix $(call results,engine)/bc_engine,.lef _slow.lib _fast.lib _typical.lib)
 
-engine-abstract: engine-place
+engine-abstract: $(if $(filter 6_final,$(ABSTRACT_SOURCE)),engine-final,engine-place)
 	$(MAKE) -f $(FLOW_DIR)/Makefile $(ENGINE_VIEWS)
 
 $(ENGINE_VIEWS) &: $(call results,engine)/$(ABSTRACT_SOURCE).odb $(FLOW_DIR)/lib/abstract.tcl
@@ -125,6 +125,15 @@ cluster-global-place: cluster-stale
 
 cluster-place: cluster-stale
 	$(call orfs,cluster) place
+
+cluster-cts: cluster-stale
+	$(call orfs,cluster) cts
+
+cluster-route: cluster-stale
+	$(call orfs,cluster) route
+
+cluster-final: cluster-stale
+	$(call orfs,cluster) finish
 
 cluster-ci-checks:
 	$(foreach mode,func shift,$(call orfs,cluster) run RUN_SCRIPT=$(FLOW_DIR)/lib/ci_checks.tcl \

@@ -95,6 +95,53 @@ proc flow_hang_sram_clocks {} {
 
 source $::env(FLOW_LIB)/scan_reorder.tcl
 scan_reorder_by_leaf
+# Clocks from other ports on the main clock's latency
+#
+# The main clock's tree is balanced against the engines' insertion delay and
+# comes out later than a small tree of another clock from its own port. Paths
+# between them would then need hold buffers for the whole difference, so that
+# clock's root gets buffers at its port until its registers' mean arrival at
+# the fast corner reaches the main clock's.
+proc flow_balance_clocks {} {
+  set clocks [all_clocks]
+  if {[llength $clocks] < 2} return
+  set block [ord::get_db_block]
+  set main [get_property [lindex $clocks 0] name]
+  set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+  foreach clock [lrange $clocks 1 end] {
+    set name [get_property $clock name]
+    set target [mean_clock_arrival $main fast]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set added 0
+    while {1} {
+      set arrival [mean_clock_arrival $name fast]
+      utl::info FLW 948 [format "Clock %s: mean arrival %.1f ps against %s's %.1f ps at fast, %d root buffers." \
+        $name $arrival $main $target $added]
+      if {$target - $arrival < 8 || $added >= 40} break
+      set port_net [$bterm getNet]
+      set tree_net [odb::dbNet_create $block "${name}_root_$added"]
+      $tree_net setSigType CLOCK
+      foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $tree_net
+      }
+      set buffer [odb::dbInst_create $block $master "${name}_root_buffer_$added"]
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $tree_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr added
+      global_connect
+      estimate_parasitics -placement
+    }
+  }
+}
+
 flow_hang_sram_clocks
 
 # The tree is built: the committed constraints again, so that port budgets count
@@ -105,9 +152,12 @@ source $::env(FLOW_LIB)/free_scan_enable.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+flow_balance_clocks
+
 repair_timing_helper
 set result [catch { detailed_placement } message]
 if {$result != 0} {
+  write_db $::env(RESULTS_DIR)/4_1_error.odb
   utl::error FLW 947 "Detailed placement after the tree's repair failed: $message"
 }
 check_placement -verbose

@@ -15,7 +15,15 @@ module bc_event_counters (
   logic [2:0]  count_clk;
   logic [31:0] count [3];
 
-  assign event_hit = {error_event, record_event, header_event};
+  // The events come from both stream ports and the dispatcher, across the
+  // spine, so they are registered before they reach the clock gates.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_hit <= '0;
+    end else begin
+      event_hit <= {error_event, record_event, header_event};
+    end
+  end
   assign wells_in = count[0];
   assign wells_out = count[1];
   assign errors = count[2];
