@@ -2,12 +2,13 @@
 #
 #   make ci          what CI runs on every landing
 #   make bench       both testbenches, every run
+#   make -k signoff  both levels from a clean checkout to GDS, the sign-off command and the project's own checks
 #   make engine-place / cluster-place and the other flow targets: see flow/Makefile
 
 SIGNOFF_CORES ?= 6
 OUT = build/signoff
 
-.PHONY: ci cases-check unit bench signoff-function flow-ci fourstate
+.PHONY: ci cases-check unit bench signoff-function flow-ci fourstate scan-shift
 
 ci: cases-check unit signoff-function flow-ci
 
@@ -28,6 +29,11 @@ bench:
 fourstate:
 	scripts/fourstate.sh
 
+# Scan shift simulation through every chain (SCAN_LEVEL engine or cluster, both by
+# default; SCAN_RESULTS and SCAN_ODB pick the database)
+scan-shift:
+	$(foreach level,$(or $(SCAN_LEVEL),engine cluster),python3 scripts/scan_shift/run.py $(level) $(SCAN_RESULTS) --odb $(or $(SCAN_ODB),6_final.odb) &&) true
+
 # Lock, design, bench and mutants at both levels
 signoff-function:
 	signoff run signoff/engine.toml --only lock,design,bench,mutants \
@@ -45,6 +51,37 @@ CLUSTER_EARLY_NETLIST = build/flow/results/asap7/cluster/base/1_2_yosys.v
 flow-ci:
 	$(MAKE) -j1 -C flow engine-ci
 	signoff run signoff/engine.toml --early $(ENGINE_EARLY_ODB) -j $(SIGNOFF_CORES) --out $(OUT)/early-engine
-	$(MAKE) -j1 -C flow engine-abstract
-	$(MAKE) -j1 -C flow cluster-synth
+	$(MAKE) -j1 -C flow engine-abstract ABSTRACT_SOURCE=3_place
+	$(MAKE) -j1 -C flow cluster-synth ABSTRACT_SOURCE=3_place
 	signoff run signoff/cluster.toml --early $(CLUSTER_EARLY_NETLIST) -j $(SIGNOFF_CORES) --out $(OUT)/early-cluster
+
+# Sign-off
+# Both levels to GDS, the engine's views from its finished database, the
+# sign-off command on each level, and the project's own checks. Run it with -k,
+# so that one miss does not hide the others.
+.PHONY: signoff engine-gds engine-views cluster-gds signoff-engine signoff-cluster \
+  floorplan-checks scan-shift-final
+
+engine-gds:
+	$(MAKE) -j1 -C flow engine-final
+
+engine-views: engine-gds
+	$(MAKE) -j1 -C flow engine-abstract ABSTRACT_SOURCE=6_final
+
+cluster-gds: engine-views
+	$(MAKE) -j1 -C flow cluster-final ABSTRACT_SOURCE=6_final
+
+signoff-engine: engine-gds
+	signoff run signoff/engine.toml -j $(SIGNOFF_CORES) --out $(OUT)/engine
+
+signoff-cluster: cluster-gds
+	signoff run signoff/cluster.toml -j $(SIGNOFF_CORES) --out $(OUT)/cluster
+
+floorplan-checks: cluster-gds
+	$(MAKE) -j1 -C flow engine-check CHECK_ODB=6_final.odb
+	$(MAKE) -j1 -C flow cluster-check CHECK_ODB=6_final.odb ABSTRACT_SOURCE=6_final
+
+scan-shift-final: cluster-gds
+	$(MAKE) scan-shift
+
+signoff: signoff-engine signoff-cluster fourstate floorplan-checks scan-shift-final

@@ -85,8 +85,9 @@ engine-check:
 	$(call orfs,engine) run RUN_SCRIPT=$(REPO_ROOT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CHECK_ODB)
 
-# Engine views for the cluster, one corner a session, from the placed engine
-ABSTRACT_SOURCE ?= 3_place
+# Engine views for the cluster, one corner a session, from the finished engine
+# (CI takes them from the placed one)
+ABSTRACT_SOURCE ?= 6_final
 ENGINE_VIEWS = $(addprefix $(call results,engine)/bc_engine,.lef _slow.lib _fast.lib _typical.lib)
 
 engine-abstract: $(if $(filter 6_final,$(ABSTRACT_SOURCE)),engine-final,engine-place)

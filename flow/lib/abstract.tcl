@@ -9,20 +9,23 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stem $::env(ABSTRACT_SOURCE)
 read_db $::env(RESULTS_DIR)/$stem.odb
 
-# write_timing_model counts a port's driving cell into every arc, the clock's
-# too, so the views are written with the drivers left out of the constraints.
-rename set_driving_cell flow_set_driving_cell
-proc set_driving_cell {args} {}
-read_sdc $::env(SDC_FILE)
-rename set_driving_cell {}
-rename flow_set_driving_cell set_driving_cell
-
 source $::env(LAYER_PARASITICS_FILE)
 if {[file exists $::env(RESULTS_DIR)/$stem.spef]} {
   read_spef $::env(RESULTS_DIR)/$stem.spef
 } else {
   estimate_parasitics -placement
 }
+
+# write_timing_model counts a port's driving cell into every arc, the clock's
+# too, so the views are written with the drivers left out of the constraints.
+if {![regexp {^[1-3]_} $stem]} {
+  set ::clock_tree_built 1
+}
+rename set_driving_cell flow_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(SDC_FILE)
+rename set_driving_cell {}
+rename flow_set_driving_cell set_driving_cell
 if {![regexp {^[1-3]_} $stem]} {
   set_propagated_clock [all_clocks]
 }
