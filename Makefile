@@ -8,7 +8,8 @@
 SIGNOFF_CORES ?= 6
 OUT = build/signoff
 
-.PHONY: ci cases-check unit bench signoff-function flow-ci fourstate scan-shift
+.PHONY: ci cases-check unit bench signoff-function flow-ci fourstate scan-shift flat-timing clock-report \
+  vt-share
 
 ci: cases-check unit signoff-function flow-ci
 
@@ -55,12 +56,37 @@ flow-ci:
 	$(MAKE) -j1 -C flow cluster-synth ABSTRACT_SOURCE=3_place
 	signoff run signoff/cluster.toml --early $(CLUSTER_EARLY_NETLIST) -j $(SIGNOFF_CORES) --out $(OUT)/early-cluster
 
+# Timing and threshold checks on the routed levels
+LEVEL ?= engine
+LEVEL_RESULTS ?= build/flow/results/asap7/$(LEVEL)/base
+ENGINE_RESULTS ?= build/flow/results/asap7/engine/base
+CLUSTER_RESULTS ?= build/flow/results/asap7/cluster/base
+STA_THREADS ?= 2
+
+flat-timing:
+	ENGINE_RESULTS=$(ENGINE_RESULTS) CLUSTER_RESULTS=$(CLUSTER_RESULTS) FLAT_THREADS=$(STA_THREADS) \
+	  scripts/flat_timing.sh
+
+# One corner a session, since a session with several mixes their clock latencies
+clock-report:
+	@status=0; \
+	for corner in slow fast typical; do \
+	  CLOCK_LEVEL=$(LEVEL) CLOCK_CORNER=$$corner CLOCK_RESULTS=$(LEVEL_RESULTS) ENGINE_VIEWS=$(ENGINE_RESULTS) \
+	    openroad -no_init -exit -threads $(STA_THREADS) scripts/clock_report.tcl || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL: clock report of $(LEVEL)"; exit 1; fi; \
+	echo "PASS: clock report of $(LEVEL)"
+
+vt-share:
+	@VT_ODB=$(LEVEL_RESULTS)/6_final.odb openroad -no_init -exit -threads $(STA_THREADS) scripts/vt_share.tcl \
+	  || { echo "FAIL: threshold share of $(LEVEL)"; exit 1; }
+
 # Sign-off
 # Both levels to GDS, the engine's views from its finished database, the
 # sign-off command on each level, and the project's own checks. Run it with -k,
 # so that one miss does not hide the others.
 .PHONY: signoff engine-gds engine-views cluster-gds signoff-engine signoff-cluster \
-  floorplan-checks scan-shift-final
+  floorplan-checks scan-shift-final level-checks
 
 engine-gds:
 	$(MAKE) -j1 -C flow engine-final
@@ -84,4 +110,9 @@ floorplan-checks: cluster-gds
 scan-shift-final: cluster-gds
 	$(MAKE) scan-shift
 
-signoff: signoff-engine signoff-cluster fourstate floorplan-checks scan-shift-final
+level-checks: cluster-gds
+	$(MAKE) flat-timing
+	$(MAKE) clock-report vt-share LEVEL=engine
+	$(MAKE) clock-report vt-share LEVEL=cluster
+
+signoff: signoff-engine signoff-cluster fourstate floorplan-checks scan-shift-final level-checks

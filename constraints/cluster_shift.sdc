@@ -47,3 +47,11 @@ set_input_delay {*}$axil -min 0 $axil_in
 set_input_delay {*}$axil -max 2500 $axil_in
 set_output_delay {*}$axil -min 0 $axil_out
 set_output_delay {*}$axil -max 2500 $axil_out
+
+# Resets
+# Both resets stay asynchronous here as in the functional mode. The path to
+# their synchronizers keeps a bound of one shift period and no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports axil_rst_n]
+set_false_path -hold -from [get_ports axil_rst_n]
