@@ -2,9 +2,10 @@ Runs
 ====
 
 One row a run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty and the
-committed functional SDC, on placement estimates with ideal clocks; hold is at FF before the clock tree. The SRAMs and the
-engine abstract have typical or placement-based views, so every timing figure here is an estimate. Overflow and DRC are
-blank until a run reaches global and detailed routing. Flow variants are folders under ``build/flow/`` (``FLOW_VARIANT``).
+committed functional SDC. Up to r1 it rests on placement estimates with ideal clocks and hold is at FF before the clock
+tree. From r3 on, routed runs give the sign-off command's figures on extracted wires. The SRAMs have a typical view
+only, so paths through them are estimates, and so is the cluster's timing wherever it rests on the engine's view.
+Overflow and DRC are blank until a run reaches global and detailed routing. Flow variants are folders under ``build/flow/`` (``FLOW_VARIANT``).
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +98,36 @@ blank until a run reaches global and detailed routing. Flow variants are folders
      -
      -
      - `mutants and Yosys part-selects <2026-12-22-mutants.rst>`_
+   * - r2
+     - 01e67e4 (before)
+     - engine
+     - detailed routing, stopped
+     - +0.1 (global route)
+     - 0
+     -
+     - 0
+     - 10 markers, stuck
+     - 4,658 hold buffers after the tree
+     - `engine clock tree and routing <2026-12-23-engine-route.rst>`_
+   * - reorder
+     - 01e67e4 (before)
+     - engine
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     - 1,487 hold buffers after the tree
+     - `engine clock tree and routing <2026-12-23-engine-route.rst>`_
+   * - r3
+     - 01e67e4
+     - engine
+     - GDS and sign-off
+     - +8.1
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 58.7%, 6,471 um2 cells
+     - `engine clock tree and routing <2026-12-23-engine-route.rst>`_
