@@ -11,7 +11,7 @@ OUT = build/signoff
 .PHONY: ci cases-check unit bench signoff-function flow-ci fourstate scan-shift flat-timing clock-report \
   vt-share
 
-ci: cases-check unit signoff-function flow-ci
+ci: cases-check unit fourstate signoff-function flow-ci
 
 # Generated cases equal a fresh run of their generator
 cases-check:
@@ -35,11 +35,11 @@ fourstate:
 scan-shift:
 	$(foreach level,$(or $(SCAN_LEVEL),engine cluster),python3 scripts/scan_shift/run.py $(level) $(SCAN_RESULTS) --odb $(or $(SCAN_ODB),6_final.odb) &&) true
 
-# Lock, design, bench and mutants at both levels
+# Lock, design, bench, coverage and mutants at both levels
 signoff-function:
-	signoff run signoff/engine.toml --only lock,design,bench,mutants \
+	signoff run signoff/engine.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out $(OUT)/ci-engine
-	signoff run signoff/cluster.toml --only lock,design,bench,mutants \
+	signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out $(OUT)/ci-cluster
 
 # The physical flow in one chain, since its stages share a build folder: the engine through global

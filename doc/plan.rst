@@ -343,6 +343,28 @@ mirrored about the x axis, so both face the 10 um spine between them. Wells, AXI
 the west edge over its middle 120 um, and calls leave on the east edge. Engines route M1 to M5 and the top M1 to M7, with
 power on M8 and M9.
 
+RTL freeze and outlines
+-----------------------
+
+The RTL is frozen at commit 21498f3, the last change to ``rtl/``. That change registers the cluster's counter events
+ahead of their clock gates, because ``m_axis_call_tready`` reached a gate enable through 250 ps of wire and missed setup
+by 47.6 ps after the cluster's clock tree. Later fixes go into constraints, scripts and the stepping ECO.
+
+The engine is 110 um wide in the flow. Its first routed run (r3) has 6,471.5 um2 of standard cells, which is 58.7% of
+the core less the macros. At the 56% of the requirements the outlines become:
+
+=========================================  ==================================================
+step                                       value
+=========================================  ==================================================
+core less macros, 6,471.5 / 0.56           11,556 um2
+core, plus 3,180.1 um2 of macros           14,736 um2
+core width, over a core height of 129.6    113.71 um
+engine die width, plus 2 x 0.216 um inset  114.14 um, 114.144 um on the 48 nm M5 pitch
+engine die area, 114.144 x 130             14,838.7 um2
+cluster die width, 4 x 114.144 + 30        486.576 um
+cluster die area, 486.576 x 270            131,375.5 um2
+=========================================  ==================================================
+
 Power
 -----
 

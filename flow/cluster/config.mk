@@ -40,12 +40,17 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/layer_rc.tcl
+export FASTROUTE_TCL = $(CLUSTER_FLOW)/fastroute.tcl
 
 # Placement
+# The spine is 35 rows between engines that block M1 to M5, and at 0.60 the
+# placer packed it to about 78% and global routing could not remove the
+# overflow there. At 0.45 more of the logic moves into the channels beside the
+# spine crossings.
 # With the default grid of 512 by 512 bins (0.76 by 0.53 um) the placer
 # diverged (GPL-0305) in the narrow rows beside the engines. Coarser bins
 # converge.
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.45
 export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 128
 # Repair puts buffers on long wires wherever the route runs, over the engines
 # too, up to 65 um from the nearest row. The detailed placer may move cells

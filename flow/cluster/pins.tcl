@@ -11,15 +11,23 @@ set middle [expr {[ord::dbu_to_microns [$die yMax]] / 2.0}]
 set span_low [expr {$middle - 60}]
 set span_high [expr {$middle + 60}]
 
-# Supply shapes on M6 near either edge, widened by the spacing rule
+# Supply shapes on M6 near either edge, and the M8 straps, widened by the
+# spacing rule. Under every M8 strap the via stacks down to the M5 straps block
+# M6 every 5.4 um, so a pin there could not run east on M6.
 set clearance [expr {[ord::dbu_to_microns [$layer getSpacing]] + [ord::dbu_to_microns [$layer getWidth]] / 2.0}]
+set grid_layer [[ord::get_db_tech] findLayer M8]
 set taken {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} continue
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box getTechLayer] ne $layer} continue
-      if {[ord::dbu_to_microns [$box xMin]] > 1 && [ord::dbu_to_microns [$box xMax]] < $die_width - 1} continue
+      if {[$box getTechLayer] eq $grid_layer} {
+        if {[$box getDX] < [$box getDY]} continue
+      } elseif {[$box getTechLayer] eq $layer} {
+        if {[ord::dbu_to_microns [$box xMin]] > 1 && [ord::dbu_to_microns [$box xMax]] < $die_width - 1} continue
+      } else {
+        continue
+      }
       lappend taken [list [expr {[ord::dbu_to_microns [$box yMin]] - $clearance}] \
         [expr {[ord::dbu_to_microns [$box yMax]] + $clearance}]]
     }

@@ -152,6 +152,18 @@ source $::env(FLOW_LIB)/free_scan_enable.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Hold margin at the partitions' outputs
+# Flat timing of both netlists put an engine's earliest output change about
+# 20 ps before its timing view does, so the flow takes 15% off the early arcs
+# of the hardened blocks' views. Sign-off reads the views as they are.
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+      set_timing_derate -early -data -cell_delay 0.85 [get_lib_cells */[$master getName]]
+    }
+  }
+}
+
 flow_balance_clocks
 
 repair_timing_helper
