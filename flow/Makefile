@@ -21,7 +21,8 @@ stale = STALE_VALUES='$(foreach v,$(2),$(v)=$($(v)))' $(FLOW_DIR)/lib/stale.sh $
 SYNTH_SETTINGS = RTL_DIR ASAP7_USE_VT
 FLOORPLAN_SETTINGS = ENGINE_WIDTH PLACE_DENSITY
 CTS_SETTINGS =
-CTS_FILES = $(addprefix $(FLOW_DIR)/lib/,backend.mk pre_cts.tcl post_cts.tcl scan_reorder.tcl free_scan_enable.tcl)
+CTS_FILES = $(addprefix $(FLOW_DIR)/lib/,backend.mk pre_cts.tcl post_cts.tcl scan_reorder.tcl free_scan_enable.tcl \
+  pre_global_route.tcl)
 
 .PHONY: engine-stale engine-synth engine-floorplan engine-global-place engine-place \
   engine-check engine-ci engine-ci-checks engine-report engine-abstract \
@@ -38,7 +39,7 @@ engine-stale:
 	@$(call stale,engine) 2_2_floorplan_macro.odb $(FLOW_DIR)/engine/macros.tcl
 	@$(call stale,engine) 2_4_floorplan_pdn.odb $(FLOW_DIR)/engine/pdn.tcl $(FLOW_DIR)/engine/pins.tcl
 	@$(call stale,engine) 3_5_place_dp.odb $(FLOW_DIR)/lib/post_detail_place.tcl
-	@$(call stale,engine) 3_3_place_gp.odb $(FLOW_DIR)/lib/post_global_place.tcl \
+	@$(call stale,engine) 3_3_place_gp.odb $(FLOW_DIR)/lib/post_global_place.tcl $(FLOW_DIR)/lib/drop_partial_blockages.tcl \
 	  $(FLOW_DIR)/lib/scan.tcl $(FLOW_DIR)/lib/parasitics.tcl
 	@$(call stale,engine,$(CTS_SETTINGS)) 4_1_cts.odb $(CTS_FILES) $(REPO_ROOT)/constraints/engine_func.sdc
 
@@ -110,7 +111,7 @@ cluster-inputs:
 	@$(call stale,cluster) 2_2_floorplan_macro.odb $(FLOW_DIR)/cluster/macros.tcl
 	@$(call stale,cluster) 2_4_floorplan_pdn.odb $(FLOW_DIR)/cluster/pdn.tcl $(FLOW_DIR)/cluster/pins.tcl
 	@$(call stale,cluster) 3_5_place_dp.odb $(FLOW_DIR)/lib/post_detail_place.tcl
-	@$(call stale,cluster) 3_3_place_gp.odb $(FLOW_DIR)/cluster/post_global_place.tcl \
+	@$(call stale,cluster) 3_3_place_gp.odb $(FLOW_DIR)/cluster/post_global_place.tcl $(FLOW_DIR)/lib/drop_partial_blockages.tcl \
 	  $(FLOW_DIR)/lib/scan.tcl $(FLOW_DIR)/lib/parasitics.tcl
 	@$(call stale,cluster,$(CTS_SETTINGS)) 4_1_cts.odb $(CTS_FILES) $(REPO_ROOT)/constraints/cluster_func.sdc \
 	  $(wildcard $(ENGINE_VIEWS))

@@ -32,6 +32,7 @@ CLUSTER_HEIGHT := $(shell awk 'BEGIN { print 2 * $(ENGINE_HEIGHT) + 10 }')
 export DIE_AREA = 0 0 $(CLUSTER_WIDTH) $(CLUSTER_HEIGHT)
 export CORE_AREA = 0.216 0.27 $(shell awk 'BEGIN { print $(CLUSTER_WIDTH) - 0.216, $(CLUSTER_HEIGHT) - 0.27 }')
 export MACRO_PLACEMENT_TCL = $(CLUSTER_FLOW)/macros.tcl
+export WEST_SPINE_DENSITY = 30
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.5
 export PDN_TCL = $(CLUSTER_FLOW)/pdn.tcl

@@ -52,3 +52,17 @@ foreach name $engines {
   [$block findInst $name] setPlacementStatus FIRM
   incr index
 }
+
+# West end of the spine
+# About 220 signals come in from the west pins over engines 0 and 4, and the
+# links to those two engines need the same stretch of spine. With the
+# dispatcher and register file there too, global routing overflowed at the
+# spine's west end, so the spine is held at low density up to the first
+# channel. The logic then gathers in the channel, which has M2 to M5 in both
+# directions.
+set first_engine [$block findInst [lindex $engines 0]]
+set spine_low [ord::dbu_to_microns [[[$block findInst [lindex $engines 4]] getBBox] yMax]]
+set spine_high [ord::dbu_to_microns [[$first_engine getBBox] yMin]]
+set west_end [ord::dbu_to_microns [[$first_engine getBBox] xMax]]
+create_blockage -region [list $core_left $spine_low [expr {$west_end - 10}] $spine_high] \
+  -max_density $::env(WEST_SPINE_DENSITY)

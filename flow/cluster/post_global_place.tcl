@@ -76,6 +76,8 @@ dict for {port index} $domains {
   utl::info FLW 925 "Scan chain $index: [llength $flops] flops in $port."
 }
 
+source $::env(FLOW_LIB)/drop_partial_blockages.tcl
+
 # Supplies for the cells that port buffering, early repair and scan added
 global_connect
 estimate_parasitics -placement

@@ -14,3 +14,10 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
+
+# Global routing
+# A little overflow left after global routing is passed on to detailed routing,
+# which has the tracks that the layer adjustments hold back, and sign-off
+# judges the result.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -1,0 +1,63 @@
+Cluster clock tree and global routing
+=====================================
+
+The cluster was first taken through its clock tree with trial views of the engine (ctstrial), then with the routed
+engine's views (variant base, five attempts) and once with global routing allowed to pass overflow on (congest).
+
+Clock tree
+----------
+
+The trial with the placed engine's views showed three faults. The views gave the engine 941 ps of insertion delay, so the
+tree builder added 1,802 delay buffers to the spine and detailed placement failed (``DPL-0036``). With views from a
+clock-tree database of the engine (137 to 195 ps at SS) it added 49. The ``axil_clk`` tree, which has no engines to
+balance, came out 212 ps earlier than ``clk`` at FF::
+
+    [INFO FLW-0948] Clock axil_clk: mean arrival 117.2 ps against clk's 328.7 ps at fast, 0 root buffers.
+
+Every path between the register file and the dispatcher then needed hold buffers for the difference. Hold repair
+inserted 2,892 and detailed placement failed again. ``flow_balance_clocks`` in ``flow/lib/post_cts.tcl`` now puts
+buffers at the ``axil_clk`` port until its registers' mean arrival reaches that of ``clk``. That took 23 buffers and
+left 612 hold buffers::
+
+    [INFO FLW-0948] Clock axil_clk: mean arrival 327.4 ps against clk's 328.7 ps at fast, 23 root buffers.
+    [INFO RSZ-0032] Inserted 612 hold buffers.
+
+The one setup path that repair could not close after the tree ran from ``m_axis_call_tready`` through 250 ps of wire
+into the enable of a counter's clock gate, 47.6 ps short. The counter events are now registered ahead of their gates
+(``rtl/cluster/bc_event_counters.sv``, the last RTL change). The flow's scan enable also had half a period of input
+delay, which took budget from every clock gate that it reaches; it now arrives with the clock, since sign-off holds it
+constant in both modes.
+
+Global routing
+--------------
+
+With the routed engine's views, global routing could not remove its overflow, and each round ended with the router
+dropping the double-spacing rule of one more clock net and starting 30 iterations again. A separate global route of the
+same database, with the rules removed, overflow allowed and three congestion iterations, gave this::
+
+    M2  ... 88   M4 ... 179   M6 ... 860   Total overflow 1128
+
+Two kinds of gcells carried it. About 470 were in the spine, mostly at its west end between engines 0 and 4, where the
+west pins' signals, the links of those two engines, the dispatcher and the register file meet. About 530 had no
+horizontal capacity at all: over the engines, the via stacks from each M8 strap down to the engines' M5 straps block
+M6 every 5.4 um, and M2 and M4 are inside the engines' obstruction. The fixes, one at a time:
+
+=====================================================  ===============  ==========================================
+change                                                 overflow         where it went
+=====================================================  ===============  ==========================================
+none (placement density 0.60, then 0.45)               1,128            spine 469, over engines 526
+pins off the M8 bands, 15% of tracks held back         698              spine 345, over engines 307
+west end of the spine at 30% density                   405              spine 130, over engines 258
+=====================================================  ===============  ==========================================
+
+The counts are from three congestion iterations. With the full 30, the database of the second row came down to 89 and
+that of the third to 0. The
+flow now removes the clock rules before global routing (``flow/lib/pre_global_route.tcl``) and passes what overflow is
+left to detailed routing (``-allow_congestion``), which also has the tracks that the layer adjustment holds back. The
+soft blockage at the spine's west end is in ``flow/cluster/macros.tcl`` and goes after global placement.
+
+Not done
+--------
+
+We did not move the M8 straps off the spine. With a 14 um pitch that left the spine between two strap pairs, the grid
+generator added short M8 straps in the spine itself to reach the spine's M5 straps, so nothing was gained.

@@ -6,36 +6,45 @@ path queue in flops and five SRAMs. A thin spine of top logic (`bc_cluster`) han
 collects their result records and holds the AXI4-Lite register file. The specification is `doc/plan.rst`, the ports and
 registers are in `doc/interface.rst`, and the review findings and their covers are in `doc/design_review.rst`.
 
-![Placed engine, run r1](runs/pictures/engine_placed.png) ![Placed cluster, run r1](runs/pictures/cluster_placed.png)
+![Routed engine, run r3](runs/pictures/engine_routed.png) ![Placed cluster, run r1](runs/pictures/cluster_placed.png)
 
-Placed engine (110 um by 130 um) and cluster (470 um by 270 um), run r1: SRAMs and engines in blue, standard-cell density
-in green, signal pins in red. The pictures are written by `scripts/layout_picture.tcl` and `scripts/layout_picture.py`.
+Left: the routed engine of run r3 (110 um by 130 um), drawn from its GDS with M4 to M9 shown, the SRAM columns in black at
+the west and east edges (`scripts/layout_render.py`). Right: the placed cluster of run r1 (470 um by 270 um), engines in
+blue and standard-cell density in green (`scripts/layout_picture.tcl`, `scripts/layout_picture.py`).
 
-**Status: not signed off.** Both levels are placed with scan and their power grids; the clock trees, routing, GDS and the
-whole sign-off run are the next work. All timing below is from placement, with ideal clocks, estimated wires and
-typical-only SRAM views, so it is an estimate.
+**Status: not signed off.** The engine is routed to GDS and its sign-off run is OPEN: every check passes except the
+transition limit on 18 scan-enable pins and the register match against the RTL in the queue, both in `signoff/pending`.
+The cluster's routing is in progress (see the runs table). RTL is frozen at 21498f3 (doc/plan.rst, "RTL freeze and
+outlines").
 
 ## Targets and measured results
 
 | target | required | measured | run (commit) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | engine WNS +20.2 ps, TNS 0; cluster WNS +118.8 ps, TNS 0 | r1 (dd1b584) |
-| recursion word loop (DR2) | one multiply-add a cycle | slack +91.6 ps, arrival 1,015 ps | r1 engine (dd1b584) |
-| queue insertion | one a cycle | worst path into the queue +68.5 ps | r1 engine (dd1b584) |
-| AXI4-Lite clock | 2,352 ps, synchronous | in the cluster's WNS above | r1 cluster (dd1b584) |
-| scan shift mode | 100 MHz | SDCs written; shift timing not yet reported | |
-| full scan | 4 chains an engine, 18 in the cluster | 4 chains, 6,547 flops; 18 chains | r1 (dd1b584) |
-| uncertainty | 35 ps setup, 5 ps hold | in every SDC; early sign-off `sdc` passes | early, both levels |
-| port budgets | 530, 470, 1,180 ps | early sign-off `sdc` passes | early, cluster |
-| max transition | 120 ps (90 ps stepping) | 87 pins above 90 ps before repair after the tree | r1 engine (dd1b584) |
-| engine utilization | 56% | 56.1% at 110 um | r1 engine (dd1b584) |
-| channels between engines | at most 10 um | 9.856 um | r1 cluster (dd1b584) |
-| routing layers | engine M1-M5, top M1-M7, power M8-M9 | flow settings and grid held by the floorplan check | r1 (dd1b584) |
-| SLVT share | at most 25% a level | engine 12.8%, cluster 6.3% | r1 (dd1b584) |
-| static IR drop | 1% a level | not run yet | |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | engine setup WNS +8.1 ps, TNS 0 (sign-off, routed) | r3 (01e67e4) |
+| hold at SS and FF | 5 ps uncertainty | engine hold WNS +4.7 ps at FF, +10.7 ps at SS | r3 (01e67e4) |
+| AXI4-Lite clock | 2,352 ps, synchronous | cluster not routed yet | |
+| scan shift mode | 100 MHz | engine shift setup +7,041 ps, hold +4.7 ps | r3 (01e67e4) |
+| full scan | 4 chains an engine, 18 in the cluster | engine 4 chains of 1,636 and 1,637 flops, shifted through (`make scan-shift`) | r3 (01e67e4) |
+| clock tree | skew and insertion per level | engine 248 ps insertion, 34 ps register skew at SS, clock-pin slew 33 ps at TT | r3 (01e67e4) |
+| uncertainty | 35 ps setup, 5 ps hold | in every SDC; sign-off `sdc` passes | r3 (01e67e4) |
+| port budgets | 530, 470, 1,180 ps; engine 588 ps | engine port registers within 11.5 ps of the mean arrival | r3 (01e67e4) |
+| max transition | 120 ps (90 ps stepping) | engine: 18 pins up to 132.1 ps at SS (pending) | r3 (01e67e4) |
+| engine utilization | 56% | 58.7% at 110 um (6,471 um2 of cells) | r3 (01e67e4) |
+| channels between engines | at most 10 um | 9.808 um, spine 9.46 um | cluster floorplan (f3a1b80) |
+| routing layers | engine M1-M5, top M1-M7, power M8-M9 | engine routed on M2-M5, supply pins M5 | r3 (01e67e4) |
+| SLVT share | at most 25% a level | engine 12.9% of cells (`make vt-share`) | r3 (01e67e4) |
+| static IR drop | 1% a level | engine 0.50% (3.5 mV), SRAMs at Liberty's own power | r3 (01e67e4) |
+| DRC and LVS | no class beyond a stock block's | engine: 0 DRC, LVS passes | r3 (01e67e4) |
 | hold buffers after the ECO | under 8% of cell area | not reached | |
-| cycles a well (`bench_well_cycles`) | at most 36,000 | engine 33,370; cluster 26,299 | benches (3a63a78) |
-| cells | engine about 26,000, top 14,000 | engine 38,962, top 18,439 (synthesis) | r1 (dd1b584) |
+| cycles a well (`bench_well_cycles`) | at most 36,000 | engine 33,370; cluster 26,299 | benches (21498f3) |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off, both levels (da8694f) |
+| cells | engine about 26,000, top 14,000 | engine 38,957 synthesized, 43,139 placed; top 18,439 synthesized | r3 (01e67e4) |
+
+The SRAMs have a typical timing view only, so paths through them are estimates. For IR drop the sign-off command adds a
+macro's `macro_mw` to its own Liberty power. Liberty gives the five engine SRAMs 12.1 mW together in the workload run, more
+than the specification's 6.8 mW (2.0 mW for the 256x128 and 1.2 mW for each other one), so no `macro_mw` is set and the
+drop is on the high side.
 
 `WINDOW_LANES` is 4. Two lanes gives 34,480 cells against 38,962, nearer the planned 26,000, but about 65,600 cycles a
 well against the goal of 36,000 (runs/2026-12-22-engine-trial-synthesis.rst). The engine is 110 um wide instead of the
@@ -56,13 +65,20 @@ planned 90 um for the same reason.
 ```
 
 `make ci` checks that the generated cases equal a fresh run of their generator, runs the unit tests of the recursion and
-the queue, runs `signoff run --only lock,design,bench,mutants` on both levels, takes the engine through global placement
-with the flow's checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and
-the floorplan check (`scripts/check_floorplan.tcl`), and runs `signoff run --early` on the placed engine and on the
-synthesized cluster. `make bench` runs both testbenches alone (`tb/run.sh engine|cluster`).
+the queue and the four-state Icarus runs (`make fourstate`), runs `signoff run --only lock,design,bench,coverage,mutants`
+on both levels, takes the engine through global placement with the flow's checks (unconstrained endpoints, constraints
+that match nothing, illegal macros, unconnected supplies) and the floorplan check (`scripts/check_floorplan.tcl`), and
+runs `signoff run --early` on the placed engine and on the synthesized cluster. `make bench` runs both testbenches alone
+(`tb/run.sh engine|cluster`).
 
-The CI run takes about 35 minutes against the 20 aimed at: the flow chain takes 18 minutes, and the cluster's bench and
-mutant checks, which run beside it, about 30.
+A clean clone at f3a1b80 passed `.ci/run` with an empty HOME in 19 minutes 49 seconds, with a cluster flow running
+beside it. The cluster's mutant run is the longest step (about 17 minutes).
+
+`make -k signoff` rebuilds both levels from a clean checkout to GDS, writes the engine's views from its finished database,
+runs the sign-off command on each level, and runs the project's own checks: the four-state runs, the floorplan check on
+the finished databases, the scan shift simulation through every chain (`make scan-shift`), flat timing of the cluster
+with the engines' netlists and parasitics (`make flat-timing`), and the clock and threshold reports of each level
+(`make clock-report vt-share LEVEL=engine|cluster`). It takes about three hours on 8 cores and runs outside CI.
 
 ## Repository
 
@@ -80,9 +96,16 @@ mutant checks, which run beside it, about 30.
 
 ## Open items
 
-- Clock trees, routing, GDS, IR drop, DRC and LVS at both levels, and the whole sign-off run.
-- Mutants: 28 of 30 caught at each level after directed runs were added; the six survivors left change no output
-  that any input reaches (runs/2026-12-22-mutants.rst).
-- The engine abstract for the cluster comes from the placed engine (ideal clocks), and must be rewritten from the routed
-  engine before the cluster's clock tree.
-- The cells exceed the plan at both levels (see the table); the engine outline grew to 110 um and the cluster to 470 um.
+- The cluster's routing, GDS and sign-off run; flat timing across the hierarchy on routed databases. Flat timing on the
+  cluster's placed tree with the routed engine found -9.2 ps of hold at FF from an engine's call slice into the spine,
+  which the engine's timing view hides; the flow now takes 15% off the views' early arcs.
+- Engine transitions: 18 scan-enable pins up to 132.1 ps. Repair ends before detailed routing, and a repair on the
+  routed, extracted block is the next step (the stepping ECO needs the same script).
+- Engine RTL match: the sign-off command's random runs see 1,443 queue registers differ from the RTL. The cause is not
+  proved; eight RTL registers that synthesis removed have no partner in the netlist.
+- Hold at FF is +4.7 ps in the engine, just under the 5 ps margin that the stepping assumes.
+- Mutants: 28 of 30 caught at each level; the survivors change no output that any input reaches
+  (runs/2026-12-22-mutants.rst).
+- The four-state runs check `m_axis_call_tlast` and `call_last` only while their valid is high, because their register
+  slices have no reset on the data path (doc/interface.rst).
+- The cells exceed the plan at both levels (see the table).
