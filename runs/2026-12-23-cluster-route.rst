@@ -2,7 +2,8 @@ Cluster clock tree and global routing
 =====================================
 
 The cluster was first taken through its clock tree with trial views of the engine (ctstrial), then with the routed
-engine's views (variant base, five attempts) and once with global routing allowed to pass overflow on (congest).
+engine's views (r3). Runs c3 to c5 stopped in global routing, a side run (congest) tested passing overflow on, and c6
+went to GDS and sign-off.
 
 Clock tree
 ----------
@@ -55,6 +56,32 @@ that of the third to 0. The
 flow now removes the clock rules before global routing (``flow/lib/pre_global_route.tcl``) and passes what overflow is
 left to detailed routing (``-allow_congestion``), which also has the tracks that the layer adjustment holds back. The
 soft blockage at the spine's west end is in ``flow/cluster/macros.tcl`` and goes after global placement.
+
+Run c6
+------
+
+c6 (d5b2730, with the GDS merged after adding the engine's GDS to ``ADDITIONAL_GDS``) global-routed with no overflow and
+detailed-routed clean in 48 minutes::
+
+    [INFO DRT-0199]   Number of violations = 14079.  2648.  2106.  351.  96.  65.  37.  37.  2.  2.  2.  0.
+
+Reordering the spine's two chains by leaf also removed 1,793 buffers that placement had put on the old chain links.
+``signoff run signoff/cluster.toml`` on c6 found:
+
+- slack: setup -91.6 ps at SS on two endpoints, ``s_axis_well_tvalid`` to the enables of the dispatcher's buffer clock
+  gates. The tree clocks those gates about 290 ps before the registers' mean arrival, because it balances the gated
+  branches below the gates, and the enable gets only what the 530 ps input budget leaves. Hold at FF is +11.0 ps.
+- electrical: 174 pins over 120 ps at SS, worst the register file's outputs (``s_axil_rdata[13]`` at 330.8 ps). The soft
+  blockage moved the register file east, about 110 um from its pins, and repair ends before detailed routing.
+- equiv: the engines' ``scan_in`` pins differ from the synthesized netlist, because the RTL ties them low and the flow
+  joins the chains in the spine.
+- structure and crossings failed on two settings of ``signoff/cluster.toml``: ``related_clocks`` sat under ``[vars]``,
+  and the constant response bits and unused address bits were not listed. Both pass after the fix (rerun with
+  ``--only equiv,crossings,structure``).
+
+Flat timing of c6 with the engines' netlists and parasitics (``make flat-timing``): setup -57.7 ps at SS on the same two
+endpoints, hold +10.5 ps at SS and +1.7 ps at FF, and paths across the engines' pins +262.2 ps setup and +9.9 ps hold.
+The flat figures use the flow's SPEF, which leaves out via resistance, so they are a little optimistic.
 
 Not done
 --------

@@ -131,3 +131,36 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - 0
      - 58.7%, 6,471 um2 cells
      - `engine clock tree and routing <2026-12-23-engine-route.rst>`_
+   * - ctstrial
+     - 21498f3
+     - cluster
+     - clock tree
+     - -47.6
+     -
+     -
+     -
+     -
+     - 2,892 then 612 hold buffers
+     - `cluster clock tree and routing <2026-12-23-cluster-route.rst>`_
+   * - c3 to c5
+     - f3a1b80
+     - cluster
+     - global routing, stopped
+     -
+     -
+     -
+     - 1,128 / 698 gcells
+     -
+     -
+     - `cluster clock tree and routing <2026-12-23-cluster-route.rst>`_
+   * - c6
+     - d5b2730
+     - cluster
+     - GDS and sign-off
+     - -91.6
+     - -146.5
+     - see record
+     - 0
+     - 0
+     - 470 x 270 um, 31,891 cells
+     - `cluster clock tree and routing <2026-12-23-cluster-route.rst>`_

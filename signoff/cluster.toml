@@ -2,11 +2,11 @@ include = "signoff/cluster.limits.toml"
 design = "designs/cluster.json"
 patience = 4
 
-[vars]
-variant = "base"
-
 # axil_clk is divided from clk at the chip level, rising edges aligned with every second clk edge
 related_clocks = [["clk", "axil_clk"]]
+
+[vars]
+variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/cluster/$variant/1_2_yosys.v"
@@ -27,7 +27,7 @@ from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "reset pins are asynchronous outside the cluster; each passes a two-flop synchronizer in its own domain"
 
-# The engine's views come from its placed database until it is routed
+# The engine's views come from its finished database, one corner a session
 [[macro]]
 name = "bc_engine"
 lef = "build/flow/results/asap7/engine/$variant/bc_engine.lef"
@@ -55,3 +55,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the flow after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register file answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is always low"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so the two low address bits select nothing"

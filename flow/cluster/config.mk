@@ -22,6 +22,7 @@ export ADDITIONAL_LIBS = $(ENGINE_VIEWS)/bc_engine_slow.lib
 export MACRO_SLOW_LIBS = $(ENGINE_VIEWS)/bc_engine_slow.lib
 export MACRO_FAST_LIBS = $(ENGINE_VIEWS)/bc_engine_fast.lib
 export MACRO_TYPICAL_LIBS = $(ENGINE_VIEWS)/bc_engine_typical.lib
+export ADDITIONAL_GDS = $(ENGINE_VIEWS)/6_final.gds
 
 # Floorplan
 # Two rows of four engines with 10 um channels and a 10 um spine, 390 um by

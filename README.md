@@ -6,40 +6,43 @@ path queue in flops and five SRAMs. A thin spine of top logic (`bc_cluster`) han
 collects their result records and holds the AXI4-Lite register file. The specification is `doc/plan.rst`, the ports and
 registers are in `doc/interface.rst`, and the review findings and their covers are in `doc/design_review.rst`.
 
-![Routed engine, run r3](runs/pictures/engine_routed.png) ![Placed cluster, run r1](runs/pictures/cluster_placed.png)
+![Routed engine, run r3](runs/pictures/engine_routed.png) ![Routed cluster, run c6](runs/pictures/cluster_routed.png)
 
-Left: the routed engine of run r3 (110 um by 130 um), drawn from its GDS with M4 to M9 shown, the SRAM columns in black at
-the west and east edges (`scripts/layout_render.py`). Right: the placed cluster of run r1 (470 um by 270 um), engines in
-blue and standard-cell density in green (`scripts/layout_picture.tcl`, `scripts/layout_picture.py`).
+The routed engine of run r3 (110 um by 130 um) and cluster of run c6 (470 um by 270 um), drawn from their GDS with M4 to
+M9 shown (`scripts/layout_render.py`). In the engine the SRAM columns stand in black at the west and east edges. In the
+cluster the engines are outlines under the M8 and M9 grid, and the routing gathers at the spine's west end.
 
-**Status: not signed off.** The engine is routed to GDS and its sign-off run is OPEN: every check passes except the
-transition limit on 18 scan-enable pins and the register match against the RTL in the queue, both in `signoff/pending`.
-The cluster's routing is in progress (see the runs table). RTL is frozen at 21498f3 (doc/plan.rst, "RTL freeze and
-outlines").
+**Status: not signed off.** Both levels are routed to GDS and both sign-off runs are listed with their misses in
+`signoff/pending`. The engine's run is OPEN: everything passes but the transition limit on 18 scan-enable pins and the
+register match against the RTL in the queue. The cluster misses setup by 91.6 ps on two clock-gate enables behind
+`s_axis_well_tvalid`, has 174 pins over the transition limit, and fails equivalence on the engines' rewired scan inputs.
+RTL is frozen at 21498f3 (doc/plan.rst, "RTL freeze and outlines").
 
 ## Targets and measured results
 
 | target | required | measured | run (commit) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | engine setup WNS +8.1 ps, TNS 0 (sign-off, routed) | r3 (01e67e4) |
-| hold at SS and FF | 5 ps uncertainty | engine hold WNS +4.7 ps at FF, +10.7 ps at SS | r3 (01e67e4) |
-| AXI4-Lite clock | 2,352 ps, synchronous | cluster not routed yet | |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | engine setup WNS +8.1 ps, TNS 0; cluster -91.6 ps on 2 endpoints, TNS -146.5 ps (sign-off, routed) | r3 (01e67e4), c6 (d5b2730) |
+| hold at SS and FF | 5 ps uncertainty | engine hold WNS +4.7 ps at FF, +10.7 ps at SS; cluster +11.0 ps at FF | r3, c6 |
+| AXI4-Lite clock | 2,352 ps, synchronous | met; its root is delayed to `clk`'s mean arrival (21 buffers) | c6 (d5b2730) |
 | scan shift mode | 100 MHz | engine shift setup +7,041 ps, hold +4.7 ps | r3 (01e67e4) |
-| full scan | 4 chains an engine, 18 in the cluster | engine 4 chains of 1,636 and 1,637 flops, shifted through (`make scan-shift`) | r3 (01e67e4) |
+| full scan | 4 chains an engine, 18 in the cluster | engine 4 chains of 1,636 and 1,637 flops, shifted through (`make scan-shift`); cluster chains see below | r3, c6 |
 | clock tree | skew and insertion per level | engine 248 ps insertion, 34 ps register skew at SS, clock-pin slew 33 ps at TT | r3 (01e67e4) |
 | uncertainty | 35 ps setup, 5 ps hold | in every SDC; sign-off `sdc` passes | r3 (01e67e4) |
 | port budgets | 530, 470, 1,180 ps; engine 588 ps | engine port registers within 11.5 ps of the mean arrival | r3 (01e67e4) |
-| max transition | 120 ps (90 ps stepping) | engine: 18 pins up to 132.1 ps at SS (pending) | r3 (01e67e4) |
+| max transition | 120 ps (90 ps stepping) | engine 18 pins up to 132.1 ps, cluster 174 pins up to 330.8 ps at SS (pending) | r3, c6 |
 | engine utilization | 56% | 58.7% at 110 um (6,471 um2 of cells) | r3 (01e67e4) |
 | channels between engines | at most 10 um | 9.808 um, spine 9.46 um | cluster floorplan (f3a1b80) |
 | routing layers | engine M1-M5, top M1-M7, power M8-M9 | engine routed on M2-M5, supply pins M5 | r3 (01e67e4) |
 | SLVT share | at most 25% a level | engine 12.9% of cells (`make vt-share`) | r3 (01e67e4) |
 | static IR drop | 1% a level | engine 0.50% (3.5 mV), SRAMs at Liberty's own power | r3 (01e67e4) |
-| DRC and LVS | no class beyond a stock block's | engine: 0 DRC, LVS passes | r3 (01e67e4) |
+| DRC and LVS | no class beyond a stock block's | engine 0 DRC and LVS passes; cluster LVS and routing pass | r3, c6 |
 | hold buffers after the ECO | under 8% of cell area | not reached | |
 | cycles a well (`bench_well_cycles`) | at most 36,000 | engine 33,370; cluster 26,299 | benches (21498f3) |
+| flat timing across the hierarchy | met in every mode and corner | setup -57.7 ps at SS (same 2 endpoints), hold +10.5 ps SS, +1.7 ps FF; across engine pins +262.2 ps setup, +9.9 ps hold (`make flat-timing`) | c6 with r3 |
+| die areas at 56% engine utilization | for the locked goals | engine 114.144 x 130 um = 14,838.7 um2; cluster 486.576 x 270 um = 131,375.5 um2 (doc/plan.rst) | r3 (01e67e4) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off, both levels (da8694f) |
-| cells | engine about 26,000, top 14,000 | engine 38,957 synthesized, 43,139 placed; top 18,439 synthesized | r3 (01e67e4) |
+| cells | engine about 26,000, top 14,000 | engine 38,957 synthesized, 43,139 placed; top 31,891 placed | r3, c6 |
 
 The SRAMs have a typical timing view only, so paths through them are estimates. For IR drop the sign-off command adds a
 macro's `macro_mw` to its own Liberty power. Liberty gives the five engine SRAMs 12.1 mW together in the workload run, more
@@ -96,14 +99,18 @@ with the engines' netlists and parasitics (`make flat-timing`), and the clock an
 
 ## Open items
 
-- The cluster's routing, GDS and sign-off run; flat timing across the hierarchy on routed databases. Flat timing on the
-  cluster's placed tree with the routed engine found -9.2 ps of hold at FF from an engine's call slice into the spine,
-  which the engine's timing view hides; the flow now takes 15% off the views' early arcs.
-- Engine transitions: 18 scan-enable pins up to 132.1 ps. Repair ends before detailed routing, and a repair on the
-  routed, extracted block is the next step (the stepping ECO needs the same script).
+- Cluster setup: two clock-gate enables behind `s_axis_well_tvalid` miss by 91.6 ps, because the tree clocks those gates
+  about 290 ps before the registers' mean arrival. Either the gates must be clocked from the late end of the tree, or
+  the enable registered, which is an RTL change after the freeze.
+- Transitions: 18 engine pins up to 132.1 ps and 174 cluster pins up to 330.8 ps. Repair ends before detailed routing,
+  and a repair on the routed, extracted blocks is the next step (the stepping ECO needs the same script).
+- Cluster equivalence: the engines' scan inputs are tied low in the RTL and joined by the flow. Wiring the joins in the
+  RTL would remove the difference.
 - Engine RTL match: the sign-off command's random runs see 1,443 queue registers differ from the RTL. The cause is not
   proved; eight RTL registers that synthesis removed have no partner in the netlist.
 - Hold at FF is +4.7 ps in the engine, just under the 5 ps margin that the stepping assumes.
+- The flow's own extraction leaves out via resistance, so its final reports and the flat timing read a little
+  better than sign-off.
 - Mutants: 28 of 30 caught at each level; the survivors change no output that any input reaches
   (runs/2026-12-22-mutants.rst).
 - The four-state runs check `m_axis_call_tlast` and `call_last` only while their valid is high, because their register
