@@ -66,7 +66,8 @@ detailed-routed clean in 48 minutes::
     [INFO DRT-0199]   Number of violations = 14079.  2648.  2106.  351.  96.  65.  37.  37.  2.  2.  2.  0.
 
 Reordering the spine's two chains by leaf also removed 1,793 buffers that placement had put on the old chain links.
-``signoff run signoff/cluster.toml`` on c6 found:
+``signoff run signoff/cluster.toml`` on c6 gave SIGNOFF FAIL, with 18 checks passing, among them lvs, routing, macros,
+grid, placement, gatesim, bench, coverage, mutants, power and corners. It found:
 
 - slack: setup -91.6 ps at SS on two endpoints, ``s_axis_well_tvalid`` to the enables of the dispatcher's buffer clock
   gates. The tree clocks those gates about 290 ps before the registers' mean arrival, because it balances the gated
@@ -75,9 +76,21 @@ Reordering the spine's two chains by leaf also removed 1,793 buffers that placem
   blockage moved the register file east, about 110 um from its pins, and repair ends before detailed routing.
 - equiv: the engines' ``scan_in`` pins differ from the synthesized netlist, because the RTL ties them low and the flow
   joins the chains in the spine.
+- clocks: the dispatcher's gated buffer registers see 206.7 ps of clock-pin slew at TT (limit 60 ps) and stand up to
+  73.5 ps from the mean arrival at SS (limit 58.8 ps). They are the same gated branches, whose leaves the blockage
+  stretched.
+- ir: VSS drops 1.72% at ``u_engine_7`` against the 1% budget, with each engine at its own run's 21.2 mW. VDD passes.
+- rtl: 20 of 4,138 registers of the dispatcher and one call stage differ from the RTL in the random runs, and 29 RTL
+  registers have no partner. The engines' ``scan_in`` pins differ as under equiv.
+- sdc: the scan ports have no port budget for func. The functional SDC gives them 0 ps of outside delay, and a
+  ``[[timing.port]]`` entry of [0, 0] fails too, because sign-off wants a positive budget there. The engine gives its
+  scan ports the 588 ps link budget, and the cluster's SDC needs the same treatment.
+- drc: 920 markers of M6.W.2 (M6 at most 640 nm wide across) in the 254 windows checked, on the M6 pads of the via
+  stacks from the M5 straps up to the 1.6 um M8 straps. The M5-to-M8 connections need via arrays of fewer rows.
 - structure and crossings failed on two settings of ``signoff/cluster.toml``: ``related_clocks`` sat under ``[vars]``,
   and the constant response bits and unused address bits were not listed. Both pass after the fix (rerun with
-  ``--only equiv,crossings,structure``).
+  ``--only sdc,structure,crossings``). Every other failing check now has its row in ``signoff/pending``, but the
+  whole run was not repeated with the fixed configuration.
 
 Flat timing of c6 with the engines' netlists and parasitics (``make flat-timing``): setup -57.7 ps at SS on the same two
 endpoints, hold +10.5 ps at SS and +1.7 ps at FF, and paths across the engines' pins +262.2 ps setup and +9.9 ps hold.

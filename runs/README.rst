@@ -159,7 +159,7 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - GDS and sign-off
      - -91.6
      - -146.5
-     - see record
+     - +11.0
      - 0
      - 0
      - 470 x 270 um, 31,891 cells

@@ -1,19 +1,7 @@
 # Clock insertion delay, skew and clock-pin slew of a routed level at one corner
 
-proc fail {message} {
-  puts "FAIL: clock report: $message"
-  exit 1
-}
-
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    fail "$name is not set"
-  }
-  return $default
-}
+set check_name "clock report"
+source [file join [file dirname [info script]] check_setup.tcl]
 
 proc input_file {path} {
   if {![file readable $path]} {

@@ -1,19 +1,7 @@
 # Flat timing of the cluster, every engine linked from its own netlist and SPEF
 
-proc fail {message} {
-  puts "FAIL: flat timing: $message"
-  exit 1
-}
-
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    fail "$name is not set"
-  }
-  return $default
-}
+set check_name "flat timing"
+source [file join [file dirname [info script]] check_setup.tcl]
 
 proc input_file {name} {
   set path [setting $name]

@@ -1,19 +1,7 @@
 # Threshold-voltage flavours of a level's standard cells, against the SLVT bound
 
-proc fail {message} {
-  puts "FAIL: vt share: $message"
-  exit 1
-}
-
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    fail "$name is not set"
-  }
-  return $default
-}
+set check_name "vt share"
+source [file join [file dirname [info script]] check_setup.tcl]
 
 set odb [setting VT_ODB]
 set limit [setting VT_SLVT_PCT 25]

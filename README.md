@@ -15,7 +15,10 @@ cluster the engines are outlines under the M8 and M9 grid, and the routing gathe
 **Status: not signed off.** Both levels are routed to GDS and both sign-off runs are listed with their misses in
 `signoff/pending`. The engine's run is OPEN: everything passes but the transition limit on 18 scan-enable pins and the
 register match against the RTL in the queue. The cluster misses setup by 91.6 ps on two clock-gate enables behind
-`s_axis_well_tvalid`, has 174 pins over the transition limit, and fails equivalence on the engines' rewired scan inputs.
+`s_axis_well_tvalid`, has 174 pins over the transition limit, clock-pin slew and port skew misses on the same gated
+branches, 1.72% of VSS drop against 1%, and register and equivalence mismatches around the dispatcher and the engines'
+rewired scan inputs, M6 width markers at its grid's via stacks, and the scan ports' missing budget. Its whole run gave
+SIGNOFF FAIL; two configuration faults found there are fixed and rechecked, and every other failing item is pending.
 RTL is frozen at 21498f3 (doc/plan.rst, "RTL freeze and outlines").
 
 ## Targets and measured results
@@ -27,7 +30,7 @@ RTL is frozen at 21498f3 (doc/plan.rst, "RTL freeze and outlines").
 | AXI4-Lite clock | 2,352 ps, synchronous | met; its root is delayed to `clk`'s mean arrival (21 buffers) | c6 (d5b2730) |
 | scan shift mode | 100 MHz | engine shift setup +7,041 ps, hold +4.7 ps | r3 (01e67e4) |
 | full scan | 4 chains an engine, 18 in the cluster | engine 4 chains of 1,636 and 1,637 flops, shifted through (`make scan-shift`); cluster chains see below | r3, c6 |
-| clock tree | skew and insertion per level | engine 248 ps insertion, 34 ps register skew at SS, clock-pin slew 33 ps at TT | r3 (01e67e4) |
+| clock tree | skew and insertion per level | engine 248 ps insertion, 34 ps register skew at SS, clock-pin slew 33 ps at TT; cluster slew 206.7 ps at TT on 24 gated pins, port registers up to 73.5 ps from the mean | r3, c6 |
 | uncertainty | 35 ps setup, 5 ps hold | in every SDC; sign-off `sdc` passes | r3 (01e67e4) |
 | port budgets | 530, 470, 1,180 ps; engine 588 ps | engine port registers within 11.5 ps of the mean arrival | r3 (01e67e4) |
 | max transition | 120 ps (90 ps stepping) | engine 18 pins up to 132.1 ps, cluster 174 pins up to 330.8 ps at SS (pending) | r3, c6 |
@@ -35,7 +38,7 @@ RTL is frozen at 21498f3 (doc/plan.rst, "RTL freeze and outlines").
 | channels between engines | at most 10 um | 9.808 um, spine 9.46 um | cluster floorplan (f3a1b80) |
 | routing layers | engine M1-M5, top M1-M7, power M8-M9 | engine routed on M2-M5, supply pins M5 | r3 (01e67e4) |
 | SLVT share | at most 25% a level | engine 12.9% of cells (`make vt-share`) | r3 (01e67e4) |
-| static IR drop | 1% a level | engine 0.50% (3.5 mV), SRAMs at Liberty's own power | r3 (01e67e4) |
+| static IR drop | 1% a level | engine 0.50% (3.5 mV), SRAMs at Liberty's own power; cluster VSS 1.72% (12.1 mV), engines at 21.2 mW each | r3, c6 |
 | DRC and LVS | no class beyond a stock block's | engine 0 DRC and LVS passes; cluster LVS and routing pass | r3, c6 |
 | hold buffers after the ECO | under 8% of cell area | not reached | |
 | cycles a well (`bench_well_cycles`) | at most 36,000 | engine 33,370; cluster 26,299 | benches (21498f3) |
@@ -74,7 +77,7 @@ that match nothing, illegal macros, unconnected supplies) and the floorplan chec
 runs `signoff run --early` on the placed engine and on the synthesized cluster. `make bench` runs both testbenches alone
 (`tb/run.sh engine|cluster`).
 
-A clean clone at f3a1b80 passed `.ci/run` with an empty HOME in 19 minutes 49 seconds, with a cluster flow running
+A clean clone at fcb2b87 passed `.ci/run` with an empty HOME in 20 minutes 25 seconds, with the cluster's sign-off run
 beside it. The cluster's mutant run is the longest step (about 17 minutes).
 
 `make -k signoff` rebuilds both levels from a clean checkout to GDS, writes the engine's views from its finished database,
@@ -104,6 +107,11 @@ with the engines' netlists and parasitics (`make flat-timing`), and the clock an
   the enable registered, which is an RTL change after the freeze.
 - Transitions: 18 engine pins up to 132.1 ps and 174 cluster pins up to 330.8 ps. Repair ends before detailed routing,
   and a repair on the routed, extracted blocks is the next step (the stepping ECO needs the same script).
+- Cluster DRC: 920 markers of M6.W.2 on the M6 pads of the M5-to-M8 via stacks; the via arrays must shrink.
+- Cluster port budgets: the scan ports need a positive outside delay in the functional SDC, as in the engine's.
+- Cluster IR drop: VSS 1.72% against 1%, at the engines of the south-east corner. The M8 and M9 straps need more
+  metal or more supply pins.
+- Cluster clock: the dispatcher's gated branches break the 60 ps clock-pin slew and the port-register skew.
 - Cluster equivalence: the engines' scan inputs are tied low in the RTL and joined by the flow. Wiring the joins in the
   RTL would remove the difference.
 - Engine RTL match: the sign-off command's random runs see 1,443 queue registers differ from the RTL. The cause is not
