@@ -29,15 +29,15 @@ RTL is frozen at 21498f3 (doc/plan.rst, "RTL freeze and outlines").
 | hold at SS and FF | 5 ps uncertainty | engine hold WNS +4.7 ps at FF, +10.7 ps at SS; cluster +11.0 ps at FF | r3, c6 |
 | AXI4-Lite clock | 2,352 ps, synchronous | met; its root is delayed to `clk`'s mean arrival (21 buffers) | c6 (d5b2730) |
 | scan shift mode | 100 MHz | engine shift setup +7,041 ps, hold +4.7 ps | r3 (01e67e4) |
-| full scan | 4 chains an engine, 18 in the cluster | engine 4 chains of 1,636 and 1,637 flops, shifted through (`make scan-shift`); cluster chains see below | r3, c6 |
+| full scan | 4 chains an engine, 18 in the cluster | engine 4 chains of 1,636 and 1,637 flops; cluster 16 chains of 3,272 to 3,274 through the engines and 2 of 3,856 and 296; all shifted through (`make scan-shift`), synchronizers out of the chains | r3, c6 |
 | clock tree | skew and insertion per level | engine 248 ps insertion, 34 ps register skew at SS, clock-pin slew 33 ps at TT; cluster slew 206.7 ps at TT on 24 gated pins, port registers up to 73.5 ps from the mean | r3, c6 |
 | uncertainty | 35 ps setup, 5 ps hold | in every SDC; sign-off `sdc` passes | r3 (01e67e4) |
 | port budgets | 530, 470, 1,180 ps; engine 588 ps | engine port registers within 11.5 ps of the mean arrival | r3 (01e67e4) |
 | max transition | 120 ps (90 ps stepping) | engine 18 pins up to 132.1 ps, cluster 174 pins up to 330.8 ps at SS (pending) | r3, c6 |
-| engine utilization | 56% | 58.7% at 110 um (6,471 um2 of cells) | r3 (01e67e4) |
-| channels between engines | at most 10 um | 9.808 um, spine 9.46 um | cluster floorplan (f3a1b80) |
+| engine utilization | 56% | 58.7% at 110 um from sign-off's 6,471 um2 of cells; 59.2% by `scripts/check_floorplan.tcl`, taps included | r3 (01e67e4) |
+| channels between engines | at most 10 um | widest 9.856 um by `scripts/check_floorplan.tcl`, spine 9.46 um | c6 (d5b2730) |
 | routing layers | engine M1-M5, top M1-M7, power M8-M9 | engine routed on M2-M5, supply pins M5 | r3 (01e67e4) |
-| SLVT share | at most 25% a level | engine 12.9% of cells (`make vt-share`) | r3 (01e67e4) |
+| SLVT share | at most 25% a level | engine 12.9%, cluster 6.0% of cells (`make vt-share`) | r3, c6 |
 | static IR drop | 1% a level | engine 0.50% (3.5 mV), SRAMs at Liberty's own power; cluster VSS 1.72% (12.1 mV), engines at 21.2 mW each | r3, c6 |
 | DRC and LVS | no class beyond a stock block's | engine 0 DRC and LVS passes; cluster LVS and routing pass | r3, c6 |
 | hold buffers after the ECO | under 8% of cell area | not reached | |
@@ -84,7 +84,8 @@ beside it. The cluster's mutant run is the longest step (about 17 minutes).
 runs the sign-off command on each level, and runs the project's own checks: the four-state runs, the floorplan check on
 the finished databases, the scan shift simulation through every chain (`make scan-shift`), flat timing of the cluster
 with the engines' netlists and parasitics (`make flat-timing`), and the clock and threshold reports of each level
-(`make clock-report vt-share LEVEL=engine|cluster`). It takes about three hours on 8 cores and runs outside CI.
+(`make clock-report vt-share LEVEL=engine|cluster`). It takes about three hours on 8 cores and runs outside CI. It has not yet been run whole from a clean checkout: the
+figures above come from its steps run one at a time on runs r3 and c6.
 
 ## Repository
 
