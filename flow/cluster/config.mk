@@ -57,10 +57,14 @@ export FASTROUTE_TCL = $(CLUSTER_FLOW)/fastroute.tcl
 # overflow there. At 0.45 more of the logic moves into the channels beside the
 # spine crossings.
 # With the default grid of 512 by 512 bins (0.76 by 0.53 um) the placer
-# diverged (GPL-0305) in the narrow rows beside the engines. Coarser bins
-# converge.
+# diverged (GPL-0305) in the narrow rows beside the engines. At 128 bins it
+# went on after its second timing-driven pass and ended at 2.7 times the
+# wirelength (HPWL 5.6e5 um against 2.1e5 at that pass), undetected, and
+# repair then put 18,427 buffers on the long wires (run c7, whose global
+# routing overflowed). At 64 bins (7.6 by 4.2 um) it converged at 2.3e5 um,
+# with 3,428 repair buffers.
 export PLACE_DENSITY = 0.45
-export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 128
+export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 64
 # Repair puts buffers on long wires wherever the route runs, over the engines
 # too, up to 65 um from the nearest row. The detailed placer may move cells
 # that far (500 rows is 135 um).
