@@ -29,10 +29,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # both corners, on extracted wires (route_repair.tcl). Detailed routing records
 # its arguments in 5_2_route.odb, which stays unrepaired, and the repair runs
 # in the filler step, so that a change to it redoes that step alone.
-# The stage is off by default for now: in run e5 the reroute of the 740 nets
-# that repair touched stopped at 247 markers (FLW-0972), so e5 was finished
-# from its unrepaired 5_2_route.odb.
-export ROUTE_REPAIR ?= 0
+# ROUTE_REPAIR = 0 finishes from the unrepaired routing, as run e5 did.
+export ROUTE_REPAIR ?= 1
 ifeq ($(ROUTE_REPAIR),1)
 export POST_DETAIL_ROUTE_TCL = $(FLOW_LIB)/route_repair.tcl
 export PRE_FILLCELL_TCL = $(FLOW_LIB)/route_repair.tcl
@@ -40,7 +38,9 @@ endif
 export ROUTE_REPAIR_SLEW = 90
 export ROUTE_REPAIR_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTE_REPAIR_ROUNDS = 2
-export ROUTE_REPAIR_REROUTE ?= all
+# Every data net is routed again after the first round, the touched ones
+# after later rounds (route_repair_run in route_repair.tcl).
+export ROUTE_REPAIR_REROUTE ?= first
 # The routing stage drops DETAIL_PLACEMENT_ARGS, which the cluster needs for
 # buffers that repair puts over the engines.
 export ROUTE_REPAIR_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)

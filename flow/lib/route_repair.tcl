@@ -5,9 +5,10 @@ set ::route_repair_cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8
 
 # Repair targets beyond the limits, taken up by rerouting the touched nets.
 # Repair sees placement estimates of the nets that it changes, and their
-# detailed routes come out a little longer, so hold is repaired 3 ps above its
-# margin and transitions to 10% under their limit.
+# detailed routes come out a little longer, so hold and setup are repaired to
+# 3 ps above their margins and transitions to 10% under their limit.
 set ::route_repair_hold_guard 3
+set ::route_repair_setup_guard 3
 set ::route_repair_slew_guard 10
 
 set ::route_repair_script [file normalize [info script]]
@@ -329,7 +330,7 @@ proc route_repair_fix {slew_limit hold_margin eco} {
     return 0
   }
   set failed [catch {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$skip -verbose
+    repair_timing -setup -setup_margin $::route_repair_setup_guard -repair_tns 100 {*}$skip -verbose
     repair_timing -hold -hold_margin [expr {$hold_margin + $::route_repair_hold_guard}] \
       -setup_margin 0 {*}$skip -verbose
   } message options]
@@ -423,10 +424,15 @@ proc route_repair_guided {net} {
 
 # An incremental detailed_route can stop with DRT-1231 (a pin without an access
 # point) on a net that was not touched. That net loses its wire too and the
-# route runs again.
+# route runs again. The same pin stopped every reroute of the engine, so such
+# nets are kept in the database and lose their wires from the start next time.
 proc route_repair_route {nets router_args} {
   set block [ord::get_db_block]
-  foreach name $nets {
+  set property [odb::dbStringProperty_find $block route_repair_no_access]
+  if {$property eq "NULL"} {
+    set property [odb::dbStringProperty_create $block route_repair_no_access {}]
+  }
+  foreach name [concat $nets [$property getValue]] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
     if {[$net getSigType] ni {SIGNAL CLOCK RESET SCAN TIEOFF ANALOG}} continue
@@ -438,7 +444,7 @@ proc route_repair_route {nets router_args} {
       odb::dbWire_destroy $wire
     }
   }
-  utl::info FLW 967 "[llength $nets] nets touched by the repair are routed again."
+  utl::info FLW 967 "[llength $nets] nets are routed again."
 
   set log [file join $::env(LOG_DIR) route_repair_drt.log]
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
@@ -465,6 +471,9 @@ proc route_repair_route {nets router_args} {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+      }
+      if {[$net getName] ni [$property getValue]} {
+        $property setValue [concat [$property getValue] [list [$net getName]]]
       }
       utl::info FLW 969 "Pin $pin_name has no access point: net [$net getName] is routed again too."
     }
@@ -512,16 +521,41 @@ proc route_repair_write_report {file title before after markers changes instance
   puts [join $lines "\n"]
 }
 
+# Nets that a full reroute routes again. The clock nets keep their wires, so
+# that the tree stays as it was built.
+proc route_repair_data_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL RESET SCAN}} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
 # The whole repair
 # Options: -eco (the stepping restriction), -rounds (repair, route and extract
-# again while a target is missed), -reroute (touched or all nets), -spef (the extracted parasitics), -report
-# and -router_args (detailed_route arguments, the stage's by default).
+# again while a target is missed), -reroute, -spef (the extracted parasitics),
+# -report and -router_args (detailed_route arguments, the stage's by default).
+# -reroute names the nets routed again after each round: touched (the nets
+# that repair changed), all (every data net) or first (every data net after
+# the first round and the touched ones after later rounds). Rerouting the
+# touched nets alone once stopped at 247 markers on wires that the new cells
+# crowd (run e5), and a full reroute moves setup by up to 10 ps on the engine,
+# so a touched reroute that leaves markers is followed by a full one.
 proc route_repair_run {slew_limit hold_margin args} {
-  set options [dict merge [dict create -eco 0 -rounds 2 -reroute $::env(ROUTE_REPAIR_REROUTE) \
+  set reroute first
+  if {[info exists ::env(ROUTE_REPAIR_REROUTE)]} {
+    set reroute $::env(ROUTE_REPAIR_REROUTE)
+  }
+  set options [dict merge [dict create -eco 0 -rounds 2 -reroute $reroute \
     -spef [file join $::env(RESULTS_DIR) 5_3_route_repair.spef] \
     -report [file join $::env(REPORTS_DIR) 5_route_repair.rpt]] $args]
   if {![dict exists $options -router_args]} {
     dict set options -router_args [route_repair_router_args]
+  }
+  if {[dict get $options -reroute] ni {touched all first}} {
+    utl::error FLW 976 "Unknown -reroute [dict get $options -reroute]: touched, all or first."
   }
   set start [clock seconds]
   set block [ord::get_db_block]
@@ -557,19 +591,18 @@ proc route_repair_run {slew_limit hold_margin args} {
     route_repair_legalize $state
     global_route -end_incremental
     set nets [route_repair_touched_nets $state [route_repair_changes $state]]
-    # Rerouting the touched nets alone left markers on wires that the new cells
-    # crowd (247 in run e5), so by default every signal net is routed again on
-    # the updated guides, as a fresh detailed route converges.
-    if {[dict get $options -reroute] eq "all"} {
-      set nets {}
-      foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK RESET SCAN}} {
-          lappend nets [$net getName]
-        }
-      }
+    set mode [dict get $options -reroute]
+    set whole [expr {$mode eq "all" || ($mode eq "first" && $round == 1)}]
+    if {$whole} {
+      set nets [route_repair_data_nets]
     }
     route_repair_route $nets [dict get $options -router_args]
     set markers_after [drt::detailed_route_num_drvs]
+    if {$markers_after != 0 && !$whole} {
+      utl::warn FLW 975 "Rerouting the touched nets left $markers_after markers, so every data net is routed again."
+      route_repair_route [route_repair_data_nets] [dict get $options -router_args]
+      set markers_after [drt::detailed_route_num_drvs]
+    }
     if {$markers_after != 0 || ![design_is_routed]} {
       utl::error FLW 972 "Rerouting after repair round $round left $markers_after markers or unrouted nets."
     }
