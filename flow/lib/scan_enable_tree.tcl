@@ -306,6 +306,11 @@ set branches [lmap group [scan_enable_groups $leaves branch] {scan_enable_drive 
 set root [scan_enable_trunk $branches]
 scan_enable_connect $root_net $root_location [list $root]
 
+# The tree's buffers get their supplies now: global_connect skips an instance
+# that is dont_touch (ODB-0383), and in run e6 the 318 tree buffers reached
+# sign-off with their supply pins on no net.
+global_connect
+
 # Repair may not remove or resize the tree's buffers. Their nets stay free, so
 # that a copy of a clock gate made for the clock tree can join them, and
 # repair may still buffer a net that breaks a limit.
