@@ -26,3 +26,16 @@ engine,setup_slack_ns,0.006863
 engine,synth_cells,39288
 engine,timed_endpoints,27160
 engine,wire_length_um,222828
+engine_stepping,bench_well_cycles,33370
+engine_stepping,cell_area_um2,6564.18
+engine_stepping,core_area_um2,14731.6
+engine_stepping,die_area_um2,14838.7
+engine_stepping,excepted_endpoints,0
+engine_stepping,exceptions,2
+engine_stepping,hold_slack_ns,0.008081
+engine_stepping,period_ns,1.176
+engine_stepping,power_mw,21.3716
+engine_stepping,setup_slack_ns,0.006863
+engine_stepping,synth_cells,39288
+engine_stepping,timed_endpoints,27160
+engine_stepping,wire_length_um,222828
