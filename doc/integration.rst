@@ -144,7 +144,7 @@ and M7. The static IR budget of 2% of the supply on each rail is shared between 
 =========  =============  ===================================  ========
 level      share          measured                             run
 =========  =============  ===================================  ========
-engine     1%             0.50% (3.5 mV)                       r3
+engine     1%             VSS 0.58% (4.05 mV), VDD 0.47%       e7
 cluster    1%             VSS 1.72% (12.1 mV), over its share  c6
 =========  =============  ===================================  ========
 
@@ -209,14 +209,14 @@ then runs on the engine's stepping views.
      - share
      - run
    * - engine
-     - not yet run
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 43,733
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.00% (3% allows 1,311)
+     - s1 on e7 (runs/2026-12-23-stepping-engine.rst)
    * - cluster
      - not yet run
      -

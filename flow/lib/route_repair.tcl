@@ -455,7 +455,24 @@ proc route_repair_route {nets router_args} {
     set failed [catch {detailed_route {*}$router_args} message]
     utl::teeFileEnd
     if {!$failed} {
-      return
+      if {[drt::detailed_route_num_drvs] == 0 || $attempt == 4} {
+        return
+      }
+      # A few markers can outlast the router's iterations (one M6 spacing
+      # marker on the cluster, run c8): the nets that they name lose their
+      # wires and the route runs again.
+      set marker_nets [route_repair_marker_nets $router_args]
+      if {![llength $marker_nets]} {
+        return
+      }
+      foreach net $marker_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      utl::info FLW 977 "[drt::detailed_route_num_drvs] markers left: [llength $marker_nets] nets that they name are routed again."
+      continue
     }
     set handle [open $log]
     set text [read $handle]
@@ -482,6 +499,31 @@ proc route_repair_route {nets router_args} {
     }
   }
   utl::error FLW 970 "Detailed routing still stops with DRT-1231 after [expr {$attempt - 1}] attempts."
+}
+
+# Signal nets named by the markers of the router's last report (-output_drc)
+proc route_repair_marker_nets {router_args} {
+  set index [lsearch -exact $router_args -output_drc]
+  if {$index < 0} {
+    utl::error FLW 978 "The router's arguments name no -output_drc report, so its markers cannot be read."
+  }
+  set file [lindex $router_args [expr {$index + 1}]]
+  if {![file exists $file]} {
+    utl::error FLW 979 "The router's marker report $file is missing."
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL RESET SCAN}} continue
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
 # Report
