@@ -85,3 +85,62 @@ Global routing of c8 with the spacing rule on the 99 trunk nets and the new grid
     M6             1329883         79612            5.99%             0 /  0 /  0
     M7             2772469         34783            1.25%             0 /  0 /  0
     Total          5705299        514782            9.02%             0 /  0 /  0
+
+Repair after routing
+--------------------
+
+c8 ran the post-route repair of 556edd4 (the flow's default since). From its report
+(``reports/asap7/cluster/c8/5_route_repair.rpt``), 3 hours 4 minutes:
+
+=======================================  =========  =========
+figure                                   before     after
+=======================================  =========  =========
+data pins over 90 ps, SS                 1,703      26
+worst data transition, SS (ps)           193.2      176.4
+clock pins over 90 ps, SS                79         81
+worst hold slack, SS (ps)                20.9       30.3
+worst hold slack, FF (ps)                -3.9       12.3
+setup WNS, SS (ps)                       -4.3       -14.1
+router markers                           0          0
+instances disturbed                      \          1,929 (5.89% of 32,740)
+=======================================  =========  =========
+
+Round 1 (1,366 buffers, 16 hold buffers) was followed by a reroute of all 28,228 data nets, which took 21,248 markers to
+0 in about 100 minutes; one M6 spacing marker against VSS held for some 20 iterations before it cleared. Round 2 (155
+buffers, 16 hold buffers) rerouted 311 touched nets (5,117 markers to 0). Setup did not hold through the reroutes, and
+the stage ended with FLW-0973.
+
+Sign-off of c8
+--------------
+
+``signoff run signoff/cluster.toml -D variant=c8`` with the e7 engine views (``engine/c8`` links to ``engine/base``,
+e7), whose GDS the c8 merge took in. The checks that c6 failed came out as follows:
+
+=============  =====================================================================================================
+check          c8
+=============  =====================================================================================================
+equiv, rtl     pass (the scan joins and single-write registers of a546fb9)
+sdc            pass (200 ps scan-port budgets)
+ir             pass: VDD 0.52% (3.65 mV), VSS 0.50% (3.53 mV), against c6's 1.72%
+slack          -8.05 ps at SS on 2 of 9,216 endpoints (``s_axis_well_tdata[59]`` to ``u_dispatcher.beat[59]``); output
+               setup -17.9 ps on 4 of 124 (``scan_out[13]`` in func)
+electrical     59 pins over 120 ps at SS, worst 291.5 ps at ``clkbuf_leaf_70_clk_regs/A``
+clocks         clock-pin slew 106.1 ps at TT on 7 of 4,310 pins; 5 of 292 port registers up to 96.8 ps from the mean
+drc            pass; levels passes with the e7 engine
+=============  =====================================================================================================
+
+The worst transitions sit on one net of the tree: ``clkbuf_4_13__f_clk_regs`` at (363.0, 79.1) drives 16 leaf buffers
+of the channel between columns 2 and 3 from y = 134.7 to 191.2 um, so its far end is 112 um away. The clock slew and the
+port-register offsets come from the leaves below it. The tree builder made that net; the post-route repair keeps every
+clock net as the tree built it.
+
+A second finish of c8's unrepaired routing (flow variant ``c8n``, ``ROUTE_REPAIR = 0``) was built to GDS as a fallback
+and its sign-off run was stopped unfinished in favour of c8's.
+
+The run's verdict was::
+
+    SIGNOFF FAIL cluster (not signed off): 20 passed; failed: equiv, rtl, ir, drc, sdc, levels, record; open: slack, clocks, electrical
+
+``equiv``, ``rtl``, ``ir``, ``drc``, ``sdc`` and ``levels`` failed only because their pending rows no longer had
+anything to hold; the rows are gone. ``record`` compares with c6's figures (die 470 x 270 um); the cluster has not been
+re-recorded, since its sign-off still misses. Hold was +12.3 ps, power 179.3 mW at TT on the workload run.

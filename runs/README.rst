@@ -197,3 +197,58 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      -
      - 486.576 x 270 um
      - `cluster with the fixes for c6 <2026-12-23-cluster-c7.rst>`_
+   * - e6
+     - 556edd4
+     - engine
+     - GDS and sign-off
+     - +0.45
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 6,559.5 um2 cells
+     - `engine with the post-route repair <2026-12-23-engine-e6.rst>`_
+   * - gp1, gp2, gp3, gpa to gpe
+     - 4b6670a
+     - cluster
+     - global placement trials
+     -
+     -
+     -
+     -
+     -
+     - HPWL 2.29e5 to 5.60e5 um
+     - `cluster overflow cause <2026-12-23-cluster-c8.rst>`_
+   * - e7
+     - ab8816d
+     - engine
+     - GDS and SIGNOFF PASS
+     - +6.86
+     - 0
+     - +13.08
+     - 0
+     - 0
+     - 6,564.2 um2 cells, 57.3% of core less SRAMs
+     - `engine signed off <2026-12-23-engine-e7.rst>`_
+   * - s1
+     - ab8816d
+     - engine stepping
+     - ECO and SIGNOFF PASS
+     - +6.86
+     - 0
+     - +8.08 (10 ps uncertainty)
+     - 0
+     - 0
+     - 0 instances disturbed
+     - `engine stepping <2026-12-23-stepping-engine.rst>`_
+   * - c8
+     - 4b6670a
+     - cluster
+     - GDS and sign-off
+     - -8.05 (-17.9 on scan outputs)
+     - -10.1
+     - +12.3
+     - 0
+     - 0
+     - 486.576 x 270 um
+     - `cluster overflow cause <2026-12-23-cluster-c8.rst>`_
