@@ -77,17 +77,29 @@ export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/post_global_place.tcl
 # level-4 net with 291.5 ps at 16 leaf buffers of a channel.
 export CTS_BRANCH_SLEW = 60
 
+# Leaves whose registers arrive more than 25 ps after the clock's mean get a
+# feed of their own, with a tree buffer at most every 50 um (clock_late_branches
+# in clock_gates.tcl). Run c9n had registers at the spine's west end up to
+# 104.3 ps after the mean, against 58.8 ps for port registers; the same repair
+# on c9n's tree left every register within 43.4 ps at SS and 30.9 ps at FF, by
+# placement estimates.
+export CTS_LATE_LIMIT = 25
+export CTS_LATE_HOP = 50
+
 # Setup is repaired to 10 ps after the tree and after global routing: c8 had
 # +0.06 ps after global routing and -4.3 ps once detailed-routed and extracted.
 export SETUP_SLACK_MARGIN = 10
 
 # Repair after routing
-# The cluster reroutes only the nets that repair touched. Its full reroute of
-# all 28,228 data nets after the first round took 100 minutes and moved setup
-# from -4.3 to -14.1 ps (run c8), while the second round's reroute of 311
-# touched nets went from 5,117 markers to none. A touched reroute that leaves
-# markers is still followed by a full one (route_repair.tcl).
-export ROUTE_REPAIR_REROUTE = touched
+# Every round reroutes all data nets. A reroute of the touched nets alone
+# (about 2,500) is no shorter here: the router's iterations sweep the whole
+# cluster, 17 to 20 minutes each, from about as many markers as a full
+# reroute. In runs c9 and c10 it stopped with DRT-1231 on untouched scan pins
+# in its second or third iteration (c9 three times, c10 once), and c10's ended
+# with 2,193 markers. c8's full reroute after the first round took 100 minutes
+# and moved setup from -4.3 to -14.1 ps, so the tree and global routing now
+# repair setup to a 10 ps margin.
+export ROUTE_REPAIR_REROUTE = all
 
 # Scan
 # The planned scan-enable tree (scan_enable_tree.tcl) estimated 105 ps on a

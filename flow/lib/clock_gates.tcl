@@ -353,6 +353,331 @@ proc clock_branches_split {slew_limit} {
   return $added
 }
 
+# Late branches of the main clock on a feed of their own, after the tree
+#
+# The engines leave the tree builder only the cluster's channels and spine for
+# its buffers. It stacks every level of its H-tree in the middle channel, and
+# the leaves at the spine's ends hang on repeated wires of up to 230 um from a
+# level-4 buffer there: in run c9n the registers at the west end, beside the
+# ports, came up to 104 ps after the clock's mean arrival, against the port
+# registers' limit of 5% of the period (58.8 ps). Each leaf buffer of the free
+# tree whose registers' mean arrival at the slow corner lies more than LIMIT
+# after the clock's mean is fed again. Such leaves are grouped, with gaps of
+# at most CTS_CLUSTER_DIAMETER, and each group gets a chain of tree buffers,
+# at most CTS_LATE_HOP apart along the channel and then the spine, from the
+# ancestor net on its path whose arrival leaves time for the chain, and up to
+# the tree's root net below the port. Buffers left without loads are removed.
+# Groups that then come early get delay buffers at the head of their chain,
+# one a round. Returns the buffers added.
+proc clock_late_leaves {clock limit} {
+  # A negative limit lists the leaves that come earlier than it instead
+  set block [ord::get_db_block]
+  set name [get_name [get_clocks $clock]]
+  lassign [::clock_arrival::measure $clock] - pins means
+  set mean [expr {[dict get $means slow] * 1e12}]
+  set leaves {}
+  dict for {pin corners} $pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || ![clock_register $inst]} continue
+    set full [get_full_name $pin]
+    set net [[$inst findITerm [string range $full [expr {[string last / $full] + 1}] end]] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    if {![flow_free_clock_net $input]} continue
+    dict lappend leaves [$driver getName] [expr {[dict get $corners slow] * 1e12}]
+  }
+  set late {}
+  dict for {driver values} $leaves {
+    set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
+    if {$limit > 0 ? $offset > $limit : $offset < $limit} {
+      set inst [$block findInst $driver]
+      set pin [$inst findITerm A]
+      lassign [$pin getAvgXY] found x y
+      lappend late [list $pin $x $y $offset]
+    }
+  }
+  return [list $mean $late]
+}
+
+# Ancestors of a clock net up to the port: lists of net, driver and the
+# driver's output arrival at the slow corner
+proc clock_ancestors {net} {
+  set chain {}
+  for {set level 0} {$level < 64} {incr level} {
+    if {[llength [$net getBTerms]]} break
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    set inst [$driver getInst]
+    set pin [get_pins "[$inst getName]/[[$driver getMTerm] getName]"]
+    lappend chain [list $net $inst [get_property $pin arrival_max_rise]]
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Leaves in groups no wider than the distance, from west to east
+proc clock_late_subgroups {leaves distance} {
+  set groups {}
+  set group {}
+  foreach leaf [lsort -real -index 1 $leaves] {
+    lassign $leaf - x y
+    set box [list $x $y $x $y]
+    if {[llength $group]} {
+      lassign $group_box x0 y0 x1 y1
+      set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+      lassign $box x0 y0 x1 y1
+      if {($x1 - $x0) + ($y1 - $y0) > $distance} {
+        lappend groups $group
+        set group {}
+        set box [list $x $y $x $y]
+      }
+    }
+    lappend group $leaf
+    set group_box $box
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  return $groups
+}
+
+# A chain of tree buffers from a net to a point, at most one hop apart, along
+# the driver's channel to the spine's height and then along the spine.
+# Returns the chain's head and its last net.
+proc clock_late_chain {net from_x from_y to_x to_y hops master} {
+  set block [ord::get_db_block]
+  set spine_y [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+  set corner_y [expr {abs($to_y - $spine_y) < abs($from_y - $spine_y) ? $to_y : $from_y}]
+  set length [expr {abs($corner_y - $from_y) + abs($to_x - $from_x)}]
+  set head ""
+  for {set index 1} {$index <= $hops} {incr index} {
+    set along [expr {$length * $index / double($hops)}]
+    if {$along <= abs($corner_y - $from_y)} {
+      set site_x $from_x
+      set site_y [expr {round($from_y + ($corner_y > $from_y ? $along : -$along))}]
+    } else {
+      set rest [expr {$along - abs($corner_y - $from_y)}]
+      set site_x [expr {round($from_x + ($to_x > $from_x ? $rest : -$rest))}]
+      set site_y $corner_y
+    }
+    if {$index == $hops} {
+      set site_x $to_x
+      set site_y $to_y
+    }
+    set count [clock_late_index]
+    set buffer [odb::dbInst_create $block $master "clock_late_$count"]
+    set out [odb::dbNet_create $block "clock_late_net_$count"]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation $site_x $site_y
+    $buffer setPlacementStatus PLACED
+    if {$head eq ""} {
+      set head $buffer
+    }
+    set net $out
+    incr ::clock_late_added
+  }
+  return [list $head $net]
+}
+
+# The next free index for the late-leaf buffers and nets
+proc clock_late_index {} {
+  set block [ord::get_db_block]
+  while {[$block findInst "clock_late_$::clock_late_added"] ne "NULL"
+         || [$block findNet "clock_late_net_$::clock_late_added"] ne "NULL"} {
+    incr ::clock_late_added
+  }
+  return $::clock_late_added
+}
+
+# Leaves whose registers come more than the limit before the mean get a tree
+# buffer at their input, one a round (run c15's tree, once its late leaves
+# were fed again, had 15 leaves 41 to 51 ps early at SS).
+proc clock_early_leaves {clock limit master} {
+  set block [ord::get_db_block]
+  set padded 0
+  for {set round 0} {$round < 10} {incr round} {
+    lassign [clock_late_leaves $clock [expr {-$limit}]] mean early
+    if {![llength $early]} break
+    foreach leaf $early {
+      set input [lindex $leaf 0]
+      set leaf_inst [$input getInst]
+      set count [clock_late_index]
+      set buffer [odb::dbInst_create $block $master "clock_late_$count"]
+      set net [odb::dbNet_create $block "clock_late_net_$count"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$input getNet]
+      [$buffer findITerm Y] connect $net
+      $input disconnect
+      $input connect $net
+      lassign [$leaf_inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr ::clock_late_added
+      incr padded
+    }
+    global_connect
+    estimate_parasitics -placement
+  }
+  utl::info FLW 984 "Clock tree: $padded buffers at the inputs of leaves more than $limit ps early."
+}
+
+proc clock_late_branches {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set distance [expr {round($::env(CTS_CLUSTER_DIAMETER) * $dbu)}]
+  set hop [expr {round($::env(CTS_LATE_HOP) * $dbu)}]
+  # Delay of a 40 um hop along the spine at the slow corner, from a trial on
+  # run c9n's tree
+  set hop_delay 32.0
+  set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+  set clock [lindex [all_clocks] 0]
+  if {![info exists ::clock_late_added]} {
+    set ::clock_late_added 0
+  }
+  set added_before $::clock_late_added
+  estimate_parasitics -placement
+  lassign [clock_late_leaves $clock $limit] mean late
+  if {![llength $late]} {
+    utl::info FLW 981 "Clock tree: no leaf more than $limit ps after the mean arrival."
+    clock_early_leaves $clock $limit $master
+    return 0
+  }
+  set chains {}
+  foreach group [clock_groups $late $distance] {
+    # The leaves' inputs must gain their lateness: the earliest such arrival
+    set target ""
+    set offset 0
+    foreach leaf $group {
+      lassign $leaf iterm - - leaf_offset
+      set arrival [get_property [get_pins "[[$iterm getInst] getName]/A"] arrival_max_rise]
+      set need [expr {$arrival - $leaf_offset}]
+      set target [expr {$target eq "" ? $need : min($target, $need)}]
+      set offset [expr {max($offset, $leaf_offset)}]
+    }
+    set subgroups [clock_late_subgroups $group $distance]
+    # The latest ancestor that leaves time for a trunk to the nearest
+    # subgroup and a branch to the farthest; else the earliest one
+    set feed ""
+    foreach ancestor [clock_ancestors [[lindex $group 0 0] getNet]] {
+      lassign $ancestor net inst arrival
+      lassign [$inst getLocation] x y
+      set nearest ""
+      foreach subgroup $subgroups {
+        lassign [clock_group_center $subgroup] center_x center_y
+        set length [expr {abs($x - $center_x) + abs($y - $center_y)}]
+        if {$nearest eq "" || $length < [lindex $nearest 0]} {
+          set nearest [list $length $center_x $center_y]
+        }
+      }
+      lassign $nearest length end_x end_y
+      set branch 0
+      foreach subgroup $subgroups {
+        lassign [clock_group_center $subgroup] center_x center_y
+        set branch [expr {max($branch, abs($end_x - $center_x) + abs($end_y - $center_y))}]
+      }
+      set trunk_hops [expr {max(1, int(ceil(double($length) / $hop)))}]
+      set branch_hops [expr {max(1, int(ceil(double($branch) / $hop)))}]
+      set feed [list $net $x $y $end_x $end_y $trunk_hops $arrival]
+      if {$arrival + $hop_delay * ($trunk_hops + $branch_hops) <= $target} break
+    }
+    if {$feed eq ""} continue
+    lassign $feed feed_net x y end_x end_y trunk_hops feed_arrival
+    lassign [clock_late_chain $feed_net $x $y $end_x $end_y $trunk_hops $master] - trunk_net
+    foreach subgroup $subgroups {
+      lassign [clock_group_center $subgroup] center_x center_y
+      set length [expr {abs($end_x - $center_x) + abs($end_y - $center_y)}]
+      set hops [expr {max(1, int(ceil(double($length) / $hop)))}]
+      lassign [clock_late_chain $trunk_net $end_x $end_y $center_x $center_y $hops $master] head net
+      set leaves {}
+      foreach leaf $subgroup {
+        set iterm [lindex $leaf 0]
+        $iterm disconnect
+        $iterm connect $net
+        lappend leaves $iterm
+      }
+      lappend chains [list $head $leaves]
+    }
+    utl::info FLW 982 [format "Clock tree: %d leaves up to %.1f ps late, in %d groups near (%.1f, %.1f) um, fed from %s (%.1f ps)." \
+      [llength $group] $offset [llength $subgroups] [expr {$end_x / double($dbu)}] [expr {$end_y / double($dbu)}] \
+      [$feed_net getName] $feed_arrival]
+  }
+  # Buffers whose loads have all moved
+  set removed 0
+  for {set changed 1} {$changed} {} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      set out [$inst findITerm Y]
+      set net [$out getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set changed 1
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+  # Groups that came early get delay at the head of their chain
+  for {set round 0} {$round < 20} {incr round} {
+    lassign [::clock_arrival::measure $clock] - pins means
+    set mean [expr {[dict get $means slow] * 1e12}]
+    set padded 0
+    foreach chain $chains {
+      lassign $chain head leaves
+      set values {}
+      foreach iterm $leaves {
+        foreach load [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+          set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+          if {![$load isInputSignal] || ![clock_register [$load getInst]]} continue
+          lappend values [get_property $pin arrival_max_rise]
+        }
+      }
+      if {![llength $values]} continue
+      set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
+      if {$offset >= -8} continue
+      set input [$head findITerm A]
+      set feed [$input getNet]
+      set count [clock_late_index]
+      set buffer [odb::dbInst_create $block $master "clock_late_$count"]
+      set net [odb::dbNet_create $block "clock_late_net_$count"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $input disconnect
+      $input connect $net
+      lassign [$head getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr ::clock_late_added
+      incr padded
+    }
+    if {!$padded} break
+    global_connect
+    estimate_parasitics -placement
+  }
+  clock_early_leaves $clock $limit $master
+  lassign [clock_late_leaves $clock $limit] mean late
+  utl::info FLW 983 [format "Clock tree: %d buffers added and %d removed for late leaves; %d leaves still more than %s ps late." \
+    [expr {$::clock_late_added - $added_before}] $removed [llength $late] $limit]
+  return [llength $late]
+}
+
 # The tree builder moves every gate that is not fixed to the middle of its
 # sinks' bounding box, which can lie inside an engine. Fixed gates keep the
 # places found here, and are freed again after the tree (post_cts.tcl).

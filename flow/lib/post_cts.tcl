@@ -176,6 +176,15 @@ if {[info exists ::env(CTS_BRANCH_SLEW)] && $::env(CTS_BRANCH_SLEW) ne ""} {
   clock_branches_split $::env(CTS_BRANCH_SLEW)
 }
 
+# Late leaves of the main clock on a feed of their own (clock_gates.tcl),
+# where a level sets CTS_LATE_LIMIT, in up to three passes, since the mean
+# moves with each
+if {[info exists ::env(CTS_LATE_LIMIT)] && $::env(CTS_LATE_LIMIT) ne ""} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    if {![clock_late_branches $::env(CTS_LATE_LIMIT)]} break
+  }
+}
+
 # Gated registers, then other clocks, on the main clock's arrival
 clock_gates_balance
 flow_balance_clocks
