@@ -363,12 +363,13 @@ proc clock_branches_split {slew_limit} {
 # registers' limit of 5% of the period (58.8 ps). Each leaf buffer of the free
 # tree whose registers' mean arrival at the slow corner lies more than LIMIT
 # after the clock's mean is fed again. Such leaves are grouped, with gaps of
-# at most CTS_CLUSTER_DIAMETER, and each group gets a chain of tree buffers,
-# at most CTS_LATE_HOP apart along the channel and then the spine, from the
-# ancestor net on its path whose arrival leaves time for the chain, and up to
-# the tree's root net below the port. Buffers left without loads are removed.
-# Groups that then come early get delay buffers at the head of their chain,
-# one a round. Returns the buffers added.
+# at most CTS_CLUSTER_DIAMETER, and split into subgroups no wider than that.
+# Each group gets one trunk of tree buffers, at most CTS_LATE_HOP apart along
+# the feed's channel and then the spine, from the ancestor net on its path
+# whose arrival leaves time for it, and each subgroup a buffer of its own fed
+# from the trunk buffer nearest it. Buffers left without loads are removed.
+# Subgroups that then come early get delay buffers at their head, one a round,
+# and leaves more than LIMIT early a buffer at their input.
 proc clock_late_leaves {clock limit} {
   # A negative limit lists the leaves that come earlier than it instead
   set block [ord::get_db_block]
@@ -454,13 +455,14 @@ proc clock_late_subgroups {leaves distance} {
 
 # A chain of tree buffers from a net to a point, at most one hop apart, along
 # the driver's channel to the spine's height and then along the spine.
-# Returns the chain's head and its last net.
+# Returns the chain's head, its last net and each buffer's net and place.
 proc clock_late_chain {net from_x from_y to_x to_y hops master} {
   set block [ord::get_db_block]
   set spine_y [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
   set corner_y [expr {abs($to_y - $spine_y) < abs($from_y - $spine_y) ? $to_y : $from_y}]
   set length [expr {abs($corner_y - $from_y) + abs($to_x - $from_x)}]
   set head ""
+  set taps {}
   for {set index 1} {$index <= $hops} {incr index} {
     set along [expr {$length * $index / double($hops)}]
     if {$along <= abs($corner_y - $from_y)} {
@@ -486,10 +488,11 @@ proc clock_late_chain {net from_x from_y to_x to_y hops master} {
     if {$head eq ""} {
       set head $buffer
     }
+    lappend taps [list $out $site_x $site_y]
     set net $out
     incr ::clock_late_added
   }
-  return [list $head $net]
+  return [list $head $net $taps]
 }
 
 # The next free index for the late-leaf buffers and nets
@@ -568,39 +571,45 @@ proc clock_late_branches {limit} {
       set offset [expr {max($offset, $leaf_offset)}]
     }
     set subgroups [clock_late_subgroups $group $distance]
-    # The latest ancestor that leaves time for a trunk to the nearest
-    # subgroup and a branch to the farthest; else the earliest one
+    # One trunk runs to the farthest subgroup, and each subgroup hangs on the
+    # trunk buffer nearest it by a buffer of its own, so that the spine carries
+    # one clock wire for the group (parallel branches to each subgroup, run
+    # c15, took the spine's last horizontal tracks, and global routing ended
+    # with overflow). The latest ancestor that leaves time for the trunk and a
+    # branch is the feed; else the earliest one.
     set feed ""
     foreach ancestor [clock_ancestors [[lindex $group 0 0] getNet]] {
       lassign $ancestor net inst arrival
       lassign [$inst getLocation] x y
-      set nearest ""
+      set farthest ""
       foreach subgroup $subgroups {
         lassign [clock_group_center $subgroup] center_x center_y
         set length [expr {abs($x - $center_x) + abs($y - $center_y)}]
-        if {$nearest eq "" || $length < [lindex $nearest 0]} {
-          set nearest [list $length $center_x $center_y]
+        if {$farthest eq "" || $length > [lindex $farthest 0]} {
+          set farthest [list $length $center_x $center_y]
         }
       }
-      lassign $nearest length end_x end_y
-      set branch 0
-      foreach subgroup $subgroups {
-        lassign [clock_group_center $subgroup] center_x center_y
-        set branch [expr {max($branch, abs($end_x - $center_x) + abs($end_y - $center_y))}]
-      }
+      lassign $farthest length end_x end_y
       set trunk_hops [expr {max(1, int(ceil(double($length) / $hop)))}]
-      set branch_hops [expr {max(1, int(ceil(double($branch) / $hop)))}]
       set feed [list $net $x $y $end_x $end_y $trunk_hops $arrival]
-      if {$arrival + $hop_delay * ($trunk_hops + $branch_hops) <= $target} break
+      if {$arrival + $hop_delay * ($trunk_hops + 1) <= $target} break
     }
     if {$feed eq ""} continue
     lassign $feed feed_net x y end_x end_y trunk_hops feed_arrival
-    lassign [clock_late_chain $feed_net $x $y $end_x $end_y $trunk_hops $master] - trunk_net
+    lassign [clock_late_chain $feed_net $x $y $end_x $end_y $trunk_hops $master] - - taps
     foreach subgroup $subgroups {
       lassign [clock_group_center $subgroup] center_x center_y
-      set length [expr {abs($end_x - $center_x) + abs($end_y - $center_y)}]
+      set tap ""
+      foreach candidate $taps {
+        lassign $candidate tap_net tap_x tap_y
+        set length [expr {abs($tap_x - $center_x) + abs($tap_y - $center_y)}]
+        if {$tap eq "" || $length < [lindex $tap 0]} {
+          set tap [list $length $tap_net $tap_x $tap_y]
+        }
+      }
+      lassign $tap length tap_net tap_x tap_y
       set hops [expr {max(1, int(ceil(double($length) / $hop)))}]
-      lassign [clock_late_chain $trunk_net $end_x $end_y $center_x $center_y $hops $master] head net
+      lassign [clock_late_chain $tap_net $tap_x $tap_y $center_x $center_y $hops $master] head net
       set leaves {}
       foreach leaf $subgroup {
         set iterm [lindex $leaf 0]
@@ -610,7 +619,7 @@ proc clock_late_branches {limit} {
       }
       lappend chains [list $head $leaves]
     }
-    utl::info FLW 982 [format "Clock tree: %d leaves up to %.1f ps late, in %d groups near (%.1f, %.1f) um, fed from %s (%.1f ps)." \
+    utl::info FLW 982 [format "Clock tree: %d leaves up to %.1f ps late, in %d groups to (%.1f, %.1f) um, fed from %s (%.1f ps)." \
       [llength $group] $offset [llength $subgroups] [expr {$end_x / double($dbu)}] [expr {$end_y / double($dbu)}] \
       [$feed_net getName] $feed_arrival]
   }
