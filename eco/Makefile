@@ -36,11 +36,16 @@ $(ECO_BUILD)/constraints/%.sdc: constraints/%.sdc eco/constraints/%.sdc.patch
 export ECO_SLEW = 90
 export ECO_HOLD_MARGIN ?= 5
 export ECO_ROUNDS ?= 2
+# An ECO reroutes the nets that it touched, and every data net only where that
+# leaves router markers (route_repair.tcl). The cluster's base flow reroutes
+# every data net after its repair, which took 75 minutes a round there.
+ECO_REROUTE = touched
 ECO_DONT_USE = *x1p*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
 eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=stepping NUM_CORES=$(ECO_THREADS) RTL_DIR=$(CURDIR)/rtl \
-  DONT_USE_CELLS='$(ECO_DONT_USE)' SDC_FILE=$(ECO_BUILD)/constraints/$(1)_func.sdc
+  DONT_USE_CELLS='$(ECO_DONT_USE)' SDC_FILE=$(ECO_BUILD)/constraints/$(1)_func.sdc \
+  ROUTE_REPAIR_REROUTE=$(ECO_REROUTE)
 
 define eco_stage
 $(call stepping_results,$(1))/6_1_fill.odb: $(call base_results,$(1))/6_final.odb eco/stepping.tcl \
