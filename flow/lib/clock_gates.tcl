@@ -382,15 +382,8 @@ proc clock_late_leaves {clock limit} {
     if {$inst eq "NULL" || ![clock_register $inst]} continue
     set full [get_full_name $pin]
     set net [[$inst findITerm [string range $full [expr {[string last / $full] + 1}] end]] getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-    set input [[$driver findITerm A] getNet]
-    if {![flow_free_clock_net $input]} continue
+    set driver [clock_free_leaf_driver $net]
+    if {$driver eq ""} continue
     dict lappend leaves [$driver getName] [expr {[dict get $corners slow] * 1e12}]
   }
   set late {}
@@ -495,6 +488,42 @@ proc clock_late_chain {net from_x from_y to_x to_y hops master} {
   return [list $head $net $taps]
 }
 
+# A tree buffer ahead of one input pin, beside the pin's instance; the new
+# net takes the given name
+proc clock_buffer_before {iterm master name net_name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$iterm getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# The buffer that drives a register's clock net, where it hangs on the free
+# (ungated) tree; else an empty string
+proc clock_free_leaf_driver {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return ""
+  }
+  set input [[$driver findITerm A] getNet]
+  if {$input eq "NULL" || ![flow_free_clock_net $input]} {
+    return ""
+  }
+  return $driver
+}
+
 # The next free index for the late-leaf buffers and nets
 proc clock_late_index {} {
   set block [ord::get_db_block]
@@ -515,19 +544,8 @@ proc clock_early_leaves {clock limit master} {
     lassign [clock_late_leaves $clock [expr {-$limit}]] mean early
     if {![llength $early]} break
     foreach leaf $early {
-      set input [lindex $leaf 0]
-      set leaf_inst [$input getInst]
       set count [clock_late_index]
-      set buffer [odb::dbInst_create $block $master "clock_late_$count"]
-      set net [odb::dbNet_create $block "clock_late_net_$count"]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect [$input getNet]
-      [$buffer findITerm Y] connect $net
-      $input disconnect
-      $input connect $net
-      lassign [$leaf_inst getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+      clock_buffer_before [lindex $leaf 0] $master "clock_late_$count" "clock_late_net_$count"
       incr ::clock_late_added
       incr padded
     }
@@ -660,19 +678,8 @@ proc clock_late_branches {limit} {
       if {![llength $values]} continue
       set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
       if {$offset >= -8} continue
-      set input [$head findITerm A]
-      set feed [$input getNet]
       set count [clock_late_index]
-      set buffer [odb::dbInst_create $block $master "clock_late_$count"]
-      set net [odb::dbNet_create $block "clock_late_net_$count"]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm Y] connect $net
-      $input disconnect
-      $input connect $net
-      lassign [$head getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+      clock_buffer_before [$head findITerm A] $master "clock_late_$count" "clock_late_net_$count"
       incr ::clock_late_added
       incr padded
     }
@@ -764,19 +771,8 @@ proc clock_gates_balance {} {
     if {![llength $early] || $round == 20} break
 
     foreach gate $early {
-      set clock_pin [$gate findITerm CLK]
-      set feed [$clock_pin getNet]
       set index [expr {[tcl::mathop::+ 0 {*}[dict values $added]]}]
-      set buffer [odb::dbInst_create $block $master "clock_gate_delay_$index"]
-      set net [odb::dbNet_create $block "clock_gate_delay_net_$index"]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm Y] connect $net
-      $clock_pin disconnect
-      $clock_pin connect $net
-      lassign [$gate getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+      clock_buffer_before [$gate findITerm CLK] $master "clock_gate_delay_$index" "clock_gate_delay_net_$index"
       dict incr added [$gate getName]
     }
     global_connect

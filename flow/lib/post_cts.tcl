@@ -37,15 +37,9 @@ proc flow_hang_sram_clocks {} {
     if {$clock_pin eq "NULL"} continue
     set leaf [$clock_pin getNet]
     if {$leaf eq "NULL"} continue
-    set driver ""
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set driver [clock_free_leaf_driver $leaf]
+    if {$driver eq ""} continue
     set input [[$driver findITerm A] getNet]
-    if {$input eq "NULL" || ![flow_free_clock_net $input]} continue
     lassign [$inst getLocation] x y
     lappend leaves [list $x $y $driver $input]
   }
