@@ -167,8 +167,7 @@ Scan
 ----
 
 Every flop but the reset synchronizers is on one of 18 chains, ``scan_in[k]`` to ``scan_out[k]``. Chain ``4c + k``
-starts on a ``clk`` spine flop beside ``scan_in[4c + k]``, runs through chain ``k`` of column ``c``'s north engine,
-then chain ``k`` of its south engine, and ends on a tail of
+runs through chain ``k`` of column ``c``'s north engine, then chain ``k`` of its south engine, and ends on a tail of
 ``clk`` spine flops that the flow sizes so that every ``clk`` chain holds the same number of flops. The tail runs west
 from the column, and its last flop is the free spine flop nearest ``scan_out[4c + k]``, so that the func-mode path to
 the pin is short. Chain 16 holds the

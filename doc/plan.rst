@@ -405,13 +405,13 @@ Test
 ----
 
 Full scan at both levels, with clock gates whose test enable is ``scan_en``. An engine has four chains. In the cluster,
-chain 4 x column + k starts on one clk-domain spine flop beside its ``scan_in`` pin, enters the column's north engine at
-its chain k, continues in the south engine's chain k, and ends on a tail of clk-domain spine flops, the last beside its
-``scan_out`` pin. The RTL makes the joins through the engines, and the flow adds the heads and tails, sized so that
-every clk chain holds the same number of flops (3,315 or 3,316 at global placement). With the head and the last flop
-beside the pins, the long wires between the west edge and the eastern columns lie on shift paths, and no func-mode
-path joins a scan pin to a flop far away (flat timing of run c9n missed setup by 83.8 ps from ``scan_in[12]`` into
-engine 3 before the heads were added). Chain 16 holds the rest of the clk-domain spine flops and chain 17 the ``axil_clk`` ones, 18 chains in all. The reset synchronizers stay out of the chains, and no chain ends on a synchronizer's first
+chain 4 x column + k enters the column's north engine at its chain k from ``scan_in``, continues in the south engine's
+chain k, and ends on a tail of clk-domain spine flops before ``scan_out``. The RTL makes the joins through the engines and
+the flow adds the tails, sized so that every clk chain holds the same number of flops (3,315 or 3,316 at global
+placement). A head flop beside each ``scan_in`` pin was tried in run c17: ``equiv`` and ``rtl`` then found the 16 engine
+``scan_in`` inputs of the northern row differing from the RTL with ``scan_en`` at 0, where the head flop passes func data,
+and the long wire from the head to the eastern columns still missed setup in func by 30.2 ps; the heads were taken out
+again. Chain 16 holds the rest of the clk-domain spine flops and chain 17 the ``axil_clk`` ones, 18 chains in all. The reset synchronizers stay out of the chains, and no chain ends on a synchronizer's first
 stage.
 
 Stepping

@@ -141,20 +141,18 @@ foreach inst $core_flops {
   lappend free [list $inst [lindex [centre $inst] 0]]
 }
 
-# Heads and ends of the engine chains
-# Each chain through the engines starts on the free spine flop nearest its
-# scan_in pin and ends on the one nearest its scan_out pin, so that in func
-# mode the paths between the pins and the chain are short; the long way from
-# the pins to the column and back lies on the shift path. In run c8 the chains
-# of the eastern columns ended beside their column, and the func path to
-# scan_out[13] on the west edge missed its 200 ps budget by 17.9 ps through
-# about 30 repeaters; in the flat timing of c9n the func path from scan_in[12]
-# into engine 3's first chain flop missed setup by 83.8 ps.
-proc nearest_free_flop {port_name} {
-  upvar free free
-  set pin [lindex [[[ord::get_db_block] findBTerm $port_name] getBPins] 0]
+# Ends of the engine chains
+# Each chain through the engines ends on the free spine flop nearest its
+# scan_out pin, so that in func mode the path from its last flop to the pin is
+# short; the long way from the column back to the pins lies on the shift path.
+# In run c8 the chains of the eastern columns ended beside their column, and
+# the func path to scan_out[13] on the west edge missed its 200 ps budget by
+# 17.9 ps through about 30 repeaters.
+set ends {}
+for {set chain 0} {$chain < 4 * $engine_chains} {incr chain} {
+  set pin [lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0]
   if {$pin eq ""} {
-    utl::error FLW 995 "$port_name has no pin."
+    utl::error FLW 995 "scan_out\[$chain\] has no pin."
   }
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -168,19 +166,11 @@ proc nearest_free_flop {port_name} {
       set best_distance $distance
     }
   }
-  set flop [lindex $free $best 0]
+  lappend ends [lindex $free $best 0]
   set free [lreplace $free $best $best]
-  return $flop
-}
-
-set heads {}
-set ends {}
-for {set chain 0} {$chain < 4 * $engine_chains} {incr chain} {
-  lappend heads [nearest_free_flop "scan_in\[$chain\]"]
-  lappend ends [nearest_free_flop "scan_out\[$chain\]"]
-  lset tails $chain [expr {[lindex $tails $chain] - 2}]
+  lset tails $chain [expr {[lindex $tails $chain] - 1}]
   if {[lindex $tails $chain] < 0} {
-    utl::error FLW 928 "Chain $chain through the engines has no room for spine flops at its head and end."
+    utl::error FLW 928 "Chain $chain through the engines has no room for a spine flop at its end."
   }
 }
 for {set column 0} {$column < [llength $north]} {incr column} {
@@ -205,23 +195,12 @@ for {set column 0} {$column < [llength $north]} {incr column} {
     set count [lindex $tails $index]
     set band [lrange $taken $start [expr {$start + $count - 1}]]
     incr start $count
-    # The head takes the net from the scan_in pin, and the north engine's
-    # chain input takes the head's output.
-    set head [lindex $heads $index]
-    set engine_input [$upper findITerm "scan_in\[$chain\]"]
-    set from_pin [$engine_input getNet]
-    if {$from_pin eq "NULL"} {
-      utl::error FLW 928 "[$upper getName] scan_in\[$chain\] is not connected."
-    }
-    connect_chain_input [$head findITerm SI] $from_pin
-    $engine_input disconnect
-    $engine_input connect [net_of [$head findITerm QN]]
     set flops [lmap entry [lsort -integer -decreasing -index 1 $band] {lindex $entry 0}]
     lappend flops [lindex $ends $index]
     set last [thread_chain [net_of [$lower findITerm "scan_out\[$chain\]"]] $flops]
     drive_scan_out "scan_out\[$index\]" $last
     set through [expr {2 * [lindex $engine_lengths $chain]}]
-    utl::info FLW 929 "Scan chain $index: a head flop, [$upper getName] and [$lower getName], $through engine flops and [expr {$count + 1}] spine flops."
+    utl::info FLW 929 "Scan chain $index: [$upper getName] and [$lower getName], $through engine flops and [expr {$count + 1}] spine flops."
   }
 }
 

@@ -174,18 +174,11 @@ def expected_chains(level, trace, engine_trace):
                     problems.append(f"runs through {blocks}, expected {route}")
             else:
                 problems.append(f"no engine column {column}")
-            # One spine flop, the chain's head beside its scan_in pin, may come
-            # ahead of the north engine; the others follow the south engine, as
-            # the chain's tail
+            # Spine flops may only follow the south engine, as the chain's tail
             stages = trace.chains[chain]
-            first_block = min((index for index, stage in enumerate(stages) if stage[0] == "block"), default=0)
             last_block = max((index for index, stage in enumerate(stages) if stage[0] == "block"), default=-1)
-            ahead = [stage for stage in stages[:first_block] if stage[0] in ("flop", "plain")]
-            between = [stage for stage in stages[first_block:last_block] if stage[0] in ("flop", "plain")]
-            if len(ahead) > 1:
-                problems.append(f"{len(ahead)} spine flops ahead of the north engine, at most one")
-            if between:
-                problems.append("spine flops between the engines of an engine chain")
+            if any(stage[0] in ("flop", "plain") for stage in stages[:last_block]):
+                problems.append("spine flops ahead of an engine on an engine chain")
         expected_clock = SPINE_DOMAINS.get(chain, "clk") if level == "cluster" else "clk"
         if clocks - {expected_clock}:
             problems.append(f"clocks {sorted(clocks)}, expected {expected_clock} only")
