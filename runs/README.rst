@@ -340,3 +340,58 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      -
      - 18 chains intact, one head flop each on 0 to 15
      - `cluster tree and scan ends <2026-12-24-cluster-c9-c10.rst>`_
+   * - c14
+     - d7efe83
+     - cluster
+     - placement, tree
+     -
+     -
+     -
+     -
+     -
+     - 945 hold buffers after the tree
+     - `cluster late leaves <2026-12-24-cluster-c14-c17.rst>`_
+   * - c15
+     - df9df25 without early-leaf buffers
+     - cluster
+     - global routing (failed)
+     -
+     -
+     -
+     - GRT-0116 after repair
+     -
+     - registers within -51.5 ps of the mean at SS (estimates)
+     - `cluster late leaves <2026-12-24-cluster-c14-c17.rst>`_
+   * - c16
+     - df9df25
+     - cluster
+     - post-route repair (stopped in round 2)
+     - -48.0 after round 1 (flow)
+     -
+     - +2.1 after round 1
+     - 0
+     - 0
+     - registers within +31.2 ps at SS (estimates)
+     - `cluster late leaves <2026-12-24-cluster-c14-c17.rst>`_
+   * - c17
+     - 5256886
+     - cluster
+     - routed, one repair round, sign-off
+     - -30.2 (scan_in to a chain head)
+     -
+     - -7.5 (FF)
+     - 0
+     - 0 markers
+     - clocks pass (port registers within 24.2 ps); 5 pins over 120 ps; equiv, rtl fail on 16 engine scan_in inputs
+     - `cluster late leaves <2026-12-24-cluster-c14-c17.rst>`_
+   * - c17e
+     - 7fa232e on c17
+     - cluster
+     - buffers-only repair round (not finished)
+     -
+     -
+     -
+     -
+     -
+     - 186 buffers, 17 hold buffers, 351 nets rerouted
+     - `cluster late leaves <2026-12-24-cluster-c14-c17.rst>`_
