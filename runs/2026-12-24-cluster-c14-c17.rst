@@ -101,8 +101,12 @@ Sign-off of c17
   northern engines. The chain heads of c5f4eab feed them from a spine flop, which carries func data when ``scan_en``
   is 0, where the RTL joins them to the pins. c9n, without heads, passed both. The heads are taken out again
   (575297a).
-* lvs, ir, routing, power, gatesim, bench, coverage, crossings, sdc, constrained, exceptions, macros and the others
-  that had finished by the landing passed; drc, mutants, levels and record had not finished.
+* drc (3,235 s), lvs, levels (with e8), ir, routing, power, gatesim, bench, coverage, mutants, crossings, sdc,
+  constrained, exceptions, macros and the rest pass; ``record`` only wrote the figures (not committed, since the run
+  fails).
+
+Verdict: SIGNOFF FAIL, 24 passed; failed ``equiv``, ``rtl`` and ``clocks`` (the stale pending row only); open ``slack``
+and ``electrical``. The run took 64 minutes on 6 threads beside two repair runs.
 
 Own checks on c17: scan shift passes on all 18 chains (4,306 spine and 6,547 engine scan flops, 13,520 shift cycles),
 the clock report passes, SLVT is 8.2%. Flat timing with e8 fails: func setup at SS -40.4 ps (4 endpoints, engine 3's

@@ -16,7 +16,8 @@ folder) gives SIGNOFF PASS on `signoff/engine.toml` (27 checks), and its steppin
 `signoff/engine_stepping.toml` (29 checks) with no instance changed and every own check of the stepping passing. The
 cluster's latest routed run, c17 (5256886), has a tree whose late leaves have feeds of their own: `clocks` passes all
 its items (292 port registers within 24.2 ps of the mean at SS, where c9n had 104.3 ps) and the clock report passes at
-every corner. c17 ran one post-route repair round and fails `electrical` (5 pins over 120 ps, worst 143.5 ps on
+every corner. Its sign-off gives SIGNOFF FAIL with 24 checks passing, drc, LVS and `levels` among them. c17 ran one
+post-route repair round and fails `electrical` (5 pins over 120 ps, worst 143.5 ps on
 `m_axis_call_tdata[10]`), `slack` (func setup -30.2 ps and hold -7.5 ps at FF, both on scan inputs of chain heads) and
 `equiv` and `rtl` (the chain heads feed the engines' `scan_in` inputs with func data when `scan_en` is 0; the heads are
 taken out again in 575297a). Flat timing of c17 with e8 misses func setup by 40.4 ps and hold by 9.6 ps, again on chain
@@ -48,7 +49,7 @@ the sign-off command's on run e8 (ecc624d) and the stepping's on s2 (14e802b); c
 | routing layers | engine M1-M5, top M1-M7, power M8-M9 | engine routed on M2-M5, supply pins M5 | e8 | |
 | SLVT share | at most 25% a level | engine 10.9%; cluster 8.2% | e8, c17 | engine 10.9% (s2) |
 | static IR drop | 1% a level | engine VSS 0.57% (4.0 mV), VDD 0.46%; cluster passes (c9n: VDD 0.52%, VSS 0.52%) | e8, c17 | engine passes (s2) |
-| DRC and LVS | no class beyond a stock block's | engine 0 DRC, LVS passes; cluster LVS passes (c17), drc passed on c9n and was not finished on c17 | e8, c9n, c17 | engine 0 DRC, LVS passes (s2) |
+| DRC and LVS | no class beyond a stock block's | engine 0 DRC, LVS passes; cluster drc and LVS pass, `levels` passes with e8 | e8, c17 | engine 0 DRC, LVS passes (s2) |
 | hold buffers after the ECO | under 8% of cell area | engine 1.85% | e8 | engine 1.85% (s2) |
 | cycles a well (`bench_well_cycles`) | at most 36,000 | engine 33,370; cluster 26,299 | e8, benches (c8da053) | |
 | flat timing across the hierarchy | met in every mode and corner | c17 with e8: func setup -40.4 ps at SS (4 endpoints on chain wires into engine 3), hold -9.6 ps at FF in func and -8.7 ps in shift (4 endpoints); shift setup passes | c17 with e8 | not run |
@@ -86,8 +87,8 @@ that match nothing, illegal macros, unconnected supplies) and the floorplan chec
 runs `signoff run --early` on the placed engine and on the synthesized cluster. `make bench` runs both testbenches alone
 (`tb/run.sh engine|cluster`).
 
-A clean clone at 71a2f05 passed `.ci/run` with an empty HOME in 22 minutes 47 seconds, beside one cluster routing run
-on the same cores (df68900 took 75 minutes at low priority beside three runs). The cluster's mutant run is the longest
+A clean clone at 44369f5 passed `.ci/run` with an empty HOME in 22 minutes 41 seconds, beside the cluster's sign-off and
+one repair run on the same cores. The cluster's mutant run is the longest
 step.
 
 `make -k signoff` rebuilds both levels from a clean checkout to GDS, writes the engine's views from its finished database,
