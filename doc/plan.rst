@@ -414,6 +414,20 @@ and the long wire from the head to the eastern columns still missed setup in fun
 again. Chain 16 holds the rest of the clk-domain spine flops and chain 17 the ``axil_clk`` ones, 18 chains in all. The reset synchronizers stay out of the chains, and no chain ends on a synchronizer's first
 stage.
 
+The long chain wires, from each ``scan_in`` pin along the spine to its north engine and from each engine chain's tail to
+its end flop beside the ``scan_out`` pins, carry planned repeaters (BUFx12f at most 60 um apart) in place of the buffers
+that placement's repair puts there. In run c17 repair had left 21 BUFx2 about 15 um apart on one of them, and flat timing
+missed func setup by 40.4 ps on it. Run c18's placement estimates 8 repeaters and 518 ps from the west edge to engine 3
+(scan_in[12]), against 1,007 ps required there.
+
+Ports
+-----
+
+Every port buffer stands in the row nearest its pin, and each output port is driven by a BUFx12f there. In run c17 the
+port buffers stood where global placement had put them, up to 116 um from their pins, and four output ports ended over
+the 120 ps limit after the post-route repair (``m_axis_call_tdata[10]`` at 143.5 ps). Run c18's placement estimates
+43 ps at that port.
+
 Stepping
 --------
 

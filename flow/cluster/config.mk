@@ -70,6 +70,14 @@ export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 64
 # that far (500 rows is 135 um).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 500}
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/post_global_place.tcl
+# Port buffers stand in the row nearest their pin, the output ones on a strong
+# buffer, and the long scan wires get strong repeaters at most 60 um apart
+# along the spine (planned_wires.tcl): in run c17 four output ports ended over
+# 120 ps behind buffers up to 116 um from their pins, and a chain wire of about
+# 400 um into engine 3 carried 21 BUFx2.
+export CLUSTER_PORT_BUFFER = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CLUSTER_REPEATER = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CLUSTER_REPEATER_HOP = 60
 
 # Clock tree
 # A tree net whose far loads see more than 60 ps at SS gets a buffer for each

@@ -217,6 +217,8 @@ set last [thread_chain [port_net "scan_in\[17\]"] [u_order $axil_flops]]
 drive_scan_out "scan_out\[17\]" $last
 utl::info FLW 925 "Scan chain 17: [llength $axil_flops] flops in axil_clk."
 
+source [file join [file dirname [info script]] planned_wires.tcl]
+
 source $::env(FLOW_LIB)/drop_partial_blockages.tcl
 
 # Supplies for the cells that port buffering, early repair and scan added
