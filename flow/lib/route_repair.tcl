@@ -228,15 +228,26 @@ proc route_repair_changes {snapshot} {
   return $changes
 }
 
-# Nets on an added, resized or moved instance, and nets whose pins changed.
-# A threshold swap keeps the pin shapes, so its nets keep their wires.
+# Nets on an added, resized or moved instance, on the instances beside one
+# (the same row or the rows above and below, within ROUTE_REPAIR_NEIGHBOUR um),
+# and nets whose pins changed. A threshold swap keeps the pin shapes, so its
+# nets keep their wires.
+# A new cell beside an old one changes the access of the old pins, whose nets
+# keep their wires. The cluster's stepping ECO on run c17 (c17e) stopped with
+# DRT-1231 on the untouched pin u_dispatcher.send_id[12]/SI in its first
+# attempt's second iteration, about 50 minutes lost (whether a new cell stood
+# beside it was not checked). The neighbours' signal nets are now routed again
+# with the touched ones.
 proc route_repair_touched_nets {snapshot changes} {
   lassign $snapshot insts nets
   set block [ord::get_db_block]
   set touched {}
+  set changed {}
   foreach kind {added resized moved} {
     foreach name [dict get $changes $kind] {
-      foreach iterm [[$block findInst $name] getITerms] {
+      set inst [$block findInst $name]
+      lappend changed $inst
+      foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
           dict set touched [$net getName] 1
@@ -244,6 +255,36 @@ proc route_repair_touched_nets {snapshot changes} {
       }
     }
   }
+  set reach [ord::microns_to_dbu [expr {[info exists ::env(ROUTE_REPAIR_NEIGHBOUR)] ? $::env(ROUTE_REPAIR_NEIGHBOUR) : 0.5}]]
+  set neighbours 0
+  if {[llength $changed]} {
+    set rows {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    foreach inst $changed {
+      set box [$inst getBBox]
+      set height [$box getDY]
+      foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
+        if {![dict exists $rows $y]} continue
+        foreach entry [dict get $rows $y] {
+          lassign $entry x0 x1 other
+          if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach || $other eq $inst} continue
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL RESET SCAN}} continue
+            if {![dict exists $touched [$net getName]]} {
+              dict set touched [$net getName] 1
+              incr neighbours
+            }
+          }
+        }
+      }
+    }
+  }
+  utl::info FLW 989 "[dict size $touched] nets touched, $neighbours of them on instances beside a changed one."
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
