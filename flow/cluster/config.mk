@@ -108,6 +108,11 @@ export SETUP_SLACK_MARGIN = 10
 # and moved setup from -4.3 to -14.1 ps, so the tree and global routing now
 # repair setup to a 10 ps margin.
 export ROUTE_REPAIR_REROUTE = all
+# Clock pins over 108 ps (10% under the limit) at any corner get a tree buffer of
+# their own half way from their driver (route_repair_clock_split): run c18 ended
+# with two tree-buffer inputs at 135.3 and 123.9 ps at SS on one leaf net that
+# runs 62 um either way along the spine, which the frozen tree kept.
+export ROUTE_REPAIR_CLOCK_SLEW = 108
 
 # Scan
 # The planned scan-enable tree (scan_enable_tree.tcl) estimated 105 ps on a

@@ -666,13 +666,24 @@ proc route_repair_run {slew_limit hold_margin args} {
     set frozen [route_repair_freeze]
   }
 
+  # The base flow also gives clock pins over ROUTE_REPAIR_CLOCK_SLEW a tree
+  # buffer of their own; the stepping's tree is frozen.
+  set clock_target ""
+  if {![dict get $options -eco] && [info exists ::env(ROUTE_REPAIR_CLOCK_SLEW)]} {
+    set clock_target $::env(ROUTE_REPAIR_CLOCK_SLEW)
+  }
   for {set round 1} {$round <= [dict get $options -rounds]} {incr round} {
-    if {[route_repair_met $figures $before $hold_margin]} break
+    set clock_pins {}
+    if {$clock_target ne ""} {
+      set clock_pins [route_repair_clock_over $clock_target $slew_limit]
+    }
+    if {[route_repair_met $figures $before $hold_margin] && ![llength $clock_pins]} break
     utl::info FLW 971 "Repair round $round, [expr {[clock seconds] - $start}] s into the stage."
     set state [route_repair_snapshot]
     # The global router follows every change from here on, and routes the
     # changed nets again at the end.
     global_route -start_incremental
+    route_repair_clock_split $clock_pins
     route_repair_fix $slew_limit $hold_margin [dict get $options -eco]
     route_repair_legalize $state
     global_route -end_incremental
@@ -680,7 +691,11 @@ proc route_repair_run {slew_limit hold_margin args} {
     set mode [dict get $options -reroute]
     set whole [expr {$mode eq "all" || ($mode eq "first" && $round == 1)}]
     if {$whole} {
-      set nets [route_repair_data_nets]
+      # Tree nets that the clock split changed are routed again too.
+      set block [ord::get_db_block]
+      set clock_nets [lsearch -all -inline -not [lmap name $nets {
+        expr {[[$block findNet $name] getSigType] eq "CLOCK" ? $name : ""}}] ""]
+      set nets [concat [route_repair_data_nets] $clock_nets]
     }
     route_repair_route $nets [dict get $options -router_args]
     set markers_after [drt::detailed_route_num_drvs]
@@ -709,6 +724,85 @@ proc route_repair_run {slew_limit hold_margin args} {
     utl::warn FLW 973 "A repair target is still missed after [dict get $options -rounds] rounds; see [dict get $options -report]."
   }
   return $figures
+}
+
+# Clock pins
+# The tree's nets are frozen in repair, and a tree net that routing made longer
+# than the tree stage estimated keeps its slew: run c18 ended with two leaf
+# buffer inputs at 135.3 and 123.9 ps at SS on one net that runs 62 um each way
+# along the spine from its driver. Clock pins over the target (on extracted
+# wires, every corner) are listed here, and each gets a tree buffer of its own
+# half way from its net's driver, in the nearest row.
+proc route_repair_clock_over {target slew_limit} {
+  set_max_transition $target [current_design]
+  set pins {}
+  foreach scene [sta::scenes] {
+    foreach {name slew} [route_repair_violators $scene max_slew] {
+      set pin [sta::find_pin $name]
+      if {$pin ne "NULL" && $pin ne "" && [sta::is_clock $pin] && $name ni $pins} {
+        lappend pins $name
+      }
+    }
+  }
+  set_max_transition $slew_limit [current_design]
+  return $pins
+}
+
+proc route_repair_row_point {x y width} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box dx] < $width} continue
+    set px [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    set distance [expr {abs($px - $x) + abs([$box yMin] + [$box dy] / 2 - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $px [$box yMin] [$row getOrient]]
+    }
+  }
+  return [lrange $best 1 3]
+}
+
+proc route_repair_clock_split {pins} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  if {$master eq "NULL"} {
+    utl::error FLW 990 "No tree buffer [lindex $::env(CTS_BUF_LIST) 0] for the clock pins over their target."
+  }
+  set count 0
+  foreach name $pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      utl::warn FLW 991 "Clock pin $name is no instance pin; left as it is."
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::warn FLW 991 "Clock net [$net getName] at $name has no driving instance; left as it is."
+      continue
+    }
+    lassign [[$driver getInst] getLocation] from_x from_y
+    lassign [[$iterm getInst] getLocation] to_x to_y
+    lassign [route_repair_row_point [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}] [$master getWidth]] x y orient
+    while {[$block findInst "clock_split_$count"] ne "NULL"} {
+      incr count
+    }
+    set buffer [odb::dbInst_create $block $master "clock_split_$count"]
+    set out [odb::dbNet_create $block "clock_split_net_$count"]
+    $out setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $out setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $out
+    [$buffer findITerm Y] connect $out
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 992 "Clock pin $name: tree buffer clock_split_$count at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um, half way from [[$driver getInst] getName]."
+    incr count
+  }
 }
 
 # Stage
