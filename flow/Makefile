@@ -115,6 +115,7 @@ cluster-inputs:
 	@$(call stale,cluster) 2_4_floorplan_pdn.odb $(FLOW_DIR)/cluster/pdn.tcl $(FLOW_DIR)/cluster/pins.tcl
 	@$(call stale,cluster) 3_5_place_dp.odb $(FLOW_DIR)/lib/post_detail_place.tcl $(FLOW_DIR)/lib/scan_enable_tree.tcl
 	@$(call stale,cluster) 3_3_place_gp.odb $(FLOW_DIR)/cluster/post_global_place.tcl $(FLOW_DIR)/cluster/planned_wires.tcl \
+	  $(FLOW_DIR)/lib/route_repair.tcl \
 	  $(FLOW_DIR)/lib/drop_partial_blockages.tcl \
 	  $(FLOW_DIR)/lib/scan.tcl $(FLOW_DIR)/lib/parasitics.tcl
 	@$(call stale,cluster,$(CTS_SETTINGS)) 4_1_cts.odb $(CTS_FILES) $(REPO_ROOT)/constraints/cluster_func.sdc \

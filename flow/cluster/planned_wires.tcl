@@ -27,28 +27,16 @@ if {$::repeater_master eq "NULL"} {
 }
 set ::repeater_hop [ord::microns_to_dbu $::env(CLUSTER_REPEATER_HOP)]
 
-# The nearest point in a standard-cell row, as a legal lower-left corner for a
-# cell of the given width, with the row's orientation
-proc planned_row_point {x y width} {
-  set best ""
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    if {[$box dx] < $width} continue
-    set px [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
-    set py [$box yMin]
-    set distance [expr {abs($px - $x) + abs($py + [$box dy] / 2 - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $px $py [$row getOrient]]
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 961 "No row takes a cell [ord::dbu_to_microns $width] um wide."
-  }
-  return [lrange $best 1 3]
-}
+# route_repair_row_point: the nearest point in a standard-cell row, as a legal
+# lower-left corner for a cell of the given width, with the row's orientation
+source $::env(FLOW_LIB)/route_repair.tcl
 
 proc planned_place {inst x y} {
-  lassign [planned_row_point $x $y [[$inst getMaster] getWidth]] px py orient
+  set point [route_repair_row_point $x $y [[$inst getMaster] getWidth]]
+  if {$point eq ""} {
+    utl::error FLW 961 "No row takes [$inst getName]."
+  }
+  lassign $point px py orient
   $inst setOrient $orient
   $inst setLocation $px $py
   $inst setPlacementStatus PLACED
