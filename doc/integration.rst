@@ -148,6 +148,8 @@ engine     1%             VSS 0.57% (4.0 mV), VDD 0.46%        e8
 cluster    1%             VDD 0.52%, VSS 0.50%                 c8
 =========  =============  ===================================  ========
 
+The cluster's ``ir`` check passes again on c18 (its figures were not copied out of that run).
+
 The cluster's figure is measured from its M9 pins, with each engine drawing its own run's 21.2 mW, so the drop of the
 chip's own grid up to those pins comes on top of the 2%.
 
@@ -173,15 +175,18 @@ from the column, and its last flop is the free spine flop nearest ``scan_out[4c 
 the pin is short. Chain 16 holds the
 rest of the spine's ``clk`` flops and chain 17 its ``axil_clk`` flops. Each engine has four chains of its own.
 
-=======  ============  ===============  ================================
-chain    clock         flops            run
-=======  ============  ===============  ================================
-0 to 15  ``clk``       3,272 to 3,274   c6 with r3, before the tails
-16       ``clk``       3,856            c6, before the tails
-17       ``axil_clk``  296              c6
-=======  ============  ===============  ================================
+=======  ============  ============================================  ===========
+chain    clock         flops                                         run
+=======  ============  ============================================  ===========
+0 to 15  ``clk``       3,315 or 3,316 (3,272 to 3,274 in the         c18 with e8
+                       engines, 41 to 44 spine flops in the tail)
+16       ``clk``       3,315                                         c18
+17       ``axil_clk``  321                                           c18
+=======  ============  ============================================  ===========
 
-With the tails the ``clk`` chains hold 3,315 or 3,316 flops at global placement. No routed cluster run has them yet.
+The long wires of the chains, from each ``scan_in`` pin to its north engine and from each tail to its end flop by the
+``scan_out`` pins, carry BUFx12f repeaters at most 60 um apart. ``make scan-shift`` shifts all 18 chains of the routed
+c18 intact (13,520 shift cycles).
 
 To shift, hold ``scan_en`` high, keep both resets released, run both clocks at 10 ns in phase and present one bit a
 chain on each rising edge. The scan flops (``SDFH``) have only an inverting output, so a chain's output is its input

@@ -395,3 +395,25 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      -
      - 186 buffers, 17 hold buffers, 351 nets rerouted
      - `cluster late leaves <2026-12-24-cluster-c14-c17.rst>`_
+   * - c18
+     - fb67b51
+     - cluster
+     - routed, one repair round, sign-off
+     - +0.64
+     - 0
+     - +10.9
+     - 0
+     - 0 markers
+     - planned scan repeaters, port buffers at the edge; flat timing passes; 2 tree-buffer inputs over 120 ps (135.3 ps); equiv, rtl, slack fail only on stale pending rows
+     - `cluster c18 <2026-12-24-cluster-c18.rst>`_
+   * - c18f
+     - 8ffd548 on c18
+     - cluster
+     - clock split on the routed c18, touched reroute
+     - +2.2
+     -
+     - +11.0
+     -
+     - 0 markers, drc passes
+     - SIGNOFF PASS (29 checks); 2 tree buffers added; flat timing, scan shift, clock report pass
+     - `cluster c18 <2026-12-24-cluster-c18.rst>`_
