@@ -85,7 +85,8 @@ vt-share:
 # Both levels to GDS, the engine's views from its finished database, the
 # sign-off command on each level, the project's own checks, and the second
 # stepping's ECO, sign-off and own checks on both levels. Run it with -k,
-# so that one miss does not hide the others.
+# so that one miss does not hide the others; with -j2 the engine's sign-off and
+# stepping run beside the cluster's flow.
 .PHONY: signoff engine-gds engine-views cluster-gds signoff-engine signoff-cluster \
   floorplan-checks scan-shift-final level-checks
 

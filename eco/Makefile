@@ -157,5 +157,11 @@ signoff-cluster-stepping: eco-cluster eco-constraints
 	signoff run signoff/cluster_stepping.toml -j $(SIGNOFF_CORES) --out $(OUT)/cluster_stepping \
 	  -D flow=$(FLOW_WORK)/results/asap7 -D eco=$(ECO_BUILD) -D signoff=$(OUT)
 
-signoff-stepping: signoff-engine-stepping signoff-cluster-stepping
-	$(MAKE) eco-checks
+# The cluster's run reads the engine's report, so the two run in one recipe, in
+# that order, and the cluster's runs even when the engine's fails (make -k).
+signoff-stepping: eco-engine eco-cluster eco-constraints
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-engine-stepping || status=1; \
+	$(MAKE) --no-print-directory signoff-cluster-stepping || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
