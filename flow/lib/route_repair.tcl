@@ -763,6 +763,9 @@ proc route_repair_row_point {x y width} {
 }
 
 proc route_repair_clock_split {pins} {
+  # A level without ROUTE_REPAIR_CLOCK_SLEW passes no pins and may have no
+  # CTS_BUF_LIST.
+  if {![llength $pins]} return
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
   if {$master eq "NULL"} {
