@@ -47,7 +47,11 @@ eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
   DONT_USE_CELLS='$(ECO_DONT_USE)' SDC_FILE=$(ECO_BUILD)/constraints/$(1)_func.sdc \
   ROUTE_REPAIR_REROUTE=$(ECO_REROUTE)
 
+# The base's final database comes from the top Makefile's LEVEL-gds, so that
+# make -j2 signoff waits for it instead of finding no rule for it.
 define eco_stage
+$(call base_results,$(1))/6_final.odb: | $(1)-gds ;
+
 $(call stepping_results,$(1))/6_1_fill.odb: $(call base_results,$(1))/6_final.odb eco/stepping.tcl \
   flow/lib/route_repair.tcl $(ECO_BUILD)/constraints/$(1)_func.sdc $(2)
 	@mkdir -p $$(@D)
