@@ -108,6 +108,12 @@ export SETUP_SLACK_MARGIN = 10
 # and moved setup from -4.3 to -14.1 ps, so the tree and global routing now
 # repair setup to a 10 ps margin.
 export ROUTE_REPAIR_REROUTE = all
+# One round: c18's round took 69 minutes and left 47 data pins over 90 ps at SS
+# and hold at FF +4.8 ps with scan_en free (+11.0 ps at sign-off on c18f, where
+# the modes hold scan_en), which the stepping ECO takes (on c18f: 211 buffers
+# and 8 hold buffers in its first round, under 1% of the instances). A second
+# full round would cost another 70 minutes, and c8's moved setup by -9.8 ps.
+export ROUTE_REPAIR_ROUNDS = 1
 # Clock pins over 108 ps (10% under the limit) at any corner get a tree buffer of
 # their own half way from their driver (route_repair_clock_split): run c18 ended
 # with two tree-buffer inputs at 135.3 and 123.9 ps at SS on one leaf net that
