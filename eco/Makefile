@@ -42,11 +42,13 @@ export ECO_ROUNDS ?= 2
 ECO_REROUTE = touched
 ECO_DONT_USE = *x1p*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
-eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+eco_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=stepping NUM_CORES=$(ECO_THREADS) RTL_DIR=$(CURDIR)/rtl \
   DONT_USE_CELLS='$(ECO_DONT_USE)' SDC_FILE=$(ECO_BUILD)/constraints/$(1)_func.sdc \
   ROUTE_REPAIR_REROUTE=$(ECO_REROUTE)
 
+# -j1: under the top Makefile's -j2 the flow's do-6_report and do-gds would
+# otherwise run side by side, and the GDS merge then found no 6_final.def.
 # The base's final database comes from the top Makefile's LEVEL-gds, so that
 # make -j2 signoff waits for it instead of finding no rule for it.
 define eco_stage
