@@ -145,10 +145,8 @@ and M7. The static IR budget of 2% of the supply on each rail is shared between 
 level      share          measured                             run
 =========  =============  ===================================  ========
 engine     1%             VSS 0.57% (4.0 mV), VDD 0.46%        e8
-cluster    1%             VDD 0.52%, VSS 0.50%                 c8
+cluster    1%             VDD 0.52% (3.65 mV), VSS 0.51%       c18f
 =========  =============  ===================================  ========
-
-The cluster's ``ir`` check passes again on c18 (its figures were not copied out of that run).
 
 The cluster's figure is measured from its M9 pins, with each engine drawing its own run's 21.2 mW, so the drop of the
 chip's own grid up to those pins comes on top of the 2%.
@@ -225,14 +223,14 @@ then runs on the engine's stepping views.
      - 0.00% (3% allows 1,310)
      - s2 on e8 (runs/2026-12-24-engine-e8.rst); s1 on e7 gave the same
    * - cluster
-     - not yet run
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 33,208 (the ECO report's count, taps and decaps in)
+     - 289
+     - 9
+     - 15
+     - 3
+     - 313
+     - 0.94% (3% allows 996)
+     - first attempt on c18f, which missed transitions and setup (runs/2026-12-24-stepping-cluster-c18f.rst)
 
 The counts come from ``make eco-disturbed LEVEL=engine|cluster`` (``scripts/eco_compare.tcl``), which compares the
 stepping's final database with the base's by instance name and leaves fillers, decaps, taps and end caps out.
