@@ -35,7 +35,9 @@ $(ECO_BUILD)/constraints/%.sdc: constraints/%.sdc eco/constraints/%.sdc.patch
 # mends a hold path that would otherwise take several buffers.
 export ECO_SLEW = 90
 export ECO_HOLD_MARGIN ?= 5
-export ECO_ROUNDS ?= 2
+# Three rounds, each repairing transitions further under the limit
+# (eco/stepping.tcl): two left 26 data pins over 90 ps on the cluster (c18f).
+export ECO_ROUNDS ?= 3
 # An ECO reroutes the nets that it touched, and every data net only where that
 # leaves router markers (route_repair.tcl). The cluster's base flow reroutes
 # every data net after its repair, which took 75 minutes a round there.

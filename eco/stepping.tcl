@@ -38,6 +38,161 @@ proc route_repair_freeze {} {
   return $frozen
 }
 
+# Rounds
+# The first cluster ECO (on c18f) ran two rounds at the base's 10% slew guard,
+# and its reroutes took new buffers' inputs to 140.1 ps and setup from +5.5
+# to -32.7 ps at SS, on port wires at the west edge: repair buffers a net on
+# the estimate of a straight tree, and a net that keeps a detour after it is
+# routed again is buffered on the same estimate in the next round. From the
+# second round on, transition repair works only on the data nets that the last
+# extraction found over the limit, and repairs them a further 10% under it
+# each round (81, 72 and 63 ps), so that a net which kept a detour gets
+# shorter segments; every other net is held as it is while repair_design runs.
+# A global 63 ps target would buffer every net that the base left between 63
+# and 81 ps.
+set ::eco_slew_guards {10 20 30}
+
+# Setup is repaired to 10 ps on estimates instead of the base's 3 ps, because
+# the first attempt's reroutes took 38 ps from the worst path.
+set ::route_repair_setup_guard 10
+set ::eco_round 0
+set ::eco_over_nets {}
+set ::eco_rounds_report [file join $::env(REPORTS_DIR) 6_0_eco_rounds.rpt]
+close [open $::eco_rounds_report w]
+
+proc eco_note {lines} {
+  set handle [open $::eco_rounds_report a]
+  puts $handle [join $lines "\n"]
+  close $handle
+}
+
+rename route_repair_fix route_repair_fix_stock
+proc route_repair_fix {slew_limit hold_margin eco} {
+  incr ::eco_round
+  set index [expr {min($::eco_round, [llength $::eco_slew_guards]) - 1}]
+  set ::route_repair_slew_guard [lindex $::eco_slew_guards $index]
+  eco_note [list "" [format "Round %d: transitions repaired to %.1f ps" $::eco_round \
+    [expr {$slew_limit * (1 - $::route_repair_slew_guard / 100.0)}]]]
+  route_repair_fix_stock $slew_limit $hold_margin $eco
+}
+
+rename repair_design eco_repair_design_stock
+proc repair_design {args} {
+  if {$::eco_round < 2} {
+    return [eco_repair_design_stock {*}$args]
+  }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $::eco_over_nets [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  eco_note [list "transition repair on [dict size $::eco_over_nets] nets over the limit, [llength $held] held"]
+  set failed [catch {eco_repair_design_stock {*}$args} message options]
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  if {$failed} {
+    return -options $options $message
+  }
+}
+
+# How far legalization moved the cells that repair added, from where the
+# resizer put them: a buffer pushed away from its net lengthens the wire
+# that it was added to shorten.
+rename route_repair_legalize route_repair_legalize_stock
+proc route_repair_legalize {snapshot} {
+  lassign $snapshot insts
+  set block [ord::get_db_block]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $insts [$inst getName]]} {
+      dict set placed [$inst getName] [$inst getLocation]
+    }
+  }
+  route_repair_legalize_stock $snapshot
+  set moves {}
+  dict for {name location} $placed {
+    lassign $location x0 y0
+    lassign [[$block findInst $name] getLocation] x1 y1
+    lappend moves [list [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] $name]
+  }
+  set moves [lsort -real -decreasing -index 0 $moves]
+  set total 0.0
+  foreach move $moves {
+    set total [expr {$total + [lindex $move 0]}]
+  }
+  set lines [list [format "legalization: %d added cells, mean move %.2f um, largest:" [llength $moves] \
+    [expr {[llength $moves] ? $total / [llength $moves] : 0.0}]]]
+  foreach move [lrange $moves 0 9] {
+    lappend lines [format "  %8.2f um  %s" {*}$move]
+  }
+  eco_note $lines
+}
+
+# After each extraction: the worst transitions with the extracted wire
+# capacitance and the half-perimeter of their nets, and the worst setup paths at SS, so that the
+# record can tell a detour from a missing buffer.
+rename route_repair_figures route_repair_figures_stock
+proc route_repair_figures {} {
+  set figures [route_repair_figures_stock]
+  set block [ord::get_db_block]
+  set ::eco_over_nets {}
+  set rows {}
+  foreach scene [lreverse [sta::scenes]] {
+    foreach {name slew} [route_repair_violators $scene max_slew] {
+      set pin [sta::find_pin $name]
+      if {[sta::is_clock $pin]} continue
+      set net [get_nets -quiet -of_objects $pin]
+      set net_name [expr {$net eq "" || $net eq "NULL" ? $name : [get_full_name $net]}]
+      dict set ::eco_over_nets $net_name 1
+      if {$scene eq [lindex [sta::scenes] 0]
+          && (![dict exists $rows $net_name] || [lindex [dict get $rows $net_name] 0] < $slew)} {
+        dict set rows $net_name [list $slew $name $net_name]
+      }
+    }
+  }
+  set scene [lindex [sta::scenes] 0]
+  set table {}
+  foreach row [dict values $rows] {
+    lassign $row slew name net_name
+    set wire_cap n/a
+    set span n/a
+    set text ""
+    if {![catch {tee -quiet -variable text [list report_net -digits 1 $net_name]}]} {
+      regexp {Wire capacitance:\s*(\S+)} $text -> wire_cap
+    }
+    set db_net [$block findNet $net_name]
+    if {$db_net ne "NULL"} {
+      set boxes {}
+      foreach iterm [$db_net getITerms] {
+        lappend boxes [$iterm getBBox]
+      }
+      foreach bterm [$db_net getBTerms] {
+        lappend boxes [$bterm getBBox]
+      }
+      if {[llength $boxes]} {
+        set x0 [lmap box $boxes {$box xMin}]
+        set y0 [lmap box $boxes {$box yMin}]
+        set span [format %.1f [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$x0] - [tcl::mathfunc::min {*}$x0]
+          + [tcl::mathfunc::max {*}$y0] - [tcl::mathfunc::min {*}$y0]}]]]
+      }
+    }
+    lappend table [list $slew $name $net_name $wire_cap $span]
+  }
+  set lines [list [format "after extraction: setup %.1f ps at %s, %d data nets over the limit there, %d in any corner" \
+    [dict get $figures $scene setup] $scene [dict size $rows] [dict size $::eco_over_nets]]]
+  foreach row [lrange [lsort -real -decreasing -index 0 $table] 0 14] {
+    lappend lines [format "  %6.1f ps  %s  net %s, wire %s fF, pins span %s um" {*}$row]
+  }
+  set text ""
+  tee -quiet -variable text [list report_checks -path_delay max -scenes $scene -group_path_count 3 \
+    -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 -no_line_splits]
+  lappend lines $text
+  eco_note $lines
+  return $figures
+}
+
 read_db $::env(RESULTS_DIR)/eco_base.odb
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
