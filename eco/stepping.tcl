@@ -197,6 +197,13 @@ read_db $::env(RESULTS_DIR)/eco_base.odb
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
+# Extracted wires ahead of the constraints
+# The port budgets take their reference register from the clock arrivals at
+# the time the SDC is read (at_mean_arrival), and the sign-off command reads
+# its SPEF first. Read before the wires, the SDC chose another register on
+# c19, and hold from scan_in[16] read -10.4 ps where sign-off reads -1.9 ps.
+route_repair_extract $::env(RESULTS_DIR)/6_0_eco.spef
+
 # Stepping constraints
 # The scan enable is freed as in the base flow, so that hold repair also sees
 # the shift paths under the stepping's uncertainty.
