@@ -87,7 +87,8 @@ Bench runs are named as in ``designs/engine.json`` and ``designs/cluster.json``,
      - The base repairs hold to a margin of at least 5 ps.
      - The stepping ECO (``make eco-engine eco-cluster``) with ``make eco-disturbed`` at each level. The engine's
        base (e7) left hold at +8.1 ps at FF under the stepping's 10 ps, and its ECO (s1) disturbed 0 instances; the
-       rebuilt base e8 left +6.9 ps, and its ECO (s2) disturbed 0 too. The cluster's base c18f left +1.2 ps at FF,
+       rebuilt base e8 left +6.9 ps, and its ECO (s2) disturbed 0 too; e10 left +7.7 ps, and s3 disturbed 0. The
+       cluster's base c18f left +1.2 ps at FF,
        and its first ECO reached +8.2 ps by disturbing 313 instances (0.94%), but missed transitions and setup
        (runs/2026-12-24-stepping-cluster-c18f.rst).
    * - DR11
@@ -129,5 +130,5 @@ Bench runs are named as in ``designs/engine.json`` and ``designs/cluster.json``,
      - Run r1 recorded 87 pins above 90 ps after placement. The routed runs r3 and c6 recorded no such count.
        ``make eco-transition ECO_VARIANT=base`` reads 152 pins above 90 ps at SS on r3's database and 1,261 on
        c6's. The repair stage after detailed routing (``flow/lib/route_repair.tcl``) reports the count of every
-       later base run: 0 on the engine e9 at SS and FF, and 47 pins at SS on the cluster c18 after its one round,
-       which the cluster's first ECO took to 26 (worst 140.1 ps) instead of 0.
+       later base run: 0 on the engines e9 and e10 at SS and FF, 47 pins at SS on the cluster c18 after its one
+       round, which the cluster's first ECO took to 26 (worst 140.1 ps) instead of 0, and 40 on c19.

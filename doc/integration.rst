@@ -144,11 +144,11 @@ and M7. The static IR budget of 2% of the supply on each rail is shared between 
 =========  =============  ===================================  ========
 level      share          measured                             run
 =========  =============  ===================================  ========
-engine     1%             VSS 0.57% (4.0 mV), VDD 0.46%        e8
-cluster    1%             VDD 0.52% (3.65 mV), VSS 0.51%       c18f
+engine     1%             VSS 0.58% (4.03 mV), VDD 0.46%       e10
+cluster    1%             VSS 0.63% (4.41 mV), VDD 0.57%       c19
 =========  =============  ===================================  ========
 
-The cluster's figure is measured from its M9 pins, with each engine drawing its own run's 21.2 mW, so the drop of the
+The cluster's figure is measured from its M9 pins, with each engine drawing its own run's 21.4 mW (e10), so the drop of the
 chip's own grid up to those pins comes on top of the 2%.
 
 Timing views of the engine
@@ -176,15 +176,15 @@ rest of the spine's ``clk`` flops and chain 17 its ``axil_clk`` flops. Each engi
 =======  ============  ============================================  ===========
 chain    clock         flops                                         run
 =======  ============  ============================================  ===========
-0 to 15  ``clk``       3,315 or 3,316 (3,272 to 3,274 in the         c18 with e8
+0 to 15  ``clk``       3,315 or 3,316 (3,272 to 3,274 in the         c19 with e10
                        engines, 41 to 44 spine flops in the tail)
-16       ``clk``       3,315                                         c18
-17       ``axil_clk``  321                                           c18
+16       ``clk``       3,315                                         c19
+17       ``axil_clk``  321                                           c19
 =======  ============  ============================================  ===========
 
 The long wires of the chains, from each ``scan_in`` pin to its north engine and from each tail to its end flop by the
 ``scan_out`` pins, carry BUFx12f repeaters at most 60 um apart. ``make scan-shift`` shifts all 18 chains of the routed
-c18 intact (13,520 shift cycles).
+c19 intact (13,520 shift cycles).
 
 To shift, hold ``scan_en`` high, keep both resets released, run both clocks at 10 ns in phase and present one bit a
 chain on each rising edge. The scan flops (``SDFH``) have only an inverting output, so a chain's output is its input
@@ -214,14 +214,14 @@ then runs on the engine's stepping views.
      - share
      - run
    * - engine
-     - 43,733
+     - 45,500 (the ECO report's count)
      - 0
      - 0
      - 0
      - 0
      - 0
-     - 0.00% (3% allows 1,310)
-     - s2 on e8 (runs/2026-12-24-engine-e8.rst); s1 on e7 gave the same
+     - 0.00% (3% allows 1,365)
+     - s3 on e10 (runs/2026-12-24-whole-run.rst); s1 on e7 and s2 on e8 gave the same
    * - cluster
      - 33,208 (the ECO report's count, taps and decaps in)
      - 289
@@ -232,5 +232,6 @@ then runs on the engine's stepping views.
      - 0.94% (3% allows 996)
      - first attempt on c18f, which missed transitions and setup (runs/2026-12-24-stepping-cluster-c18f.rst)
 
-The counts come from ``make eco-disturbed LEVEL=engine|cluster`` (``scripts/eco_compare.tcl``), which compares the
-stepping's final database with the base's by instance name and leaves fillers, decaps, taps and end caps out.
+The counts come from the ECO's own report (``6_0_eco.rpt``), which counts every instance but fillers. ``make
+eco-disturbed LEVEL=engine|cluster`` (``scripts/eco_compare.tcl``) compares the stepping's final database with the
+base's by instance name and leaves fillers, decaps, taps and end caps out (43,733 engine instances on s2).

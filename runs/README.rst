@@ -417,3 +417,58 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - 0 markers, drc passes
      - SIGNOFF PASS (29 checks); 2 tree buffers added; flat timing, scan shift, clock report pass
      - `cluster c18 <2026-12-24-cluster-c18.rst>`_
+   * - c18f eco
+     - 72ffd24 on c18f
+     - cluster
+     - stepping ECO, first attempt (two rounds)
+     - -32.7 (flow)
+     - -108.3
+     - +8.2 (FF, 10 ps uncertainty)
+     -
+     - 0 markers
+     - 313 instances disturbed (0.94%); 26 data pins over 90 ps, worst 140.1 ps
+     - `cluster stepping c18f <2026-12-24-stepping-cluster-c18f.rst>`_
+   * - e9
+     - 625dc48 to c627f3a
+     - engine
+     - whole run, first try (stopped three times; machine replaced)
+     - +3.6 (flow)
+     -
+     - +12.0 (FF)
+     -
+     - 0 markers
+     - repair: 0 data pins over 90 ps; no verdict
+     - `whole run <2026-12-24-whole-run.rst>`_
+   * - e10
+     - bc467eb
+     - engine
+     - whole make -k signoff from an empty folder
+     - +5.54
+     - 0
+     - +12.73
+     -
+     - 0
+     - SIGNOFF PASS (28 checks); own checks pass
+     - `whole run <2026-12-24-whole-run.rst>`_
+   * - s3
+     - bc467eb on e10
+     - engine
+     - stepping ECO and sign-off
+     - +5.54
+     - 0
+     - +7.73 (10 ps uncertainty)
+     -
+     - 0
+     - SIGNOFF PASS on engine_stepping (29 checks); 0 instances disturbed
+     - `whole run <2026-12-24-whole-run.rst>`_
+   * - c19
+     - bc467eb
+     - cluster
+     - whole make -k signoff from an empty folder, one repair round
+     - +25.9
+     - 0
+     - -1.86 (FF, one endpoint)
+     - 0
+     - 0
+     - SIGNOFF FAIL: slack, electrical (1 pin at 122.2 ps), record; own checks pass
+     - `whole run <2026-12-24-whole-run.rst>`_

@@ -6,22 +6,22 @@ path queue in flops and five SRAMs. A thin spine of top logic (`bc_cluster`) han
 collects their result records and holds the AXI4-Lite register file. The specification is `doc/plan.rst`, the ports and
 registers are in `doc/interface.rst`, and the review findings and their covers are in `doc/design_review.rst`.
 
-![Routed engine, run e8](runs/pictures/engine_routed.png)
+![Routed engine, run e10](runs/pictures/engine_routed.png)
 
-The routed engine of run e8 (114.144 um by 130 um, the outline fixed at RTL freeze), drawn from its GDS with M4 to M9
-shown (`scripts/layout_render.py`). The routed cluster of run c18f is in `runs/pictures/cluster_routed.png`.
+The routed engine of run e10 (114.144 um by 130 um, the outline fixed at RTL freeze), drawn from its GDS with M4 to M9
+shown (`scripts/layout_render.py`). The routed cluster of run c19 is in `runs/pictures/cluster_routed.png`.
 
-**Status: the engine is signed off in both revisions; the cluster base passes sign-off on a database that one
-scripted step after the flow made (c18f); its stepping is not done.** Run e8 (ecc624d, from an empty build folder) gives
-SIGNOFF PASS on `signoff/engine.toml` (27 checks), and its stepping ECO s2 gives SIGNOFF PASS on
-`signoff/engine_stepping.toml` (29 checks) with no instance changed and every own check of the stepping passing. The
-cluster's run c18 (fb67b51, one post-route repair round, judged with e8) has planned repeaters on the long scan wires
-and its port buffers at the edge; its sign-off passed every check but `electrical`, which two tree-buffer inputs on one
-clock net kept open (135.3 and 123.9 ps at SS), and three pending rows from c17 that no longer matched. c18f is c18 with
-those two pins split by the clock split that 8ffd548 adds to the base's post-route repair, run on c18's finished
-database alone: SIGNOFF PASS on `signoff/cluster.toml` (29 checks, drc, LVS, `levels`, `clocks`, `electrical` and `slack` among them), setup +2.2 ps at SS and hold +11.0 ps. Every own check passes on c18f: flat timing in both modes at SS and FF, scan shift through
-all 18 chains, the clock report at every corner and the SLVT share. No whole rebuild has the clock split inside its
-repair round yet, and the cluster's stepping, a whole `make -k signoff` and the release are not done; see Open items.
+**Status: the engine is signed off in both revisions on the databases of one whole `make -k signoff`; the cluster is not
+signed off.**
+A clean clone at bc467eb, built from an empty folder by `make -k -j2 signoff` in 3 hours 26 minutes (20:33 to 23:59
+UTC on 15 cores), gives SIGNOFF PASS on `signoff/engine.toml` for run e10 (28 checks) and SIGNOFF FAIL on
+`signoff/cluster.toml` for run c19 (26 checks pass, among them drc, LVS, `levels`, `clocks`, `ir`, `equiv` and `rtl`).
+c19 misses by one endpoint and one pin: hold at FF is -1.86 ps on the scan input of chain 16, because the flow chose the
+port budgets' reference register before the wires were extracted, and one data pin reads 122.2 ps against 120 ps on a
+well-stream port net, and `record` still holds c18f's setup figure. Every own check passes on c19 with e10: flat timing
+in both modes at SS and FF, scan shift through all 18 chains, the floorplan check, the clock report at every corner and
+the SLVT share. The engine's stepping (s3, made by the same run with no instance changed) gives SIGNOFF PASS on
+`signoff/engine_stepping.toml`; the make runs that sign-off only after the cluster's ECO, so it was started by hand. The cluster's stepping ECO is in its second attempt, and the release is not done; see Open items.
 
 The RTL was frozen at 21498f3 and changed since only where a sign-off report showed a fault that no script can mend:
 the queue's order bits and the cluster's ports, scan joins and merged registers (doc/plan.rst, "RTL freeze and
@@ -29,34 +29,34 @@ outlines").
 
 ## Targets and measured results
 
-Timing at SS rests on the SRAMs' typical view with the constraints' 10% SRAM derate, in every run. Engine figures are
-the sign-off command's on run e8 (ecc624d) and the stepping's on s2 (14e802b); cluster figures are from run c18
-(fb67b51, one post-route repair round) or, where named, c18f (c18 with its clock split, 8ffd548), judged with e8's
-views.
+Timing at SS rests on the SRAMs' typical view with the constraints' 10% SRAM derate, in every run. Figures are the
+sign-off command's on the whole run from a clean clone at bc467eb: engine e10, its stepping s3, and cluster c19 judged
+with e10's views. Where c19 misses, the best cluster database is c18f (c18 at fb67b51 with the clock split of 8ffd548
+run on its finished database, judged with e8), which passed.
 
 | target | required (stepping) | base, measured | run (commit) | stepping, measured |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | engine setup WNS +3.07 ps, TNS 0; cluster setup WNS +2.2 ps on c18f, +0.64 ps on c18 (c17: -30.2 ps on scan inputs of chain heads) | e8 (ecc624d), c18 (fb67b51), c18f (8ffd548) | engine +3.07 ps (s2); cluster not run |
-| hold at SS and FF | 5 ps (10 ps) uncertainty | engine +11.95 ps (FF), +18.14 ps (SS); cluster +11.0 ps on c18f, +10.9 ps on c18 (c17: -7.5 ps at FF) | e8, c18, c18f | engine +6.95 ps at 10 ps uncertainty (s2) |
-| AXI4-Lite clock | 2,352 ps, synchronous | met; its root is delayed to `clk`'s mean arrival | c18 | |
-| scan shift mode | 100 MHz | engine shift setup +6,999 ps, hold +11.95 ps (FF); cluster shift setup and hold met | e8, c18 | |
-| full scan | 4 chains an engine, 18 in the cluster | engine 4 chains of 1,636 and 1,637 flops; cluster: `make scan-shift` on the routed c18 with e8 shifts all 18 chains intact (4,306 spine and 6,547 engine scan flops, all on chains, 13,520 shift cycles) | e8, c18 | |
-| clock tree | skew and insertion per level | engine clock check passes (clock slew 30.5 ps at TT, port registers within 11.5 ps of the mean); cluster `clocks` items all pass, clock report passes at SS, FF and TT: 276 `clk` port registers within 40.1 ps of the mean at SS (limit 58.8 ps; c9n: 104.3 ps), skew at the registers 65.9 ps | e8, c18 | |
-| port budgets | 530, 470, 1,180 ps; engine 588 ps | engine `sdc` and port checks pass; cluster `sdc` passes and every port path meets its budget | e8, c18 | |
-| max transition | 120 ps (90 ps) | engine worst 88.4 ps at SS; cluster: no pin over 120 ps on c18f; on c18 no data pin over (worst 112.6 ps at SS, 47 data pins over 90 ps after one repair round) and 2 tree-buffer inputs over, 135.3 and 123.9 ps at SS | e8, c18, c18f | engine: every data pin within 90 ps at SS and FF (s2) |
-| engine utilization | 56% | 57.2% of the core less the SRAMs (floorplan check on e8's final database) | e8 | |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | engine setup WNS +5.54 ps, TNS 0; cluster +25.9 ps (c18f: +2.2 ps) | e10, c19 (bc467eb) | engine +5.54 ps (s3); cluster not finished |
+| hold at SS and FF | 5 ps (10 ps) uncertainty | engine +12.73 ps (FF), +17.86 ps (SS); cluster **-1.86 ps at FF** on one endpoint (scan_in[16] to a chain head), +32.8 ps at SS (c18f: +11.0 ps) | e10, c19 | engine +7.73 ps at 10 ps uncertainty (s3) |
+| AXI4-Lite clock | 2,352 ps, synchronous | met; its root is delayed to `clk`'s mean arrival | c19 | |
+| scan shift mode | 100 MHz | engine shift setup +6,999 ps; cluster +6,639 ps, hold as in func | e10, c19 | |
+| full scan | 4 chains an engine, 18 in the cluster | engine 4 chains of 1,636 and 1,637 flops; `make scan-shift` on c19 with e10 shifts all 18 chains intact (4,306 spine and 6,547 engine scan flops, all on chains, 13,520 shift cycles) | e10, c19 | |
+| clock tree | skew and insertion per level | engine clock slew 30.6 ps at TT, port registers within 11.7 ps of the mean; cluster `clocks` passes (clock slew 48.8 ps, port registers within 48.3 ps of the mean), clock report passes at SS, FF and TT | e10, c19 | |
+| port budgets | 530, 470, 1,180 ps; engine 588 ps | `sdc` and the port checks pass at both levels | e10, c19 | |
+| max transition | 120 ps (90 ps) | engine every data pin within 90 ps at SS and FF; cluster **1 pin over 120 ps** (wire15911/A 122.2 ps at SS) and 40 data pins over 90 ps after one repair round (c18f: none over 120 ps) | e10, c19 | engine every data pin within 90 ps (s3) |
+| engine utilization | 56% | 57.3% of the core less the SRAMs (floorplan check on e10) | e10 | |
 | channels between engines | at most 10 um | 9.840 um, spine 9.46 um | c8 floorplan | |
-| routing layers | engine M1-M5, top M1-M7, power M8-M9 | engine routed on M2-M5, supply pins M5 | e8 | |
-| SLVT share | at most 25% a level | engine 10.9%; cluster 7.5% | e8, c18 | engine 10.9% (s2) |
-| static IR drop | 1% a level | engine VSS 0.57% (4.0 mV), VDD 0.46%; cluster passes (c9n: VDD 0.52%, VSS 0.52%) | e8, c18 | engine passes (s2) |
-| DRC and LVS | no class beyond a stock block's | engine 0 DRC, LVS passes; cluster drc and LVS pass, `levels` passes with e8 | e8, c18 | engine 0 DRC, LVS passes (s2) |
-| hold buffers after the ECO | under 8% of cell area | engine 1.85% | e8 | engine 1.85% (s2) |
-| cycles a well (`bench_well_cycles`) | at most 36,000 | engine 33,370; cluster 26,299 | e8, benches (c8da053) | |
-| flat timing across the hierarchy | met in every mode and corner | c18 with e8: passes in func and shift at SS and FF; func setup +6.5 ps at SS, hold +6.6 ps at FF in func and shift (c17: -40.4, -9.6, -8.7 ps) | c18 with e8 | not run |
-| die areas | engine 14,839 um2, cluster 131,376 um2 | engine 14,838.7 um2; cluster 486.576 x 270 um = 131,375.5 um2 | e8, c9n | unchanged (frozen) |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | e8, c9n | |
-| mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 20 of 20; cluster 29 of 30 and 17 of 20 | e8, sign-off (c8da053) | |
-| cells | engine about 26,000, top 14,000 | engine 39,288 synthesized | e8 | |
+| routing layers | engine M1-M5, top M1-M7, power M8-M9 | engine routed on M2-M5, supply pins M5 | e10 | |
+| SLVT share | at most 25% a level | engine 10.9%; cluster 7.6% | e10, c19 | engine 10.9% (s3, unchanged) |
+| static IR drop | 1% a level | engine VSS 0.58% (4.03 mV), VDD 0.46%; cluster VSS 0.63% (4.41 mV), VDD 0.57% | e10, c19 | engine as the base (s3) |
+| DRC and LVS | no class beyond a stock block's | 0 DRC and LVS passing at both levels; `levels` passes on c19 with e10 | e10, c19 | engine 0 DRC, LVS passes (s3) |
+| hold buffers after the ECO | under 8% of cell area | engine 1.85% (s2 on e8) | e8 | not measured on s3 |
+| cycles a well (`bench_well_cycles`) | at most 36,000 | engine 33,370; cluster 26,299 | e10, c19 | |
+| flat timing across the hierarchy | met in every mode and corner | c19 with e10 passes in func and shift at SS and FF: func setup +9.7 ps at SS, hold +4.3 ps at FF | c19 | not run |
+| die areas | engine 14,839 um2, cluster 131,376 um2 | engine 14,838.7 um2; cluster 486.576 x 270 um = 131,375.5 um2 | e10, c19 | unchanged (frozen) |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | e10, c19 | |
+| mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 20 of 20; cluster 29 of 30 and 17 of 20 | e10, c19 | |
+| cells | engine about 26,000, top 14,000 | engine 39,288 synthesized, cluster 19,228 | e10, c19 | |
 
 The SRAMs have a typical timing view only, so paths through them are estimates. For IR drop the sign-off command adds a
 macro's `macro_mw` to its own Liberty power. Liberty gives the five engine SRAMs 12.1 mW together in the workload run, more
@@ -87,19 +87,20 @@ that match nothing, illegal macros, unconnected supplies) and the floorplan chec
 runs `signoff run --early` on the placed engine and on the synthesized cluster. `make bench` runs both testbenches alone
 (`tb/run.sh engine|cluster`).
 
-A clean clone at 58fc7b5 passed `.ci/run` with an empty HOME in 19 minutes 20 seconds, beside the cluster's sign-off
-and a routing run on the same cores. The cluster's mutant run is the longest step.
+A clean clone at bc467eb passed `.ci/run` with an empty HOME in 16 minutes 7 seconds, beside the whole sign-off run
+on the same cores. The cluster's mutant run is the longest step.
 
 `make -k signoff` rebuilds both levels from a clean checkout to GDS, writes the engine's views from its finished database,
 runs the sign-off command on each level, and runs the project's own checks: the four-state runs, the floorplan check on
 the finished databases, the scan shift simulation through every chain (`make scan-shift`), flat timing of the cluster
 with the engines' netlists and parasitics (`make flat-timing`), and the clock and threshold reports of each level
 (`make clock-report vt-share LEVEL=engine|cluster`), then the second stepping (`make signoff-stepping`, below). It runs
-outside CI. It has not yet been run whole from a clean checkout: the figures above come from its steps run one at a
-time. From an empty build folder the engine took 1 hour 47 minutes to GDS on 8 threads (e8) and its sign-off about 14
-minutes on 4; the cluster took 2 hours 6 minutes from placement to GDS on 14 threads (c18: placement 5 minutes, tree 6, global
-routing 10, detailed routing 36, one post-route repair round with its full reroute 69) and its sign-off 53 minutes on 6,
-most of it in drc, so a whole run needs more than six hours.
+outside CI. Run from a clean clone at bc467eb as `make -k -j2 signoff NUM_CORES=12 SIGNOFF_CORES=6 ECO_THREADS=8
+STA_THREADS=2`, it took 3 hours 26 minutes to the verdicts of both bases and their own checks
+(runs/2026-12-24-whole-run.rst): the engine 68 minutes to GDS (detailed routing 16, post-route repair 34) and 8 minutes
+of sign-off, the cluster 95 minutes to GDS (detailed routing 31, one post-route repair round 44) and 41 minutes of
+sign-off, most of it in drc. In that run the cluster's stepping ECO was stopped to take c0d126b and resumed by hand
+(`make eco-cluster`), so the stepping part has not yet run whole inside one make.
 
 ## Stepping
 
@@ -137,23 +138,24 @@ together with the clocks, resets, port budgets, supply pins, scan chains and the
 
 ## Open items
 
-- Cluster clock split: on c18 two tree-buffer inputs on `clknet_leaf_0_clk` were over 120 ps (135.3 and 123.9 ps at
-  SS): one BUFx12f in the channel between columns 0 and 1 drove two branch buffers 62 um either way along the spine,
-  and the base repair freezes the tree. 8ffd548 gives such pins a tree buffer half way from their driver at the start
-  of each base repair round. It was run on c18's finished database alone (c18f, with a reroute of the 17 nets that it
-  touched), not inside a repair round of a whole rebuild, so the signed-off database is not yet what `make` builds.
-- Cluster setup at SS is met by 0.64 ps (c18, `u_dispatcher.beat[58]`), and hold at FF ended at +4.8 ps by the repair's
-  own figures with `scan_en` free (+10.9 ps by sign-off): the stepping ECO must add up to 5 ps of hold there.
-- Clock tree: `clock_late_branches` and the early-leaf buffers were judged by placement estimates at the tree and on
-  the sign-offs of c17 and c18 (`clocks` and the clock report pass); c18 is the first routed run after the refactor of
-  2df27f7.
-- Cluster stepping, a whole `make -k signoff` from a clean checkout and the cluster's hand-off views were not run. No
-  release. The engine's views of both revisions (e8 and s2) were written by `scripts/write_views.sh engine
-  base|stepping`, the engine part of `make views`.
-- The engine's tree and post-route repair stages now have other script contents (the cluster's tree procedures, the
-  clock split and the neighbour nets of the reroute share their files), so `make` redoes the engine from the tree; the
-  engine's own settings leave the clock split off, but e8 has not been rebuilt from these scripts.
-- Cluster port regions (`flow/cluster/regions.tcl`) stay off; the spine's west end is held at low density.
+- Cluster hold at FF, -1.86 ps on c19 (`signoff/pending`): the port budgets take their reference register from the
+  clock arrivals when the SDC is read (`at_mean_arrival`). The flow reads the SDC again after the tree on placement
+  estimates at two corners and keeps that register to the end, while sign-off chooses it on extracted wires at each
+  corner, and the scan input of chain 16 reaches a chain head on a late leaf. The stepping ECO reads its SPEF before its
+  SDC since c0d126b; the base's post-route repair runs inside the flow's filler step, which has read the flow's SDC
+  already, and needs a session of its own that reads the wires first.
+- Cluster transitions: one repair round with a full reroute left 40 data pins over 90 ps on c19 and one over 120 ps,
+  mostly on well-stream and AXI4-Lite port nets that run 38 to 61 um from the pin to the first load. The port logic is
+  not placed at the west edge by design (`flow/cluster/regions.tcl` stays off; the spine's west end is held at low
+  density), and a second round costs a full reroute of about 45 minutes.
+- `record` on the cluster holds c18f's setup (+2.2 ps), and c19 reads +25.9 ps. It is recorded again from a run that
+  passes.
+- Cluster stepping: the first ECO on c18f missed transitions and setup (runs/2026-12-24-stepping-cluster-c18f.rst); the
+  second attempt on c19 is described under Stepping. Its sign-off and the stepping's own checks on the cluster, the
+  stepping's flat timing, the hand-off views from these runs and the release are not done. No stepping run has yet
+  gone whole inside one make.
+- Clock tree: `clock_late_branches` and the early-leaf buffers were judged by placement estimates at the tree and on the
+  sign-offs of c17, c18 and c19 (`clocks` and the clock report pass).
 - Cluster scan enable: the planned tree estimated 105 ps on a trunk net across the cluster, so the cluster keeps
   repair's buffering of `scan_en`.
 - The four-state runs check `m_axis_call_tlast` and `call_last` only while their valid is high, because their register
