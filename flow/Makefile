@@ -19,7 +19,7 @@ results = $(WORK_HOME)/results/asap7/$(1)/$(FLOW_VARIANT)
 # Settings that may come from the command line count as stage inputs too.
 stale = STALE_VALUES='$(foreach v,$(2),$(v)=$($(v)))' $(FLOW_DIR)/lib/stale.sh $(call results,$(1))
 SYNTH_SETTINGS = RTL_DIR ASAP7_USE_VT
-FLOORPLAN_SETTINGS = ENGINE_WIDTH PLACE_DENSITY CLUSTER_PORT_REGIONS
+FLOORPLAN_SETTINGS = ENGINE_WIDTH PLACE_DENSITY CLUSTER_PORT_REGIONS CLUSTER_PIN_SPAN
 CTS_SETTINGS =
 CTS_FILES = $(addprefix $(FLOW_DIR)/lib/,backend.mk pre_cts.tcl post_cts.tcl scan_reorder.tcl free_scan_enable.tcl \
   clock_gates.tcl pre_global_route.tcl)

@@ -40,6 +40,10 @@ export MACRO_PLACEMENT_TCL = $(CLUSTER_FLOW)/macros.tcl
 # buffers included, and global routing overflowed about a hundred times more
 # than with the blockage.
 export CLUSTER_PORT_REGIONS ?= 0
+# Half the span of the edge pins about the middle of the edge (pins.tcl). At
+# 60 um the west pins lie over engines 0 and 4 up to 60 um from the spine's
+# rows, and their nets can take no buffer on the way (run c19).
+export CLUSTER_PIN_SPAN ?= 60
 export WEST_SPINE_DENSITY = 30
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.5

@@ -1,4 +1,4 @@
-# Cluster pins on M6, over the middle 120 um of the west and east edges
+# Cluster pins on M6, over the middle of the west and east edges, CLUSTER_PIN_SPAN um either side
 #
 # Wells, AXI4-Lite, clocks, resets and scan enter on the west edge and run over
 # engines 0 and 4 to the spine. Calls leave on the east edge.
@@ -8,8 +8,8 @@ set layer [[ord::get_db_tech] findLayer M6]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set middle [expr {[ord::dbu_to_microns [$die yMax]] / 2.0}]
-set span_low [expr {$middle - 60}]
-set span_high [expr {$middle + 60}]
+set span_low [expr {$middle - $::env(CLUSTER_PIN_SPAN)}]
+set span_high [expr {$middle + $::env(CLUSTER_PIN_SPAN)}]
 
 # Supply shapes on M6 near either edge, and the M8 straps, widened by the
 # spacing rule. Under every M8 strap the via stacks down to the M5 straps block

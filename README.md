@@ -111,10 +111,15 @@ to copies under `build/eco/constraints/`. `make eco-engine eco-cluster` repairs 
 first, since the cluster's ECO runs on the engine's stepping views. `make signoff-stepping` runs the sign-off command with
 `signoff/engine_stepping.toml` and `signoff/cluster_stepping.toml`, then the stepping's own checks (`make eco-checks`):
 instances disturbed against 3% of the base's, buffers and delay cells only, hold buffers under 8% of cell area, SLVT
-share, 90 ps on every data pin at SS and FF, and flat timing. The engine's stepping (run s2 on e8, as s1 on e7) passes
-sign-off and its own checks with no instance changed. The cluster's ECO was started on c17 (178 buffers and 14 hold
-buffers, 336 nets to reroute) and did not finish, and has not been run on c18; its sign-off has not been run. An ECO reroutes only the nets that it
-touched, and every data net only where markers remain.
+share, 90 ps on every data pin at SS and FF, and flat timing. The engine's stepping (s3 on e10, as s1 on e7 and s2 on
+e8) passes sign-off with no instance changed. The cluster's stepping has missed twice. The first ECO on c18f left 26
+data pins over 90 ps (worst 140.1 ps) and setup at -32.7 ps (runs/2026-12-24-stepping-cluster-c18f.rst). The second,
+on c19, reads the wires before its SDC and repairs the nets still over the limit further under it in later rounds, and
+records how far legalization moves each added cell; it showed the cause (runs/2026-12-25-stepping-cluster-c19.rst).
+The nets over 90 ps are input port nets from the west pins, which lie over engines 0 and 4 up to 60 um from the
+nearest row, and every buffer that repair adds along them is legalized back beside the first load. The ECO cannot move
+pins, so a third attempt needs the base's pin plan changed. An ECO reroutes only the nets that it touched and the
+signal nets on the cells beside them, and every data net only where markers remain.
 
 ## Hand-off
 
@@ -145,15 +150,17 @@ together with the clocks, resets, port budgets, supply pins, scan chains and the
   SDC since c0d126b; the base's post-route repair runs inside the flow's filler step, which has read the flow's SDC
   already, and needs a session of its own that reads the wires first.
 - Cluster transitions: one repair round with a full reroute left 40 data pins over 90 ps on c19 and one over 120 ps,
-  mostly on well-stream and AXI4-Lite port nets that run 38 to 61 um from the pin to the first load. The port logic is
-  not placed at the west edge by design (`flow/cluster/regions.tcl` stays off; the spine's west end is held at low
-  density), and a second round costs a full reroute of about 45 minutes.
+  mostly on well-stream and AXI4-Lite port nets that run 38 to 61 um from the pin to the first load. The west pins lie
+  on M6 over the middle 120 um of the edge, over engines 0 and 4 (`flow/cluster/pins.tcl`), and the nearest rows are
+  in the spine between them, so no buffer can stand part way along those nets (the stepping ECO's legalization moved
+  such buffers up to 57 um). The pin plan must bring the west pins nearer the spine, or their nets onto M6 and M7
+  alone, before the base passes at 120 ps with margin and the stepping at 90 ps; not yet tried.
 - `record` on the cluster holds c18f's setup (+2.2 ps), and c19 reads +25.9 ps. It is recorded again from a run that
   passes.
-- Cluster stepping: the first ECO on c18f missed transitions and setup (runs/2026-12-24-stepping-cluster-c18f.rst); the
-  second attempt on c19 is described under Stepping. Its sign-off and the stepping's own checks on the cluster, the
-  stepping's flat timing, the hand-off views from these runs and the release are not done. No stepping run has yet
-  gone whole inside one make.
+- Cluster stepping: two attempts have missed transitions and setup (c18f, c19), for the cause above. The stepping's
+  cluster sign-off on c19's ECO, the stepping's flat timing, the hand-off views from these runs and the release are
+  listed under Stepping and in runs/2026-12-25-stepping-cluster-c19.rst. No stepping run has yet gone whole inside one
+  make.
 - Clock tree: `clock_late_branches` and the early-leaf buffers were judged by placement estimates at the tree and on the
   sign-offs of c17, c18 and c19 (`clocks` and the clock report pass).
 - Cluster scan enable: the planned tree estimated 105 ps on a trunk net across the cluster, so the cluster keeps
