@@ -67,7 +67,7 @@ Trial of a narrower pin span (pins20)
 
 ``CLUSTER_PIN_SPAN`` (flow/cluster/config.mk, default 60 um as before) sets how far either side of the middle of the
 edge the pins are spread. We took the cluster with e10's views from synthesis to global routing at 20 um, on 4 threads
-beside the ECO, at the working checkout after c0d126b:
+beside the ECO, from the working checkout with the change that c50e772 commits:
 
 ======================================  ====================  ====================
 figure                                   c19 (60 um)           pins20 (20 um)
