@@ -143,3 +143,14 @@ The transition miss is the first buffer of the port net of ``s_axis_well_tdata[5
 pin span from the port. Of the 18 nets left over 90 ps, the 15 worst include 13 port nets of the well stream and
 AXI4-Lite with spans of 38 to 61 um (the ECO's first extraction, ``6_0_eco_rounds.rpt``). The port logic is not placed
 at the west edge by region or guide, and the cluster's one repair round ends with a full reroute.
+
+Stepping
+~~~~~~~~
+
+The make started the cluster's ECO at 23:36 with the second attempt's script of 950d691. We stopped it at 23:39 to take
+c0d126b, which reads the wires before the SDC (the cause of c19's hold miss), and the make ended without the stepping's
+sign-off. ``make eco-cluster ECO_THREADS=10`` at c0d126b then redid the engine's ECO (the script had changed; again no
+instance changed) and ran the cluster's in 65 minutes, three rounds as that commit's ``eco/Makefile`` sets
+(runs/2026-12-25-stepping-cluster-c19.rst). The stepping's sign-off of both levels and ``make eco-checks`` were run by
+hand with the make's arguments. ``signoff run signoff/engine_stepping.toml`` on the engine's stepping database of
+c0d126b gives SIGNOFF PASS, 29 checks.

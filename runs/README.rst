@@ -472,3 +472,25 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - 0
      - SIGNOFF FAIL: slack, electrical (1 pin at 122.2 ps), record; own checks pass
      - `whole run <2026-12-24-whole-run.rst>`_
+   * - c19 eco
+     - c0d126b on c19
+     - cluster
+     - stepping ECO, second attempt (three rounds)
+     - -53.0 (flow)
+     - -188.7
+     - +8.1 (FF, 10 ps uncertainty)
+     -
+     - 0 markers
+     - 309 instances disturbed (0.92%); 10 data nets over 90 ps, worst 141.9 ps; added buffers legalized up to 57 um away
+     - `cluster stepping c19 <2026-12-25-stepping-cluster-c19.rst>`_
+   * - pins20
+     - c50e772 (then uncommitted)
+     - cluster
+     - global routing, CLUSTER_PIN_SPAN=20
+     -
+     -
+     - -73.1 after 250 hold iterations (GRT)
+     - 0
+     -
+     - west port nets' mean span 36.3 to 13.1 um
+     - `cluster stepping c19 <2026-12-25-stepping-cluster-c19.rst>`_
