@@ -214,24 +214,25 @@ then runs on the engine's stepping views.
      - share
      - run
    * - engine
-     - 45,500 (the ECO report's count)
+     - 43,733 (45,500 in the ECO report)
      - 0
      - 0
      - 0
      - 0
      - 0
-     - 0.00% (3% allows 1,365)
+     - 0.00% (3% allows 1,312)
      - s3 on e10 (runs/2026-12-24-whole-run.rst); s1 on e7 and s2 on e8 gave the same
    * - cluster
-     - 33,208 (the ECO report's count, taps and decaps in)
-     - 289
+     - 27,420 (33,600 in the ECO report, taps and decaps in)
+     - 257
+     - 43
      - 9
-     - 15
-     - 3
-     - 313
-     - 0.94% (3% allows 996)
-     - first attempt on c18f, which missed transitions and setup (runs/2026-12-24-stepping-cluster-c18f.rst)
+     - 30
+     - 309
+     - 1.13% (3% allows 822)
+     - second attempt on c19, which missed transitions and setup (runs/2026-12-25-stepping-cluster-c19.rst); the
+       first, on c18f, disturbed 313 of 33,208 in the ECO report's count
 
-The counts come from the ECO's own report (``6_0_eco.rpt``), which counts every instance but fillers. ``make
-eco-disturbed LEVEL=engine|cluster`` (``scripts/eco_compare.tcl``) compares the stepping's final database with the
-base's by instance name and leaves fillers, decaps, taps and end caps out (43,733 engine instances on s2).
+The counts come from ``make eco-disturbed LEVEL=engine|cluster`` (``scripts/eco_compare.tcl``), which compares the
+stepping's final database with the base's by instance name and leaves fillers, decaps, taps and end caps out. The
+split into added, resized, swapped and moved cells is the ECO's own report (``6_0_eco.rpt``).
