@@ -36,23 +36,23 @@ run on its finished database, judged with e8), which passed.
 
 | target | required (stepping) | base, measured | run (commit) | stepping, measured |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | engine setup WNS +5.54 ps, TNS 0; cluster +25.9 ps (c18f: +2.2 ps) | e10, c19 (bc467eb) | engine +5.54 ps (s3); cluster not finished |
-| hold at SS and FF | 5 ps (10 ps) uncertainty | engine +12.73 ps (FF), +17.86 ps (SS); cluster **-1.86 ps at FF** on one endpoint (scan_in[16] to a chain head), +32.8 ps at SS (c18f: +11.0 ps) | e10, c19 | engine +7.73 ps at 10 ps uncertainty (s3) |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | engine setup WNS +5.54 ps, TNS 0; cluster +25.9 ps (c18f: +2.2 ps) | e10, c19 (bc467eb) | engine +5.54 ps (s3); cluster **-53.0 ps** by the ECO's report (c19 eco) |
+| hold at SS and FF | 5 ps (10 ps) uncertainty | engine +12.73 ps (FF), +17.86 ps (SS); cluster **-1.86 ps at FF** on one endpoint (scan_in[16] to a chain head), +32.8 ps at SS (c18f: +11.0 ps) | e10, c19 | engine +7.73 ps at 10 ps uncertainty (s3); cluster +8.1 ps at FF by the ECO's report |
 | AXI4-Lite clock | 2,352 ps, synchronous | met; its root is delayed to `clk`'s mean arrival | c19 | |
 | scan shift mode | 100 MHz | engine shift setup +6,999 ps; cluster +6,639 ps, hold as in func | e10, c19 | |
 | full scan | 4 chains an engine, 18 in the cluster | engine 4 chains of 1,636 and 1,637 flops; `make scan-shift` on c19 with e10 shifts all 18 chains intact (4,306 spine and 6,547 engine scan flops, all on chains, 13,520 shift cycles) | e10, c19 | |
 | clock tree | skew and insertion per level | engine clock slew 30.6 ps at TT, port registers within 11.7 ps of the mean; cluster `clocks` passes (clock slew 48.8 ps, port registers within 48.3 ps of the mean), clock report passes at SS, FF and TT | e10, c19 | |
 | port budgets | 530, 470, 1,180 ps; engine 588 ps | `sdc` and the port checks pass at both levels | e10, c19 | |
-| max transition | 120 ps (90 ps) | engine every data pin within 90 ps at SS and FF; cluster **1 pin over 120 ps** (wire15911/A 122.2 ps at SS) and 40 data pins over 90 ps after one repair round (c18f: none over 120 ps) | e10, c19 | engine every data pin within 90 ps (s3) |
+| max transition | 120 ps (90 ps) | engine every data pin within 90 ps at SS and FF; cluster **1 pin over 120 ps** (wire15911/A 122.2 ps at SS) and 40 data pins over 90 ps after one repair round (c18f: none over 120 ps) | e10, c19 | engine every data pin within 90 ps (s3); cluster **10 pins over 90 ps at SS**, worst 141.9 ps, and 1 at FF, 123.3 ps (`make eco-transition`) |
 | engine utilization | 56% | 57.3% of the core less the SRAMs (floorplan check on e10) | e10 | |
 | channels between engines | at most 10 um | 9.840 um, spine 9.46 um | c8 floorplan | |
 | routing layers | engine M1-M5, top M1-M7, power M8-M9 | engine routed on M2-M5, supply pins M5 | e10 | |
-| SLVT share | at most 25% a level | engine 10.9%; cluster 7.6% | e10, c19 | engine 10.9% (s3, unchanged) |
+| SLVT share | at most 25% a level | engine 10.9%; cluster 7.6% | e10, c19 | engine 10.9% (s3, unchanged); cluster 7.9% |
 | static IR drop | 1% a level | engine VSS 0.58% (4.03 mV), VDD 0.46%; cluster VSS 0.63% (4.41 mV), VDD 0.57% | e10, c19 | engine as the base (s3) |
 | DRC and LVS | no class beyond a stock block's | 0 DRC and LVS passing at both levels; `levels` passes on c19 with e10 | e10, c19 | engine 0 DRC, LVS passes (s3) |
-| hold buffers after the ECO | under 8% of cell area | engine 1.85% (s2 on e8) | e8 | not measured on s3 |
+| hold buffers after the ECO | under 8% of cell area | engine 1.85% (s2 on e8) | e8 | engine 1.87% (s3); cluster 2.66% (c19 eco) |
 | cycles a well (`bench_well_cycles`) | at most 36,000 | engine 33,370; cluster 26,299 | e10, c19 | |
-| flat timing across the hierarchy | met in every mode and corner | c19 with e10 passes in func and shift at SS and FF: func setup +9.7 ps at SS, hold +4.3 ps at FF | c19 | not run |
+| flat timing across the hierarchy | met in every mode and corner | c19 with e10 passes in func and shift at SS and FF: func setup +9.7 ps at SS, hold +4.3 ps at FF | c19 | c19 eco with s3: **func setup -54.5 ps at SS** (7 endpoints), hold +17.1 ps |
 | die areas | engine 14,839 um2, cluster 131,376 um2 | engine 14,838.7 um2; cluster 486.576 x 270 um = 131,375.5 um2 | e10, c19 | unchanged (frozen) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | e10, c19 | |
 | mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 20 of 20; cluster 29 of 30 and 17 of 20 | e10, c19 | |
