@@ -82,7 +82,11 @@ hold repair after global routing         from -35.3 ps to      from -103.0 ps, s
                                                                iteration
 ======================================  ====================  ====================
 
-The span cuts the port nets to a third and routes without overflow, but hold from the scan inputs to the chain heads
-(``u_link_0.u_well_south.out_data[40]/SI`` at -73.1 ps), which the longer wires used to delay, did not come back
-within 250 iterations of hold repair, and we stopped the trial there. Before the span goes to 20 um, the scan inputs
-need their own answer, such as pins at the outer ends of the span or planned delay on the scan-in wires.
+The span cuts the port nets to a third and routes without overflow, but hold repair after global routing stopped
+improving at -73.1 ps, and we stopped the trial after 250 iterations. The endpoint,
+``u_link_0.u_well_south.out_data[40]/SI``, takes engine 4's ``scan_out[1]``: in pins20 that spine flop hangs on a late
+leaf (``clock_late_*``, 720.7 ps at SS by placement estimates) while engine 4's clock pin is reached at 417.7 ps, so the
+engine's clock-to-output (304.4 ps at SS, less at FF and with the flow's 15% off the early arcs) is all that holds the
+path. By the tree's own estimates the path holds +13.2 ps at SS. Which links the tree puts on late leaves follows from
+placement, and why hold repair could not add delay there was not found before the trial was stopped. The span stays at
+60 um until a run shows both.

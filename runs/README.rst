@@ -489,7 +489,7 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - global routing, CLUSTER_PIN_SPAN=20
      -
      -
-     - -73.1 after 250 hold iterations (GRT)
+     - -73.1 after 250 hold iterations (GRT), engine 4's scan_out to a late-leaf flop
      - 0
      -
      - west port nets' mean span 36.3 to 13.1 um
