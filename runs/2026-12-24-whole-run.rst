@@ -154,3 +154,6 @@ instance changed) and ran the cluster's in 65 minutes, three rounds as that comm
 (runs/2026-12-25-stepping-cluster-c19.rst). The stepping's sign-off of both levels and ``make eco-checks`` were run by
 hand with the make's arguments. ``signoff run signoff/engine_stepping.toml`` on the engine's stepping database of
 c0d126b gives SIGNOFF PASS, 29 checks.
+``signoff run signoff/cluster_stepping.toml`` on the cluster's ECO gives SIGNOFF FAIL (27 checks pass; slack, electrical
+and record fail), and ``make eco-checks`` passes every engine check and fails the cluster's transition and flat timing
+(runs/2026-12-25-stepping-cluster-c19.rst). No ``signoff run --release`` was made.

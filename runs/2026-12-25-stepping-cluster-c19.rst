@@ -49,6 +49,27 @@ instances disturbed                                  309 (0.92% of 33,600): 257 
 Hold now meets the 10 ps uncertainty with the ECO's margin at both corners, read against the same reference register
 as sign-off. Transitions and setup are missed (FLW-0973).
 
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/cluster_stepping.toml`` (28 minutes on 9 threads, by hand with the make's ``-D`` arguments)::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 45 pins over; worst wire16322/A 0.1419 ns (at most 0.09), s_axis_well_tdata[50] 0.1392 ns
+            fail slew/func/FF: 2 pins over; worst wire16306/A 0.1233 ns (at most 0.09), clkbuf_leaf_105_clk_regs_1/A 0.09053 ns
+    FAIL  slack        29 of 30 items passed
+            fail setup/func/SS: -0.048987 ns (at least 0), s_axis_well_tdata[59] to u_dispatcher.beat[59]$_DFFE_PP_/D;
+            6 of 9216 endpoints miss, by 0.1648 ns in all
+    SIGNOFF FAIL cluster_stepping (not signed off): 27 passed; failed: slack, electrical, record
+
+Hold in sign-off is +8.08 ps under the 10 ps uncertainty; ``frozen``, drc, LVS, ``levels`` and ``clocks`` pass. Sign-off
+counts 45 pins at SS against the own check's 10, because it holds port pins and a clock pin to the 90 ps as well.
+
+``make eco-checks``: engine all pass (0 disturbed, hold buffers 1.87%, SLVT 10.9%, every data pin within 90 ps).
+Cluster: 309 of 27,420 instances disturbed (1.13%, at most 822), buffers and delay cells only, hold buffers 2.66% of
+cell area, SLVT 7.9% pass; transition fails (10 pins over 90 ps at SS, worst 141.9 ps, 1 at FF, 123.3 ps); flat timing
+fails in func at SS (setup -54.5 ps on 7 endpoints) and passes in func at FF (hold +7.7 ps) and in shift at both.
+
 Cause
 -----
 

@@ -481,7 +481,7 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - +8.1 (FF, 10 ps uncertainty)
      -
      - 0 markers
-     - 309 instances disturbed (0.92%); 10 data nets over 90 ps, worst 141.9 ps; added buffers legalized up to 57 um away
+     - SIGNOFF FAIL on cluster_stepping (setup -49.0 ps, 45 pins over 90 ps at SS); 309 instances disturbed (1.13%); added buffers legalized up to 57 um away
      - `cluster stepping c19 <2026-12-25-stepping-cluster-c19.rst>`_
    * - pins20
      - c50e772 (then uncommitted)

@@ -21,7 +21,10 @@ port budgets' reference register before the wires were extracted, and one data p
 well-stream port net, and `record` still holds c18f's setup figure. Every own check passes on c19 with e10: flat timing
 in both modes at SS and FF, scan shift through all 18 chains, the floorplan check, the clock report at every corner and
 the SLVT share. The engine's stepping (s3, made by the same run with no instance changed) gives SIGNOFF PASS on
-`signoff/engine_stepping.toml`; the make runs that sign-off only after the cluster's ECO, so it was started by hand. The cluster's stepping ECO is in its second attempt, and the release is not done; see Open items.
+`signoff/engine_stepping.toml`; the make runs that sign-off only after the cluster's ECO, so it was started by hand.
+The cluster's stepping has missed its transitions and setup in two ECO attempts for one cause, the west pin plan, which
+the ECO may not change (SIGNOFF FAIL on `signoff/cluster_stepping.toml`, setup -49.0 ps, 45 pins over 90 ps at SS). The
+release is not done; see Open items.
 
 The RTL was frozen at 21498f3 and changed since only where a sign-off report showed a fault that no script can mend:
 the queue's order bits and the cluster's ports, scan joins and merged registers (doc/plan.rst, "RTL freeze and
@@ -36,14 +39,14 @@ run on its finished database, judged with e8), which passed.
 
 | target | required (stepping) | base, measured | run (commit) | stepping, measured |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | engine setup WNS +5.54 ps, TNS 0; cluster +25.9 ps (c18f: +2.2 ps) | e10, c19 (bc467eb) | engine +5.54 ps (s3); cluster **-53.0 ps** by the ECO's report (c19 eco) |
-| hold at SS and FF | 5 ps (10 ps) uncertainty | engine +12.73 ps (FF), +17.86 ps (SS); cluster **-1.86 ps at FF** on one endpoint (scan_in[16] to a chain head), +32.8 ps at SS (c18f: +11.0 ps) | e10, c19 | engine +7.73 ps at 10 ps uncertainty (s3); cluster +8.1 ps at FF by the ECO's report |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | engine setup WNS +5.54 ps, TNS 0; cluster +25.9 ps (c18f: +2.2 ps) | e10, c19 (bc467eb) | engine +5.54 ps (s3); cluster **-49.0 ps** at sign-off, 6 endpoints on the well stream (c19 eco, c0d126b) |
+| hold at SS and FF | 5 ps (10 ps) uncertainty | engine +12.73 ps (FF), +17.86 ps (SS); cluster **-1.86 ps at FF** on one endpoint (scan_in[16] to a chain head), +32.8 ps at SS (c18f: +11.0 ps) | e10, c19 | engine +7.73 ps at 10 ps uncertainty (s3); cluster +8.08 ps at FF (c19 eco) |
 | AXI4-Lite clock | 2,352 ps, synchronous | met; its root is delayed to `clk`'s mean arrival | c19 | |
 | scan shift mode | 100 MHz | engine shift setup +6,999 ps; cluster +6,639 ps, hold as in func | e10, c19 | |
 | full scan | 4 chains an engine, 18 in the cluster | engine 4 chains of 1,636 and 1,637 flops; `make scan-shift` on c19 with e10 shifts all 18 chains intact (4,306 spine and 6,547 engine scan flops, all on chains, 13,520 shift cycles) | e10, c19 | |
 | clock tree | skew and insertion per level | engine clock slew 30.6 ps at TT, port registers within 11.7 ps of the mean; cluster `clocks` passes (clock slew 48.8 ps, port registers within 48.3 ps of the mean), clock report passes at SS, FF and TT | e10, c19 | |
 | port budgets | 530, 470, 1,180 ps; engine 588 ps | `sdc` and the port checks pass at both levels | e10, c19 | |
-| max transition | 120 ps (90 ps) | engine every data pin within 90 ps at SS and FF; cluster **1 pin over 120 ps** (wire15911/A 122.2 ps at SS) and 40 data pins over 90 ps after one repair round (c18f: none over 120 ps) | e10, c19 | engine every data pin within 90 ps (s3); cluster **10 pins over 90 ps at SS**, worst 141.9 ps, and 1 at FF, 123.3 ps (`make eco-transition`) |
+| max transition | 120 ps (90 ps) | engine every data pin within 90 ps at SS and FF; cluster **1 pin over 120 ps** (wire15911/A 122.2 ps at SS) and 40 data pins over 90 ps after one repair round (c18f: none over 120 ps) | e10, c19 | engine every data pin within 90 ps (s3); cluster **10 data pins over 90 ps at SS**, worst 141.9 ps, and 1 at FF, 123.3 ps (`make eco-transition`; sign-off counts 45 pins at SS with ports) |
 | engine utilization | 56% | 57.3% of the core less the SRAMs (floorplan check on e10) | e10 | |
 | channels between engines | at most 10 um | 9.840 um, spine 9.46 um | c8 floorplan | |
 | routing layers | engine M1-M5, top M1-M7, power M8-M9 | engine routed on M2-M5, supply pins M5 | e10 | |
@@ -87,8 +90,8 @@ that match nothing, illegal macros, unconnected supplies) and the floorplan chec
 runs `signoff run --early` on the placed engine and on the synthesized cluster. `make bench` runs both testbenches alone
 (`tb/run.sh engine|cluster`).
 
-A clean clone at bc467eb passed `.ci/run` with an empty HOME in 16 minutes 7 seconds, beside the whole sign-off run
-on the same cores. The cluster's mutant run is the longest step.
+A clean clone at bc5309a passed `.ci/run` with an empty HOME in 17 minutes 0 seconds (bc467eb: 16 minutes 7 seconds),
+beside the stepping's sign-off on the same cores. The cluster's mutant run is the longest step.
 
 `make -k signoff` rebuilds both levels from a clean checkout to GDS, writes the engine's views from its finished database,
 runs the sign-off command on each level, and runs the project's own checks: the four-state runs, the floorplan check on
@@ -157,10 +160,10 @@ together with the clocks, resets, port budgets, supply pins, scan chains and the
   alone, before the base passes at 120 ps with margin and the stepping at 90 ps; not yet tried.
 - `record` on the cluster holds c18f's setup (+2.2 ps), and c19 reads +25.9 ps. It is recorded again from a run that
   passes.
-- Cluster stepping: two attempts have missed transitions and setup (c18f, c19), for the cause above. The stepping's
-  cluster sign-off on c19's ECO, the stepping's flat timing, the hand-off views from these runs and the release are
-  listed under Stepping and in runs/2026-12-25-stepping-cluster-c19.rst. No stepping run has yet gone whole inside one
-  make.
+- Cluster stepping: two attempts have missed transitions and setup (c18f, c19), for the cause above. On c19's ECO
+  `signoff/cluster_stepping.toml` gives SIGNOFF FAIL (27 checks pass, hold +8.08 ps; slack and electrical fail), and
+  the stepping's own checks fail on transitions and on flat timing in func at SS (-54.5 ps). The hand-off views from
+  these runs and the release are not done, and no stepping run has yet gone whole inside one make.
 - Clock tree: `clock_late_branches` and the early-leaf buffers were judged by placement estimates at the tree and on the
   sign-offs of c17, c18 and c19 (`clocks` and the clock report pass).
 - Cluster scan enable: the planned tree estimated 105 ps on a trunk net across the cluster, so the cluster keeps
