@@ -39,6 +39,27 @@ proc route_repair_extract {spef} {
   }
 }
 
+# Constraints on the extracted wires
+# The port budgets take their reference register from the clock arrivals at
+# the time the SDC is read (at_mean_arrival). The routing stages carry the
+# register chosen after the tree, on placement estimates, in their written
+# SDC, while the sign-off command reads the committed SDC after its extraction:
+# on run c19 the repair saw hold from scan_in[16] at +11.7 ps and sign-off read
+# -1.86 ps at FF. The base repair therefore reads the committed SDC again after
+# each extraction, as the tree stage does after the tree, and then the wires
+# again, since a load set after them is timed wrongly until they are read anew.
+# The stepping's ECO reads its own SDC the same way before it calls the repair.
+proc route_repair_constraints {spef slew_limit} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC_FILE)
+  source $::env(FLOW_LIB)/free_scan_enable.tcl
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $spef
+  }
+  set_propagated_clock [all_clocks]
+  set_max_transition $slew_limit [current_design]
+}
+
 proc route_repair_extract_session {odb spef} {
   read_db $odb
   set tech [ord::get_db_tech]
@@ -651,6 +672,9 @@ proc route_repair_run {slew_limit hold_margin args} {
   set_max_transition $slew_limit [current_design]
 
   route_repair_extract [dict get $options -spef]
+  if {![dict get $options -eco]} {
+    route_repair_constraints [dict get $options -spef] $slew_limit
+  }
   set before [route_repair_figures]
   set figures $before
   set markers_before n/a
@@ -708,6 +732,9 @@ proc route_repair_run {slew_limit hold_margin args} {
       utl::error FLW 972 "Rerouting after repair round $round left $markers_after markers or unrouted nets."
     }
     route_repair_extract [dict get $options -spef]
+    if {![dict get $options -eco]} {
+      route_repair_constraints [dict get $options -spef] $slew_limit
+    }
     set figures [route_repair_figures]
   }
   route_repair_thaw $frozen
