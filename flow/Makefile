@@ -19,7 +19,10 @@ results = $(WORK_HOME)/results/asap7/$(1)/$(FLOW_VARIANT)
 # Settings that may come from the command line count as stage inputs too.
 stale = STALE_VALUES='$(foreach v,$(2),$(v)=$($(v)))' $(FLOW_DIR)/lib/stale.sh $(call results,$(1))
 SYNTH_SETTINGS = RTL_DIR ASAP7_USE_VT
-FLOORPLAN_SETTINGS = ENGINE_WIDTH PLACE_DENSITY CLUSTER_PORT_REGIONS CLUSTER_PIN_SPAN
+FLOORPLAN_SETTINGS = ENGINE_WIDTH PLACE_DENSITY CLUSTER_PORT_REGIONS
+# The pin span is the cluster's alone: listed for the engine too, it changed the
+# engine's digest and redid its floorplan, with no change to its content.
+CLUSTER_FLOORPLAN_SETTINGS = $(FLOORPLAN_SETTINGS) CLUSTER_PIN_SPAN
 CTS_SETTINGS =
 CTS_FILES = $(addprefix $(FLOW_DIR)/lib/,backend.mk pre_cts.tcl post_cts.tcl scan_reorder.tcl free_scan_enable.tcl \
   clock_gates.tcl pre_global_route.tcl)
@@ -108,7 +111,7 @@ cluster-stale: engine-abstract cluster-inputs
 cluster-inputs:
 	@$(call stale,cluster,$(SYNTH_SETTINGS)) 1_1_yosys_canonicalize.rtlil $(FLOW_DIR)/lib/asap7.mk \
 	  $(RTL_DIR)/bc_pkg.sv $(sort $(wildcard $(RTL_DIR)/common/*.sv $(RTL_DIR)/cluster/*.sv))
-	@$(call stale,cluster,$(FLOORPLAN_SETTINGS)) 2_1_floorplan.odb $(FLOW_DIR)/cluster/config.mk $(FLOW_DIR)/lib/asap7.mk \
+	@$(call stale,cluster,$(CLUSTER_FLOORPLAN_SETTINGS)) 2_1_floorplan.odb $(FLOW_DIR)/cluster/config.mk $(FLOW_DIR)/lib/asap7.mk \
 	  $(FLOW_DIR)/lib/post_floorplan.tcl $(FLOW_DIR)/lib/scan.tcl $(FLOW_DIR)/lib/free_scan_enable.tcl
 	@$(call stale,cluster) 1_synth.odb $(wildcard $(call results,engine)/bc_engine.lef)
 	@$(call stale,cluster) 2_2_floorplan_macro.odb $(FLOW_DIR)/cluster/macros.tcl $(FLOW_DIR)/cluster/regions.tcl
