@@ -42,8 +42,15 @@ export MACRO_PLACEMENT_TCL = $(CLUSTER_FLOW)/macros.tcl
 export CLUSTER_PORT_REGIONS ?= 0
 # Half the span of the edge pins about the middle of the edge (pins.tcl). At
 # 60 um the west pins lie over engines 0 and 4 up to 60 um from the spine's
-# rows, and their nets can take no buffer on the way (run c19).
-export CLUSTER_PIN_SPAN ?= 60
+# rows, and their nets can take no buffer on the way: run c19's stepping ECO
+# left ten of them over 90 ps, with pin spans of 38 to 61 um. Closer pins
+# crowd the spine's west end, where the port nets then run east along the
+# spine's own tracks: at global routing without repair, hold at FF read
+# -103.0 ps at 20 um (a late-leaf clock net detoured 230 um over engine 0),
+# -82.5 ps at 40 um and -37.7 ps at 30 um; c19's repair after global routing
+# started from -35.3 ps. At 30 um the largest west input net spans 31.7 um at
+# placement (trials pins20, pins30 and pins40).
+export CLUSTER_PIN_SPAN ?= 30
 export WEST_SPINE_DENSITY = 30
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.5
