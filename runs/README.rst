@@ -494,3 +494,14 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      -
      - west port nets' mean span 36.3 to 13.1 um
      - `cluster stepping c19 <2026-12-25-stepping-cluster-c19.rst>`_
+   * - pins20, pins30, pins40
+     - 91cd522
+     - cluster
+     - global routing without repair, CLUSTER_PIN_SPAN 20, 30, 40
+     -
+     -
+     - -103.0 / -37.7 / -82.5 (FF, GRT estimates)
+     - 0
+     -
+     - largest west input net span 25.7 / 31.7 / 43.0 um; 30 um chosen
+     - `cluster pin span <2026-12-25-cluster-pin-span.rst>`_
