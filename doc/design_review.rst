@@ -76,8 +76,9 @@ Bench runs are named as in ``designs/engine.json`` and ``designs/cluster.json``,
    * - DR9
      - At the planned cell count the spine is about 60% full, and about 220 west pins exceed the spine's 182 slots.
      - medium
-     - Link slices may use the channel mouths; pins spread over the middle 120 um of the west edge, routed over
-       engines 0 and 4 on M6.
+     - Link slices may use the channel mouths; pins spread over the middle of the west edge (120 um up to run
+       c19, 60 um since, so that port nets over engines 0 and 4 stay short enough for the stepping's 90 ps), routed
+       over engines 0 and 4 on M6.
      - The cluster placement run r1 and the routed run c6. The floorplan check of pin sides and channel widths
        passes on c6 (widest channel 9.856 um, spine 9.46 um).
    * - DR10

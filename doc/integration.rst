@@ -128,8 +128,9 @@ rest of the period to the chip. Every input is driven by a ``BUFx2_ASAP7_75t_R``
      - one period at most
      - asynchronous, no hold check
 
-Wells, AXI4-Lite, clocks, resets and scan enter on the west edge over its middle 120 um, and calls leave on the east
-edge over the same span. Signals route up to M7.
+Wells, AXI4-Lite, clocks, resets and scan enter on the west edge over its middle 60 um (on M6, within 30 um of the
+spine's height, ``CLUSTER_PIN_SPAN``), and calls leave on the east edge over the same span. Signals route up to M7.
+Runs up to c19 spread the pins over the middle 120 um.
 
 An engine's link ports (``well_*``, ``call_*``, ``rst_n`` and the scan ports) have 588 ps outside the block in both
 directions, about half the period, because the cluster registers both sides of every link.

@@ -342,7 +342,8 @@ cells, and trial synthesis sets it.
 
 The cluster is 390 um by 270 um: two rows of four engines with 10 um channels, the north row as placed and the south row
 mirrored about the x axis, so both face the 10 um spine between them. Wells, AXI4-Lite, clocks, resets and scan enter on
-the west edge over its middle 120 um, and calls leave on the east edge. Engines route M1 to M5 and the top M1 to M7, with
+the west edge over its middle 60 um, and calls leave on the east edge (120 um up to run c19; the record of the pin-span
+trials gives the reason for 60). Engines route M1 to M5 and the top M1 to M7, with
 power on M8 and M9.
 
 RTL freeze and outlines
