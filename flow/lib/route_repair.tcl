@@ -794,10 +794,6 @@ proc route_repair_clock_split {pins} {
   # CTS_BUF_LIST.
   if {![llength $pins]} return
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
-  if {$master eq "NULL"} {
-    utl::error FLW 990 "No tree buffer [lindex $::env(CTS_BUF_LIST) 0] for the clock pins over their target."
-  }
   set count 0
   foreach name $pins {
     set iterm [$block findITerm $name]
@@ -810,6 +806,20 @@ proc route_repair_clock_split {pins} {
     if {$driver eq "NULL"} {
       utl::warn FLW 991 "Clock net [$net getName] at $name has no driving instance; left as it is."
       continue
+    }
+    # The new buffer is of the net's own driver, a tree buffer. ORFS clears
+    # CTS_BUF_LIST ahead of the filler stage, where this runs (run c20 stopped
+    # on it there), so that list serves only a driver that is no buffer.
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      if {![info exists ::env(CTS_BUF_LIST)]} {
+        utl::warn FLW 991 "Clock net [$net getName] at $name is driven by [$master getName], not a tree buffer; left as it is."
+        continue
+      }
+      set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+      if {$master eq "NULL"} {
+        utl::error FLW 990 "No tree buffer [lindex $::env(CTS_BUF_LIST) 0] for the clock pins over their target."
+      }
     }
     lassign [[$driver getInst] getLocation] from_x from_y
     lassign [[$iterm getInst] getLocation] to_x to_y
