@@ -124,7 +124,11 @@ export ROUTE_REPAIR_REROUTE = all
 # the modes hold scan_en), which the stepping ECO takes (on c18f: 211 buffers
 # and 8 hold buffers in its first round, under 1% of the instances). A second
 # full round would cost another 70 minutes, and c8's moved setup by -9.8 ps.
-export ROUTE_REPAIR_ROUNDS = 1
+# Run c20 (pins within 30 um) ended its one round with a data pin at 127.5 ps
+# (place6858/A), over the 120 ps limit, and 33 over 90 ps, none of them on the
+# west port nets any more, with setup at +47.0 ps and hold at FF +3.6 ps. Its
+# full reroute took 32 minutes, so a second round is affordable again.
+export ROUTE_REPAIR_ROUNDS = 2
 # Clock pins over 108 ps (10% under the limit) at any corner get a tree buffer of
 # their own half way from their driver (route_repair_clock_split): run c18 ended
 # with two tree-buffer inputs at 135.3 and 123.9 ps at SS on one leaf net that
