@@ -134,9 +134,9 @@ export ROUTE_REPAIR_ROUNDS = 2
 # with two tree-buffer inputs at 135.3 and 123.9 ps at SS on one leaf net that
 # runs 62 um either way along the spine, which the frozen tree kept. The
 # sign-off limit that binds is 60 ps at TT: on run c20, three registers 30 um
-# from the rest of their leaf (clknet_leaf_173_clk_regs) read 68.7 ps at TT
-# while under 90 ps at SS, so the target is 75 ps at SS.
-export ROUTE_REPAIR_CLOCK_SLEW = 75
+# from the rest of their leaf (clknet_leaf_173_clk_regs) read 68.7 ps at TT and
+# 76.3 ps at SS (clock report), 1.11 times as much, so the target is 65 ps at SS.
+export ROUTE_REPAIR_CLOCK_SLEW = 65
 
 # Scan
 # The planned scan-enable tree (scan_enable_tree.tcl) estimated 105 ps on a
