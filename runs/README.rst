@@ -505,3 +505,25 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      -
      - largest west input net span 25.7 / 31.7 / 43.0 um; 30 um chosen
      - `cluster pin span <2026-12-25-cluster-pin-span.rst>`_
+   * - e11
+     - 91cd522
+     - engine
+     - repair redone (SDC read after the wires), whole-run folder
+     - +5.54
+     - 0
+     - +12.73
+     -
+     - 0
+     - SIGNOFF PASS (28 checks); repair report equal to e10's; stepping s4 changed no instance
+     - `cluster c20 <2026-12-25-cluster-c20.rst>`_
+   * - c20
+     - 89b8149
+     - cluster
+     - from the floorplan in the whole-run folder, pins within 30 um, one repair round
+     - +45.85
+     - 0
+     - +3.58 (FF)
+     - 0
+     - 0
+     - SIGNOFF FAIL: clocks (68.7 ps at TT on 3 pins), electrical (place6858/A 127.5 ps), record, and a pending row left under slack, which now passes
+     - `cluster c20 <2026-12-25-cluster-c20.rst>`_
