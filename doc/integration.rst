@@ -145,8 +145,8 @@ and M7. The static IR budget of 2% of the supply on each rail is shared between 
 =========  =============  ===================================  ========
 level      share          measured                             run
 =========  =============  ===================================  ========
-engine     1%             VSS 0.58% (4.03 mV), VDD 0.46%       e10
-cluster    1%             VSS 0.63% (4.41 mV), VDD 0.57%       c19
+engine     1%             VSS 0.58% (4.03 mV), VDD 0.46%       e10, e11
+cluster    1%             VDD 0.52% (3.65 mV), VSS 0.50%       c20
 =========  =============  ===================================  ========
 
 The cluster's figure is measured from its M9 pins, with each engine drawing its own run's 21.4 mW (e10), so the drop of the
@@ -177,15 +177,15 @@ rest of the spine's ``clk`` flops and chain 17 its ``axil_clk`` flops. Each engi
 =======  ============  ============================================  ===========
 chain    clock         flops                                         run
 =======  ============  ============================================  ===========
-0 to 15  ``clk``       3,315 or 3,316 (3,272 to 3,274 in the         c19 with e10
+0 to 15  ``clk``       3,315 or 3,316 (3,272 to 3,274 in the         c20 with e11
                        engines, 41 to 44 spine flops in the tail)
-16       ``clk``       3,315                                         c19
-17       ``axil_clk``  321                                           c19
+16       ``clk``       3,315                                         c20
+17       ``axil_clk``  321                                           c20
 =======  ============  ============================================  ===========
 
 The long wires of the chains, from each ``scan_in`` pin to its north engine and from each tail to its end flop by the
 ``scan_out`` pins, carry BUFx12f repeaters at most 60 um apart. ``make scan-shift`` shifts all 18 chains of the routed
-c19 intact (13,520 shift cycles).
+c20 intact (13,520 shift cycles), as it did c19's.
 
 To shift, hold ``scan_en`` high, keep both resets released, run both clocks at 10 ns in phase and present one bit a
 chain on each rising edge. The scan flops (``SDFH``) have only an inverting output, so a chain's output is its input
