@@ -9,22 +9,29 @@ registers are in `doc/interface.rst`, and the review findings and their covers a
 ![Routed engine, run e10](runs/pictures/engine_routed.png)
 
 The routed engine of run e10 (114.144 um by 130 um, the outline fixed at RTL freeze), drawn from its GDS with M4 to M9
-shown (`scripts/layout_render.py`). The routed cluster of run c19 is in `runs/pictures/cluster_routed.png`.
+shown (`scripts/layout_render.py`). The routed cluster of run c20 is in `runs/pictures/cluster_routed.png`.
 
-**Status: the engine is signed off in both revisions on the databases of one whole `make -k signoff`; the cluster is not
-signed off.**
-A clean clone at bc467eb, built from an empty folder by `make -k -j2 signoff` in 3 hours 26 minutes (20:33 to 23:59
-UTC on 15 cores), gives SIGNOFF PASS on `signoff/engine.toml` for run e10 (28 checks) and SIGNOFF FAIL on
-`signoff/cluster.toml` for run c19 (26 checks pass, among them drc, LVS, `levels`, `clocks`, `ir`, `equiv` and `rtl`).
-c19 misses by one endpoint and one pin: hold at FF is -1.86 ps on the scan input of chain 16, because the flow chose the
-port budgets' reference register before the wires were extracted, and one data pin reads 122.2 ps against 120 ps on a
-well-stream port net, and `record` still holds c18f's setup figure. Every own check passes on c19 with e10: flat timing
-in both modes at SS and FF, scan shift through all 18 chains, the floorplan check, the clock report at every corner and
-the SLVT share. The engine's stepping (s3, made by the same run with no instance changed) gives SIGNOFF PASS on
-`signoff/engine_stepping.toml`; the make runs that sign-off only after the cluster's ECO, so it was started by hand.
-The cluster's stepping has missed its transitions and setup in two ECO attempts for one cause, the west pin plan, which
-the ECO may not change (SIGNOFF FAIL on `signoff/cluster_stepping.toml`, setup -49.0 ps, 45 pins over 90 ps at SS). The
-release is not done; see Open items.
+**Status: the engine is signed off in both revisions; the cluster is signed off in neither.**
+The last build from an empty folder is the whole run of bc467eb (3 hours 26 minutes, runs/2026-12-24-whole-run.rst):
+SIGNOFF PASS on `signoff/engine.toml` for e10 and SIGNOFF FAIL for the cluster's c19. Since then make has redone, in
+that run's folder, what the changes below touched (runs/2026-12-25-cluster-c20.rst):
+
+- The post-route repair reads the committed SDC after each extraction, as sign-off does. The engine, redone from its
+  repair as e11, is figure for figure e10 and gives SIGNOFF PASS (28 checks); its stepping s4 changes no instance, as s3.
+  On the cluster this cleared c19's hold miss: c20 holds +3.58 ps at FF.
+- The west pins lie within 30 um of the edge's middle instead of 60 um (runs/2026-12-25-cluster-pin-span.rst), so no
+  west port net is over 90 ps after the base's repair any more.
+- Cluster c20, redone from its floorplan at 89b8149, gives SIGNOFF FAIL on `signoff/cluster.toml` (25 checks pass,
+  among them drc, LVS, `levels`, `ir` and `slack` with setup +45.85 ps). It misses the clock-pin slew at TT, 68.7 ps
+  against 60 ps on three registers 30 um from the rest of their leaf, and one data pin, `place6858/A`, reads 127.5 ps
+  against 120 ps; `record` still holds c18f's setup. Its own checks pass but the cluster's clock report at TT (flat
+  timing in both modes at SS and FF, scan shift through all 18 chains, the floorplan check, SLVT 7.3%).
+- fa084ac and 5fd6c34 give the cluster two repair rounds and split clock pins over 65 ps at SS; run c21 on c20's routed
+  database with them had not been signed off when this was written.
+
+The cluster's stepping has missed twice (c18f, c19) for the west pin plan, which the ECO may not change; the third
+attempt runs on c20 and had not finished when this was written. The hand-off views of the base build (`make views
+REVISION=base`, 2 minutes 34 seconds on e11 and c20); the stepping's views and the release are not done. See Open items.
 
 The RTL was frozen at 21498f3 and changed since only where a sign-off report showed a fault that no script can mend:
 the queue's order bits and the cluster's ports, scan joins and merged registers (doc/plan.rst, "RTL freeze and
@@ -33,33 +40,34 @@ outlines").
 ## Targets and measured results
 
 Timing at SS rests on the SRAMs' typical view with the constraints' 10% SRAM derate, in every run. Figures are the
-sign-off command's on the whole run from a clean clone at bc467eb: engine e10, its stepping s3, and cluster c19 judged
-with e10's views. Where c19 misses, the best cluster database is c18f (c18 at fb67b51 with the clock split of 8ffd548
-run on its finished database, judged with e8), which passed.
+sign-off command's: engine e10 from the whole run of bc467eb (e11 repeats every figure), its stepping s3, and cluster
+c20 (89b8149, in that run's folder) judged with e11's views. The stepping column of the cluster is c19's second ECO.
+c18f (c18 at fb67b51 with the clock split of 8ffd548 run on its finished database, judged with e8) is still the only
+cluster database that passed.
 
 | target | required (stepping) | base, measured | run (commit) | stepping, measured |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | engine setup WNS +5.54 ps, TNS 0; cluster +25.9 ps (c18f: +2.2 ps) | e10, c19 (bc467eb) | engine +5.54 ps (s3); cluster **-49.0 ps** at sign-off, 6 endpoints on the well stream (c19 eco, c0d126b) |
-| hold at SS and FF | 5 ps (10 ps) uncertainty | engine +12.73 ps (FF), +17.86 ps (SS); cluster **-1.86 ps at FF** on one endpoint (scan_in[16] to a chain head), +32.8 ps at SS (c18f: +11.0 ps) | e10, c19 | engine +7.73 ps at 10 ps uncertainty (s3); cluster +8.08 ps at FF (c19 eco) |
-| AXI4-Lite clock | 2,352 ps, synchronous | met; its root is delayed to `clk`'s mean arrival | c19 | |
-| scan shift mode | 100 MHz | engine shift setup +6,999 ps; cluster +6,639 ps, hold as in func | e10, c19 | |
-| full scan | 4 chains an engine, 18 in the cluster | engine 4 chains of 1,636 and 1,637 flops; `make scan-shift` on c19 with e10 shifts all 18 chains intact (4,306 spine and 6,547 engine scan flops, all on chains, 13,520 shift cycles) | e10, c19 | |
-| clock tree | skew and insertion per level | engine clock slew 30.6 ps at TT, port registers within 11.7 ps of the mean; cluster `clocks` passes (clock slew 48.8 ps, port registers within 48.3 ps of the mean), clock report passes at SS, FF and TT | e10, c19 | |
-| port budgets | 530, 470, 1,180 ps; engine 588 ps | `sdc` and the port checks pass at both levels | e10, c19 | |
-| max transition | 120 ps (90 ps) | engine every data pin within 90 ps at SS and FF; cluster **1 pin over 120 ps** (wire15911/A 122.2 ps at SS) and 40 data pins over 90 ps after one repair round (c18f: none over 120 ps) | e10, c19 | engine every data pin within 90 ps (s3); cluster **10 data pins over 90 ps at SS**, worst 141.9 ps, and 1 at FF, 123.3 ps (`make eco-transition`; sign-off counts 45 pins at SS with ports) |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | engine setup WNS +5.54 ps, TNS 0; cluster +45.85 ps (c18f: +2.2 ps) | e10 (bc467eb), c20 (89b8149) | engine +5.54 ps (s3); cluster **-49.0 ps** at sign-off, 6 endpoints on the well stream (c19 eco, c0d126b) |
+| hold at SS and FF | 5 ps (10 ps) uncertainty | engine +12.73 ps (FF), +17.86 ps (SS); cluster +3.58 ps at FF, +28.8 ps at SS (c19: -1.86 ps at FF) | e10, c20 | engine +7.73 ps at 10 ps uncertainty (s3); cluster +8.08 ps at FF (c19 eco) |
+| AXI4-Lite clock | 2,352 ps, synchronous | met; its root is delayed to `clk`'s mean arrival | c20 | |
+| scan shift mode | 100 MHz | engine shift setup +6,999 ps; cluster +6,698.9 ps, hold as in func | e10, c20 | |
+| full scan | 4 chains an engine, 18 in the cluster | engine 4 chains of 1,636 and 1,637 flops; `make scan-shift` on c20 with e11 shifts all 18 chains intact (4,306 spine and 6,547 engine scan flops, all on chains, 13,520 shift cycles) | e10, c20 | |
+| clock tree | skew and insertion per level | engine clock slew 30.6 ps at TT, port registers within 11.7 ps of the mean; cluster **`clocks` fails**: clock-pin slew **68.7 ps at TT** on 3 of 4,310 pins (limit 60), port registers within 28.7 ps (`clk`) and 35.7 ps (`axil_clk`) of the mean; the clock report fails at TT (c19: 48.8 ps, passed) | e10, c20 | |
+| port budgets | 530, 470, 1,180 ps; engine 588 ps | `sdc` and the port checks pass at both levels | e10, c20 | |
+| max transition | 120 ps (90 ps) | engine every data pin within 90 ps at SS and FF; cluster **1 pin over 120 ps** (place6858/A 127.5 ps at SS) and 33 data pins over 90 ps after one repair round, none on a west port net (c19: 122.2 ps on a port net) | e10, c20 | engine every data pin within 90 ps (s3); cluster **10 data pins over 90 ps at SS**, worst 141.9 ps, and 1 at FF, 123.3 ps (`make eco-transition`; sign-off counts 45 pins at SS with ports) |
 | engine utilization | 56% | 57.3% of the core less the SRAMs (floorplan check on e10) | e10 | |
 | channels between engines | at most 10 um | 9.840 um, spine 9.46 um | c8 floorplan | |
 | routing layers | engine M1-M5, top M1-M7, power M8-M9 | engine routed on M2-M5, supply pins M5 | e10 | |
-| SLVT share | at most 25% a level | engine 10.9%; cluster 7.6% | e10, c19 | engine 10.9% (s3, unchanged); cluster 7.9% |
-| static IR drop | 1% a level | engine VSS 0.58% (4.03 mV), VDD 0.46%; cluster VSS 0.63% (4.41 mV), VDD 0.57% | e10, c19 | engine as the base (s3) |
-| DRC and LVS | no class beyond a stock block's | 0 DRC and LVS passing at both levels; `levels` passes on c19 with e10 | e10, c19 | engine 0 DRC, LVS passes (s3) |
+| SLVT share | at most 25% a level | engine 10.9%; cluster 7.3% | e10, c20 | engine 10.9% (s3, unchanged); cluster 7.9% |
+| static IR drop | 1% a level | engine VSS 0.58% (4.03 mV), VDD 0.46%; cluster VDD 0.52% (3.65 mV), VSS 0.50% | e10, c20 | engine as the base (s3) |
+| DRC and LVS | no class beyond a stock block's | 0 DRC and LVS passing at both levels; `levels` passes on c20 with e11 | e10, c20 | engine 0 DRC, LVS passes (s3) |
 | hold buffers after the ECO | under 8% of cell area | engine 1.85% (s2 on e8) | e8 | engine 1.87% (s3); cluster 2.66% (c19 eco) |
-| cycles a well (`bench_well_cycles`) | at most 36,000 | engine 33,370; cluster 26,299 | e10, c19 | |
-| flat timing across the hierarchy | met in every mode and corner | c19 with e10 passes in func and shift at SS and FF: func setup +9.7 ps at SS, hold +4.3 ps at FF | c19 | c19 eco with s3: **func setup -54.5 ps at SS** (7 endpoints), hold +17.1 ps |
-| die areas | engine 14,839 um2, cluster 131,376 um2 | engine 14,838.7 um2; cluster 486.576 x 270 um = 131,375.5 um2 | e10, c19 | unchanged (frozen) |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | e10, c19 | |
-| mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 20 of 20; cluster 29 of 30 and 17 of 20 | e10, c19 | |
-| cells | engine about 26,000, top 14,000 | engine 39,288 synthesized, cluster 19,228 | e10, c19 | |
+| cycles a well (`bench_well_cycles`) | at most 36,000 | engine 33,370; cluster 26,299 | e10, c20 | |
+| flat timing across the hierarchy | met in every mode and corner | c20 with e11 passes in func and shift at SS and FF: func setup +9.8 ps at SS, hold +3.6 ps at FF | c20 | c19 eco with s3: **func setup -54.5 ps at SS** (7 endpoints), hold +17.1 ps |
+| die areas | engine 14,839 um2, cluster 131,376 um2 | engine 14,838.7 um2; cluster 486.576 x 270 um = 131,375.5 um2 | e10, c20 | unchanged (frozen) |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | e10, c20 | |
+| mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 20 of 20; cluster 29 of 30 and 17 of 20 | e10, c20 | |
+| cells | engine about 26,000, top 14,000 | engine 39,288 synthesized, cluster 19,228 | e10, c20 | |
 
 The SRAMs have a typical timing view only, so paths through them are estimates. For IR drop the sign-off command adds a
 macro's `macro_mw` to its own Liberty power. Liberty gives the five engine SRAMs 12.1 mW together in the workload run, more
@@ -146,24 +154,23 @@ together with the clocks, resets, port budgets, supply pins, scan chains and the
 
 ## Open items
 
-- Cluster hold at FF, -1.86 ps on c19 (`signoff/pending`): the port budgets take their reference register from the
-  clock arrivals when the SDC is read (`at_mean_arrival`). The flow reads the SDC again after the tree on placement
-  estimates at two corners and keeps that register to the end, while sign-off chooses it on extracted wires at each
-  corner, and the scan input of chain 16 reaches a chain head on a late leaf. The stepping ECO reads its SPEF before its
-  SDC since c0d126b; the base's post-route repair runs inside the flow's filler step, which has read the flow's SDC
-  already, and needs a session of its own that reads the wires first.
-- Cluster transitions: one repair round with a full reroute left 40 data pins over 90 ps on c19 and one over 120 ps,
-  mostly on well-stream and AXI4-Lite port nets that run 38 to 61 um from the pin to the first load. The west pins lie
-  on M6 over the middle 120 um of the edge, over engines 0 and 4 (`flow/cluster/pins.tcl`), and the nearest rows are
-  in the spine between them, so no buffer can stand part way along those nets (the stepping ECO's legalization moved
-  such buffers up to 57 um). The pin plan must bring the west pins nearer the spine, or their nets onto M6 and M7
-  alone, before the base passes at 120 ps with margin and the stepping at 90 ps; not yet tried.
-- `record` on the cluster holds c18f's setup (+2.2 ps), and c19 reads +25.9 ps. It is recorded again from a run that
+- Cluster clock-pin slew at TT, 68.7 ps against 60 ps on c20 (`signoff/pending`): three registers 30 um from the
+  other loads of their leaf net. The post-route repair split only clock pins over 108 ps at SS; the target is 65 ps at
+  SS since 5fd6c34. Not yet judged by sign-off (run c21).
+- Cluster transitions: one repair round left `place6858/A` at 127.5 ps on c20, over 120 ps, and 33 data pins over
+  90 ps; the cluster takes two rounds since fa084ac (run c21, not yet judged). The west port nets pass since the pins
+  came within 30 um of the edge's middle.
+- `record` on the cluster holds c18f's setup (+2.2 ps), and c20 reads +45.85 ps. It is recorded again from a run that
   passes.
-- Cluster stepping: two attempts have missed transitions and setup (c18f, c19), for the cause above. On c19's ECO
-  `signoff/cluster_stepping.toml` gives SIGNOFF FAIL (27 checks pass, hold +8.08 ps; slack and electrical fail), and
-  the stepping's own checks fail on transitions and on flat timing in func at SS (-54.5 ps). The hand-off views from
-  these runs and the release are not done, and no stepping run has yet gone whole inside one make.
+- Cluster stepping: two attempts have missed transitions and setup (c18f, c19) on the old pin plan; on c19's ECO
+  `signoff/cluster_stepping.toml` gives SIGNOFF FAIL (setup -49.0 ps, 45 pins over 90 ps; hold +8.08 ps). The third
+  attempt, on c20, had not finished when this was written. The stepping inherits c20's clock tree, whose TT clock-pin
+  slew fails in the base. The stepping's views and the release are not done, and no stepping run has yet gone whole
+  inside one make.
+- The whole flow has not been rebuilt from an empty folder since bc467eb. Every run after it was made by make in that
+  run's folder, where two stage digests were put back by hand after byte-identical rebuilds (runs/2026-12-25-cluster-c20.rst).
+- Global routing can detour a clock net where the spine is crowded: with the pins within 20 um a late-leaf trunk net
+  ran 230 um for a 46 um gap and hold read -103 ps at FF. 30 um avoided it on one run; no setting prevents it.
 - Clock tree: `clock_late_branches` and the early-leaf buffers were judged by placement estimates at the tree and on the
   sign-offs of c17, c18 and c19 (`clocks` and the clock report pass).
 - Cluster scan enable: the planned tree estimated 105 ps on a trunk net across the cluster, so the cluster keeps
