@@ -527,3 +527,14 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - 0
      - SIGNOFF FAIL: clocks (68.7 ps at TT on 3 pins), electrical (place6858/A 127.5 ps), record, and a pending row left under slack, which now passes
      - `cluster c20 <2026-12-25-cluster-c20.rst>`_
+   * - c20 eco
+     - 89b8149 on c20
+     - cluster
+     - stepping ECO, third attempt (base with pins within 30 um)
+     -
+     -
+     -
+     -
+     - 6,592 markers held for 59 iterations
+     - not finished: round 1's reroute of 2,346 touched nets stalled, then the 3,340 nets named by markers were routed again
+     - `cluster stepping c20 <2026-12-25-stepping-cluster-c20.rst>`_

@@ -1,0 +1,39 @@
+Cluster stepping ECO on c20, third attempt
+==========================================
+
+The third attempt keeps the ECO of the second (eco/stepping.tcl at c0d126b: wires read before the SDC, three rounds,
+later rounds only on the nets still over 90 ps) and changes the base under it: c20's west pins lie within 30 um of the
+edge's middle, so that no port net runs 60 um over an engine (runs/2026-12-25-cluster-pin-span.rst). We started
+``make eco-cluster NUM_CORES=12 ECO_THREADS=8 STA_THREADS=2`` by hand at 89b8149 in the whole-run folder as soon as
+c20 had its GDS, beside c20's sign-off, after stopping the top-level make so that it would not start the same ECO a
+second time; the engine's stepping views came from s4, which changed no instance.
+
+What c20 left under the stepping's constraints
+----------------------------------------------
+
+c20's own repair left 33 data pins over 90 ps at SS on 16 nets (worst ``place6858/A``, 127.5 ps) and none on a west
+port net (the worst port pin, ``s_axis_well_tdata[58]``, 90.8 ps), hold at FF +3.6 ps against the base's 5 ps
+uncertainty, and setup +45.85 ps at sign-off (runs/2026-12-25-cluster-c20.rst).
+
+What the ECO did
+----------------
+
+Round 1 added 14 hold buffers and buffers on the nets over 90 ps and rerouted the 2,346 nets it touched (2,074 of them
+on cells beside a changed one). That detailed route started from 14,944 markers, fell to 6,592 by its sixth
+iteration and then held at exactly 6,592 for 59 more iterations, 28 minutes on 8 threads. They are spread over the
+whole spine and the channels, on M2 to M6, mostly shorts (2,464) and end-of-line keep-outs (2,121) between two signal
+nets, and name 3,526 nets (``5_route_drc.rpt`` of the stepping variant). The stage then rerouted the 3,340 nets that
+the markers name, as it is written to, whose first pass read 18,472 markers. c18f's first ECO round had started from
+8,745 markers and ended at 0, and c19's at 0.
+
+Result
+------
+
+Not finished when this record was written: the ECO had not left its first round after 75 minutes, so neither its own
+report, its sign-off on ``signoff/cluster_stepping.toml`` nor the stepping's own checks exist for this attempt. Why the
+router could not clear the markers that it made around the touched nets of c20, when it cleared them on c18f and c19,
+was not found. c20 is denser where it matters: one full post-route reroute with 1,378 added buffers, and the port nets
+entering the spine within 30 um of its height.
+
+The stepping also inherits c20's clock tree, whose clock-pin slew at TT (68.7 ps on three pins) fails the base's
+``clocks`` check, so this attempt could not have passed sign-off on c20 as it stands.
