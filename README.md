@@ -31,7 +31,9 @@ that run's folder, what the changes below touched (runs/2026-12-25-cluster-c20.r
 
 The cluster's stepping has missed twice (c18f, c19) for the west pin plan, which the ECO may not change; the third
 attempt runs on c20 and had not finished when this was written. The hand-off views of the base build (`make views
-REVISION=base`, 2 minutes 34 seconds on e11 and c20); the stepping's views and the release are not done. See Open items.
+REVISION=base`, 2 minutes 34 seconds on e11 and c20), and the engine's stepping views (`scripts/write_views.sh engine
+stepping` on s4, which gives SIGNOFF PASS on `signoff/engine_stepping.toml`, 29 checks, and passes every own stepping
+check); the cluster's stepping views and the release are not done. See Open items.
 
 The RTL was frozen at 21498f3 and changed since only where a sign-off report showed a fault that no script can mend:
 the queue's order bits and the cluster's ports, scan joins and merged registers (doc/plan.rst, "RTL freeze and
