@@ -516,6 +516,17 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - 0
      - SIGNOFF PASS (28 checks); repair report equal to e10's; stepping s4 changed no instance
      - `cluster c20 <2026-12-25-cluster-c20.rst>`_
+   * - s4
+     - 91cd522 on e11
+     - engine
+     - stepping ECO
+     - +5.54
+     - 0
+     - +7.73 (10 ps uncertainty)
+     -
+     - 0
+     - SIGNOFF PASS on engine_stepping (29 checks); 0 instances disturbed; own stepping checks pass
+     - `cluster c20 <2026-12-25-cluster-c20.rst>`_
    * - c20
      - 89b8149
      - cluster
