@@ -13,7 +13,9 @@ redid only the stages whose inputs changed.
   at SS, hold at FF 3.8 to 12.7 ps, setup 10.0 to 5.5 ps, 479 instances disturbed), and the sign-off command gives
   SIGNOFF PASS on ``signoff/engine.toml`` (28 checks, setup +5.54 ps, hold +12.73 ps), by hand into build/signoff/engine
   after the make's own run stopped on a folder lock left by a run we had stopped. The engine's stepping ECO on e11
-  changed no instance (s4, as s3).
+  changed no instance (s4, as s3); by hand, s4 gives SIGNOFF PASS on ``signoff/engine_stepping.toml`` (29 checks,
+  hold +7.73 ps at 10 ps uncertainty), passes every own stepping check (0 disturbed, buffers only, hold buffers 1.87%,
+  SLVT 10.9%, every data pin within 90 ps at SS and FF), and its views build (``scripts/write_views.sh engine stepping``).
 - The first make stopped on a stage digest: c50e772 had put the cluster's pin span among the floorplan settings of
   both levels, which redid the engine's floorplan. Its results were byte-identical to e10's (2_floorplan.odb compared
   with cmp), so we put back their dates and the old digest by hand, and 4dc2dc9 lists the span for the cluster alone.
