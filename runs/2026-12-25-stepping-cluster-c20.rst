@@ -23,14 +23,18 @@ on cells beside a changed one). That detailed route started from 14,944 markers,
 iteration and then held at exactly 6,592 for 59 more iterations, 28 minutes on 8 threads. They are spread over the
 whole spine and the channels, on M2 to M6, mostly shorts (2,464) and end-of-line keep-outs (2,121) between two signal
 nets, and name 3,526 nets (``5_route_drc.rpt`` of the stepping variant). The stage then rerouted the 3,340 nets that
-the markers name, as it is written to, whose first pass read 18,472 markers. c18f's first ECO round had started from
+the markers name, as it is written to: that route went from 18,472 markers to 6,822 in three passes and ended, 29
+minutes later, at 6,592 again, the same count. The stage then began to route every data net again (FLW-0975), and we
+stopped it there, 105 minutes into its first round, since neither its three rounds nor its sign-off could end within
+the session; its CPU went to run c21b. The nets that the markers name most are signal nets with 3 to 35 pins and no
+non-default rule (``net6144``, ``net9473``, ``net7885``), and a few are tree nets with the clock spacing rule. c18f's first ECO round had started from
 8,745 markers and ended at 0, and c19's at 0.
 
 Result
 ------
 
-Not finished when this record was written: the ECO had not left its first round after 75 minutes, so neither its own
-report, its sign-off on ``signoff/cluster_stepping.toml`` nor the stepping's own checks exist for this attempt. Why the
+Not finished: the ECO never left its first round, so neither its own report, its sign-off on
+``signoff/cluster_stepping.toml`` nor the stepping's own checks exist for this attempt. Why the
 router could not clear the markers that it made around the touched nets of c20, when it cleared them on c18f and c19,
 was not found. c20 is denser where it matters: one full post-route reroute with 1,378 added buffers, and the port nets
 entering the spine within 30 um of its height.

@@ -547,5 +547,5 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      -
      -
      - 6,592 markers held for 59 iterations
-     - not finished: round 1's reroute of 2,346 touched nets stalled, then the 3,340 nets named by markers were routed again
+     - stopped after 105 minutes in round 1: the reroutes of 2,346 touched nets and of 3,340 nets named by markers both ended at 6,592 markers
      - `cluster stepping c20 <2026-12-25-stepping-cluster-c20.rst>`_
