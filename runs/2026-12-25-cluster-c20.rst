@@ -18,7 +18,7 @@ redid only the stages whose inputs changed.
   SLVT 10.9%, every data pin within 90 ps at SS and FF), and its views build (``scripts/write_views.sh engine stepping``).
 - The first make stopped on a stage digest: c50e772 had put the cluster's pin span among the floorplan settings of
   both levels, which redid the engine's floorplan. Its results were byte-identical to e10's (2_floorplan.odb compared
-  with cmp), so we put back their dates and the old digest by hand, and 4dc2dc9 lists the span for the cluster alone.
+  with cmp), so we put back their dates and the old digest by hand, and 7707439 lists the span for the cluster alone.
 - **Cluster c20** (8cd773d, then 89b8149): the west pins within 30 um of the edge's middle (runs/2026-12-25-cluster-pin-span.rst),
   redone from the floorplan. Its repair stage stopped at its first clock split (``::env(CTS_BUF_LIST)`` is cleared by
   ORFS before the filler stage); 89b8149 takes the split buffer from the clock net's own driver. Because route_repair.tcl
