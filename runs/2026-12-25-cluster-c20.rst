@@ -75,3 +75,28 @@ Cause of the clock miss
 those three are the pins over 60 ps at TT. The repair splits only clock pins over ``ROUTE_REPAIR_CLOCK_SLEW``, which was
 108 ps at SS, while the binding limit is 60 ps at TT. 388275d and 5fd6c34 set the target to 65 ps at SS (the clock
 report reads 1.11 times the TT figure at SS) and give the cluster two repair rounds (fa084ac) for ``place6858/A``.
+
+Trial c21b: clock split at 65 ps on c20's routing
+-------------------------------------------------
+
+To test the lower target before a whole run, we ran ORFS's ``finish`` target from c20's 5_2_route.odb in a copy of the
+whole-run folder at 5fd6c34, with ``ROUTE_REPAIR_ROUNDS=1`` on the command line (the flow's own make was not used there,
+since its stage digests name absolute paths and would have redone every stage). A first try with two rounds (c21) was
+stopped in its first round for lack of time.
+
+=========================================  ==========  ==========
+``5_route_repair.rpt``, c21b (one round)    c20         c21b
+=========================================  ==========  ==========
+clock pins split                            10          58
+data pins over 90 ps, SS                    33          101
+worst data transition, SS                   127.5 ps    362.4 ps
+clock pins over 90 ps, SS                   23          3
+worst hold slack, FF                        +3.6 ps     -49.9 ps
+setup WNS, SS                               +47.0 ps    +37.7 ps
+stage time                                  35 min      56 min
+=========================================  ==========  ==========
+
+The split clears the clock pins but the round that makes it leaves hold and transitions far worse, since the new tree
+buffers change the arrivals that the same round's repair had used. d56f88b sets the target back to 108 ps; the three
+registers of c20 need a leaf of their own at the tree instead. c21b was not judged by the sign-off command within the
+session.

@@ -549,3 +549,14 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - 6,592 markers held for 59 iterations
      - stopped after 105 minutes in round 1: the reroutes of 2,346 touched nets and of 3,340 nets named by markers both ended at 6,592 markers
      - `cluster stepping c20 <2026-12-25-stepping-cluster-c20.rst>`_
+   * - c21b
+     - 5fd6c34, ROUTE_REPAIR_ROUNDS=1
+     - cluster
+     - trial: c20's routing repaired again with the clock split at 65 ps
+     - +37.7 (flow)
+     - 0
+     - -49.9 (FF, flow)
+     -
+     - 0
+     - 58 clock pins split; a data pin at 362.4 ps; target set back to 108 ps (d56f88b)
+     - `cluster c20 <2026-12-25-cluster-c20.rst>`_
