@@ -26,11 +26,13 @@ that run's folder, what the changes below touched (runs/2026-12-25-cluster-c20.r
   against 60 ps on three registers 30 um from the rest of their leaf, and one data pin, `place6858/A`, reads 127.5 ps
   against 120 ps; `record` still holds c18f's setup. Its own checks pass but the cluster's clock report at TT (flat
   timing in both modes at SS and FF, scan shift through all 18 chains, the floorplan check, SLVT 7.3%).
-- fa084ac and 5fd6c34 give the cluster two repair rounds and split clock pins over 65 ps at SS; run c21 on c20's routed
-  database with them had not been signed off when this was written.
+- fa084ac gives the cluster two post-route repair rounds, for `place6858/A`; no run has used it to the end yet. A trial
+  that split clock pins over 65 ps at SS in one round on c20's routing (c21b) made hold (-49.9 ps at FF) and
+  transitions (362.4 ps) far worse, so the split target stays at 108 ps (d56f88b).
 
 The cluster's stepping has missed twice (c18f, c19) for the west pin plan, which the ECO may not change; the third
-attempt runs on c20 and had not finished when this was written. The hand-off views of the base build (`make views
+attempt, on c20, stopped in its first round, whose reroutes twice ended at 6,592 markers
+(runs/2026-12-25-stepping-cluster-c20.rst). The hand-off views of the base build (`make views
 REVISION=base`, 2 minutes 34 seconds on e11 and c20), and the engine's stepping views (`scripts/write_views.sh engine
 stepping` on s4, which gives SIGNOFF PASS on `signoff/engine_stepping.toml`, 29 checks, and passes every own stepping
 check); the cluster's stepping views and the release are not done. See Open items.
@@ -157,16 +159,17 @@ together with the clocks, resets, port budgets, supply pins, scan chains and the
 ## Open items
 
 - Cluster clock-pin slew at TT, 68.7 ps against 60 ps on c20 (`signoff/pending`): three registers 30 um from the
-  other loads of their leaf net. The post-route repair split only clock pins over 108 ps at SS; the target is 65 ps at
-  SS since 5fd6c34. Not yet judged by sign-off (run c21).
+  other loads of their leaf net. Splitting clock pins after routing at a lower target (65 ps at SS, trial c21b) broke
+  hold and transitions, so those registers need a leaf of their own at the tree; not built.
 - Cluster transitions: one repair round left `place6858/A` at 127.5 ps on c20, over 120 ps, and 33 data pins over
-  90 ps; the cluster takes two rounds since fa084ac (run c21, not yet judged). The west port nets pass since the pins
+  90 ps; the cluster takes two rounds since fa084ac, not yet run to the end. The west port nets pass since the pins
   came within 30 um of the edge's middle.
 - `record` on the cluster holds c18f's setup (+2.2 ps), and c20 reads +45.85 ps. It is recorded again from a run that
   passes.
 - Cluster stepping: two attempts have missed transitions and setup (c18f, c19) on the old pin plan; on c19's ECO
   `signoff/cluster_stepping.toml` gives SIGNOFF FAIL (setup -49.0 ps, 45 pins over 90 ps; hold +8.08 ps). The third
-  attempt, on c20, had not finished when this was written. The stepping inherits c20's clock tree, whose TT clock-pin
+  attempt, on c20, stopped in its first round: both reroutes of the touched nets ended at the same 6,592 markers, and
+why the router could not clear them was not found. The stepping inherits c20's clock tree, whose TT clock-pin
   slew fails in the base. The stepping's views and the release are not done, and no stepping run has yet gone whole
   inside one make.
 - The whole flow has not been rebuilt from an empty folder since bc467eb. Every run after it was made by make in that
