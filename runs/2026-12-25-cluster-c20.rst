@@ -96,7 +96,10 @@ setup WNS, SS                               +47.0 ps    +37.7 ps
 stage time                                  35 min      56 min
 =========================================  ==========  ==========
 
-The split clears the clock pins but the round that makes it leaves hold and transitions far worse, since the new tree
-buffers change the arrivals that the same round's repair had used. d56f88b sets the target back to 108 ps; the three
-registers of c20 need a leaf of their own at the tree instead. c21b was not judged by the sign-off command within the
-session.
+The trial is not a fair test of the target: the sign-off command's ``structure`` check on c21b found
+``clock_split_1.A`` undriven and two drivers on ``clock_split_net_27``, because the split took
+``clkbuf_4_12__f_clk_regs/Y``, an output pin, as a clock pin to split, and it could not find the three registers that
+it was meant for (``...skid_data[44]$_DFFE_PP_/CLK`` is no database name: FLW-0991). The undriven clock net explains
+the hold and transition figures. The split now looks pins up through the timer and splits inputs only (a check of the
+lookup on c20's database found all three kinds of pin); 65 ps has not been tried again, and the target stays at 108 ps
+(d56f88b). c21b was not judged further by the sign-off command within the session.

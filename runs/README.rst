@@ -558,5 +558,5 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - -49.9 (FF, flow)
      -
      - 0
-     - 58 clock pins split; a data pin at 362.4 ps; target set back to 108 ps (d56f88b)
+     - 58 clock pins split, one of them a tree buffer's output (a fault of the split, mended since), which left a clock net undriven; target kept at 108 ps
      - `cluster c20 <2026-12-25-cluster-c20.rst>`_

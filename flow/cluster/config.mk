@@ -136,10 +136,11 @@ export ROUTE_REPAIR_ROUNDS = 2
 # sign-off limit that binds is 60 ps at TT: on run c20, three registers 30 um
 # from the rest of their leaf (clknet_leaf_173_clk_regs) read 68.7 ps at TT and
 # 76.3 ps at SS (clock report), 1.11 times as much. A target of 65 ps at SS
-# (trial c21b, one round on c20's routing) split 58 clock pins, and the round
-# ended with hold at FF -49.9 ps and a data pin at 362.4 ps, so the target stays
-# at 108 ps and those three registers need another cure (a leaf of their own
-# at the tree).
+# (trial c21b, one round on c20's routing) split 56 clock pins but also one
+# tree buffer's output pin, which left a clock net undriven, and it could not
+# find those three registers' pins by name; the round ended with hold at FF
+# -49.9 ps and a data pin at 362.4 ps. Both faults of the split are mended
+# since, but 65 ps has not been tried again, so the target stays at 108 ps.
 export ROUTE_REPAIR_CLOCK_SLEW = 108
 
 # Scan

@@ -796,9 +796,22 @@ proc route_repair_clock_split {pins} {
   set block [ord::get_db_block]
   set count 0
   foreach name $pins {
-    set iterm [$block findITerm $name]
+    # The names come from the timer, unescaped: the database finds a pin
+    # behind a bus bit only through the timer's own pin (trial c21b left
+    # u_link_1.u_well_south.skid_data[44]$_DFFE_PP_/CLK unsplit that way).
+    set iterm "NULL"
+    set sta_pin [get_pins -quiet $name]
+    if {[llength $sta_pin] == 1} {
+      set iterm [sta::sta_to_db_pin $sta_pin]
+    }
     if {$iterm eq "NULL"} {
       utl::warn FLW 991 "Clock pin $name is no instance pin; left as it is."
+      continue
+    }
+    # Only a load is split: trial c21b split a tree buffer's output pin, which
+    # left the new buffer's input undriven and two drivers on its output net.
+    if {![$iterm isInputSignal]} {
+      utl::warn FLW 991 "Clock pin $name is no input; left as it is."
       continue
     }
     set net [$iterm getNet]

@@ -27,8 +27,9 @@ that run's folder, what the changes below touched (runs/2026-12-25-cluster-c20.r
   against 120 ps; `record` still holds c18f's setup. Its own checks pass but the cluster's clock report at TT (flat
   timing in both modes at SS and FF, scan shift through all 18 chains, the floorplan check, SLVT 7.3%).
 - fa084ac gives the cluster two post-route repair rounds, for `place6858/A`; no run has used it to the end yet. A trial
-  that split clock pins over 65 ps at SS in one round on c20's routing (c21b) made hold (-49.9 ps at FF) and
-  transitions (362.4 ps) far worse, so the split target stays at 108 ps (d56f88b).
+  that split clock pins over 65 ps at SS in one round on c20's routing (c21b) split a tree buffer's output pin and missed
+  the three late registers by name; both faults of the split are mended, 65 ps is not tried again yet, and the target
+  stays at 108 ps.
 
 The cluster's stepping has missed twice (c18f, c19) for the west pin plan, which the ECO may not change; the third
 attempt, on c20, stopped in its first round, whose reroutes twice ended at 6,592 markers
@@ -160,8 +161,8 @@ together with the clocks, resets, port budgets, supply pins, scan chains and the
 ## Open items
 
 - Cluster clock-pin slew at TT, 68.7 ps against 60 ps on c20 (`signoff/pending`): three registers 30 um from the
-  other loads of their leaf net. Splitting clock pins after routing at a lower target (65 ps at SS, trial c21b) broke
-  hold and transitions, so those registers need a leaf of their own at the tree; not built.
+  other loads of their leaf net. A trial of a lower split target after routing (65 ps at SS, c21b) was spoiled by two
+  faults of the split, now mended; the lower target has not been tried again.
 - Cluster transitions: one repair round left `place6858/A` at 127.5 ps on c20, over 120 ps, and 33 data pins over
   90 ps; the cluster takes two rounds since fa084ac, not yet run to the end. The west port nets pass since the pins
   came within 30 um of the edge's middle.
