@@ -128,14 +128,15 @@ to copies under `build/eco/constraints/`. `make eco-engine eco-cluster` repairs 
 first, since the cluster's ECO runs on the engine's stepping views. `make signoff-stepping` runs the sign-off command with
 `signoff/engine_stepping.toml` and `signoff/cluster_stepping.toml`, then the stepping's own checks (`make eco-checks`):
 instances disturbed against 3% of the base's, buffers and delay cells only, hold buffers under 8% of cell area, SLVT
-share, 90 ps on every data pin at SS and FF, and flat timing. The engine's stepping (s3 on e10, as s1 on e7 and s2 on
-e8) passes sign-off with no instance changed. The cluster's stepping has missed twice. The first ECO on c18f left 26
+share, 90 ps on every data pin at SS and FF, and flat timing. The engine's stepping (s4 on e11, as s3 on e10, s1 on e7 and
+s2 on e8) passes sign-off with no instance changed. The cluster's stepping has missed twice. The first ECO on c18f left 26
 data pins over 90 ps (worst 140.1 ps) and setup at -32.7 ps (runs/2026-12-24-stepping-cluster-c18f.rst). The second,
 on c19, reads the wires before its SDC and repairs the nets still over the limit further under it in later rounds, and
 records how far legalization moves each added cell; it showed the cause (runs/2026-12-25-stepping-cluster-c19.rst).
 The nets over 90 ps are input port nets from the west pins, which lie over engines 0 and 4 up to 60 um from the
 nearest row, and every buffer that repair adds along them is legalized back beside the first load. The ECO cannot move
-pins, so a third attempt needs the base's pin plan changed. An ECO reroutes only the nets that it touched and the
+pins, so the third attempt ran on c20, whose pins lie within 30 um of the edge's middle; it stopped in its first round,
+whose reroutes of the touched nets twice ended at 6,592 markers (runs/2026-12-25-stepping-cluster-c20.rst). An ECO reroutes only the nets that it touched and the
 signal nets on the cells beside them, and every data net only where markers remain.
 
 ## Hand-off
