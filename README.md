@@ -33,10 +33,10 @@ that run's folder, what the changes below touched (runs/2026-12-25-cluster-c20.r
 
 The cluster's stepping has missed twice (c18f, c19) for the west pin plan, which the ECO may not change; the third
 attempt, on c20, stopped in its first round, whose reroutes twice ended at 6,592 markers
-(runs/2026-12-25-stepping-cluster-c20.rst). The hand-off views of the base build (`make views
-REVISION=base`, 2 minutes 34 seconds on e11 and c20), and the engine's stepping views (`scripts/write_views.sh engine
-stepping` on s4, which gives SIGNOFF PASS on `signoff/engine_stepping.toml`, 29 checks, and passes every own stepping
-check); the cluster's stepping views and the release are not done. See Open items.
+(runs/2026-12-25-stepping-cluster-c20.rst). `make views REVISION=base` builds every
+base view of e11 and c20 (2 minutes 34 seconds), and `scripts/write_views.sh engine stepping` the engine's stepping views
+of s4, which gives SIGNOFF PASS on `signoff/engine_stepping.toml` (29 checks) and passes every own stepping check. The
+cluster's stepping views and the release are not done. See Open items.
 
 The RTL was frozen at 21498f3 and changed since only where a sign-off report showed a fault that no script can mend:
 the queue's order bits and the cluster's ports, scan joins and merged registers (doc/plan.rst, "RTL freeze and
