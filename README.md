@@ -103,9 +103,9 @@ that match nothing, illegal macros, unconnected supplies) and the floorplan chec
 runs `signoff run --early` on the placed engine and on the synthesized cluster. `make bench` runs both testbenches alone
 (`tb/run.sh engine|cluster`).
 
-A clean clone at 8cd773d passed `.ci/run` with an empty HOME in 17 minutes 2 seconds (bc5309a: 17 minutes 0 seconds),
-beside the cluster's flow on the same cores; at 7a9d433 it passed in 46 minutes 24 seconds at the lowest priority
-beside three flow runs. The cluster's mutant run is the longest step.
+A clean clone at 4a9779a passed `.ci/run` with an empty HOME in 15 minutes 2 seconds on an otherwise idle machine
+(8cd773d: 17 minutes 2 seconds beside the cluster's flow; 7a9d433: 46 minutes 24 seconds at the lowest priority beside
+three flow runs). The cluster's mutant run is the longest step.
 
 `make -k signoff` rebuilds both levels from a clean checkout to GDS, writes the engine's views from its finished database,
 runs the sign-off command on each level, and runs the project's own checks: the four-state runs, the floorplan check on
