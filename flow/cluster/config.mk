@@ -142,6 +142,11 @@ export ROUTE_REPAIR_ROUNDS = 2
 # -49.9 ps and a data pin at 362.4 ps. Both faults of the split are mended
 # since, but 65 ps has not been tried again, so the target stays at 108 ps.
 export ROUTE_REPAIR_CLOCK_SLEW = 108
+# Register clock pins alone have a target of 60 ps at SS (about 54 ps at TT):
+# on c20's routing 3 register pins read over 58 ps at SS and 65 clock pins
+# over 64 ps, 62 of them tree-buffer inputs, which the 120 ps limit judges.
+# Loads of one net within 10 um of each other share one new buffer.
+export ROUTE_REPAIR_CLOCK_SINK_SLEW = 60
 
 # Scan
 # The planned scan-enable tree (scan_enable_tree.tcl) estimated 105 ps on a

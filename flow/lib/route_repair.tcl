@@ -692,14 +692,27 @@ proc route_repair_run {slew_limit hold_margin args} {
 
   # The base flow also gives clock pins over ROUTE_REPAIR_CLOCK_SLEW a tree
   # buffer of their own; the stepping's tree is frozen.
+  # Register clock pins have a lower target of their own where a level sets
+  # ROUTE_REPAIR_CLOCK_SINK_SLEW.
   set clock_target ""
+  set sink_target ""
   if {![dict get $options -eco] && [info exists ::env(ROUTE_REPAIR_CLOCK_SLEW)]} {
     set clock_target $::env(ROUTE_REPAIR_CLOCK_SLEW)
+    if {[info exists ::env(ROUTE_REPAIR_CLOCK_SINK_SLEW)] && $::env(ROUTE_REPAIR_CLOCK_SINK_SLEW) ne ""} {
+      set sink_target $::env(ROUTE_REPAIR_CLOCK_SINK_SLEW)
+    }
   }
   for {set round 1} {$round <= [dict get $options -rounds]} {incr round} {
     set clock_pins {}
     if {$clock_target ne ""} {
       set clock_pins [route_repair_clock_over $clock_target $slew_limit]
+    }
+    if {$sink_target ne ""} {
+      foreach name [route_repair_clock_sinks_over $sink_target $slew_limit] {
+        if {$name ni $clock_pins} {
+          lappend clock_pins $name
+        }
+      }
     }
     if {[route_repair_met $figures $before $hold_margin] && ![llength $clock_pins]} break
     utl::info FLW 971 "Repair round $round, [expr {[clock seconds] - $start}] s into the stage."
@@ -775,6 +788,29 @@ proc route_repair_clock_over {target slew_limit} {
   return $pins
 }
 
+# Register clock pins over their own target
+# The sign-off limit on a register's clock pin is 60 ps at TT, tighter than the
+# 120 ps on every other pin. On run c20, three registers 30 um from the other 17
+# loads of their leaf net (clknet_leaf_173_clk_regs) read 76.3 ps at SS and
+# 68.7 ps at TT, while no other register's clock pin read over 58 ps at SS.
+# A target this low for every clock pin would split 56 tree-buffer inputs as
+# well (65 ps at SS on c20), which the limit does not ask for.
+proc route_repair_clock_sinks_over {target slew_limit} {
+  set sinks {}
+  foreach name [route_repair_clock_over $target $slew_limit] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend sinks $name
+    }
+  }
+  utl::info FLW 993 "[llength $sinks] register clock pins over $target ps."
+  return $sinks
+}
+
 proc route_repair_row_point {x y width} {
   set best ""
   foreach row [[ord::get_db_block] getRows] {
@@ -789,12 +825,19 @@ proc route_repair_row_point {x y width} {
   return [lrange $best 1 3]
 }
 
+# Pins of one net within this many um of each other share one buffer, half way
+# from the driver to their centre (the three registers of c20 stand within
+# 3 um of each other); a pin apart gets one of its own.
+set ::route_repair_clock_group 10
+
 proc route_repair_clock_split {pins} {
   # A level without ROUTE_REPAIR_CLOCK_SLEW passes no pins and may have no
   # CTS_BUF_LIST.
   if {![llength $pins]} return
   set block [ord::get_db_block]
-  set count 0
+  set gap [expr {round($::route_repair_clock_group * [$block getDbUnitsPerMicron])}]
+  # Loads by net, each as {name iterm x y}
+  set by_net {}
   foreach name $pins {
     # The names come from the timer, unescaped: the database finds a pin
     # behind a bus bit only through the timer's own pin (trial c21b left
@@ -815,18 +858,24 @@ proc route_repair_clock_split {pins} {
       continue
     }
     set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {[$net getFirstOutput] eq "NULL"} {
       utl::warn FLW 991 "Clock net [$net getName] at $name has no driving instance; left as it is."
       continue
     }
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend by_net [$net getName] [list $name $iterm $x $y]
+  }
+  set count 0
+  dict for {net_name loads} $by_net {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
     # The new buffer is of the net's own driver, a tree buffer. ORFS clears
     # CTS_BUF_LIST ahead of the filler stage, where this runs (run c20 stopped
     # on it there), so that list serves only a driver that is no buffer.
     set master [[$driver getInst] getMaster]
     if {![string match BUF* [$master getName]]} {
       if {![info exists ::env(CTS_BUF_LIST)]} {
-        utl::warn FLW 991 "Clock net [$net getName] at $name is driven by [$master getName], not a tree buffer; left as it is."
+        utl::warn FLW 991 "Clock net $net_name is driven by [$master getName], not a tree buffer; [llength $loads] pins left as they are."
         continue
       }
       set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
@@ -834,27 +883,61 @@ proc route_repair_clock_split {pins} {
         utl::error FLW 990 "No tree buffer [lindex $::env(CTS_BUF_LIST) 0] for the clock pins over their target."
       }
     }
+    # Groups of loads, joined where two stand within the gap
+    set groups {}
+    set left $loads
+    while {[llength $left]} {
+      set group [list [lindex $left 0]]
+      set left [lrange $left 1 end]
+      for {set index 0} {$index < [llength $group]} {incr index} {
+        lassign [lindex $group $index] - - x y
+        set rest {}
+        foreach load $left {
+          lassign $load - - load_x load_y
+          if {abs($load_x - $x) + abs($load_y - $y) <= $gap} {
+            lappend group $load
+          } else {
+            lappend rest $load
+          }
+        }
+        set left $rest
+      }
+      lappend groups $group
+    }
     lassign [[$driver getInst] getLocation] from_x from_y
-    lassign [[$iterm getInst] getLocation] to_x to_y
-    lassign [route_repair_row_point [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}] [$master getWidth]] x y orient
-    while {[$block findInst "clock_split_$count"] ne "NULL"} {
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load - - x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set to_x [expr {$sum_x / [llength $group]}]
+      set to_y [expr {$sum_y / [llength $group]}]
+      lassign [route_repair_row_point [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}] [$master getWidth]] x y orient
+      while {[$block findInst "clock_split_$count"] ne "NULL"} {
+        incr count
+      }
+      set buffer [odb::dbInst_create $block $master "clock_split_$count"]
+      set out [odb::dbNet_create $block "clock_split_net_$count"]
+      $out setSigType CLOCK
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $out setNonDefaultRule [$net getNonDefaultRule]
+      }
+      [$buffer findITerm A] connect $net
+      foreach load $group {
+        set iterm [lindex $load 1]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      [$buffer findITerm Y] connect $out
+      $buffer setOrient $orient
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      utl::info FLW 992 "Clock pins [join [lmap load $group {lindex $load 0}] {, }]: tree buffer clock_split_$count at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um, half way from [[$driver getInst] getName]."
       incr count
     }
-    set buffer [odb::dbInst_create $block $master "clock_split_$count"]
-    set out [odb::dbNet_create $block "clock_split_net_$count"]
-    $out setSigType CLOCK
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $out setNonDefaultRule [$net getNonDefaultRule]
-    }
-    [$buffer findITerm A] connect $net
-    $iterm disconnect
-    $iterm connect $out
-    [$buffer findITerm Y] connect $out
-    $buffer setOrient $orient
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 992 "Clock pin $name: tree buffer clock_split_$count at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um, half way from [[$driver getInst] getName]."
-    incr count
   }
 }
 
