@@ -27,7 +27,8 @@ $(ECO_BUILD)/constraints/%.sdc: constraints/%.sdc eco/constraints/%.sdc.patch
 # ECO stage
 # Each level's routed base is copied into the flow variant "stepping" and
 # repaired there by eco/stepping.tcl, which ORFS's finishing steps then take
-# to GDS. Hold is repaired to 5 ps beyond the stepping's uncertainty, to leave
+# to GDS. A detailed route that stops with DRT-1231 stops the stage, which runs
+# again from the base in a new session (route_repair.tcl, FLW-0998). Hold is repaired to 5 ps beyond the stepping's uncertainty, to leave
 # room for flat timing, which can read hold inside a hardened block 4 to 6 ps
 # worse than the block's own run.
 # The delay cells (HB1xp67 to HB4xp67), which the base flow leaves out with
@@ -59,8 +60,13 @@ $(call base_results,$(1))/6_final.odb: | $(1)-gds ;
 $(call stepping_results,$(1))/6_1_fill.odb: $(call base_results,$(1))/6_final.odb eco/stepping.tcl \
   flow/lib/route_repair.tcl $(ECO_BUILD)/constraints/$(1)_func.sdc $(2)
 	@mkdir -p $$(@D)
-	cp $(call base_results,$(1))/6_final.odb $$(@D)/eco_base.odb
-	$(call eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/stepping.tcl RUN_LOG_NAME_STEM=6_0_eco
+	rm -f $$(@D)/route_repair_no_access.txt
+	@for attempt in 1 2 3; do \
+	  cp $(call base_results,$(1))/6_final.odb $$(@D)/eco_base.odb; \
+	  $(call eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/stepping.tcl RUN_LOG_NAME_STEM=6_0_eco && break; \
+	  grep -q 'FLW-0998' $(FLOW_WORK)/logs/asap7/$(1)/stepping/6_0_eco.log && [ $$$$attempt -lt 3 ] || exit 1; \
+	  echo "ECO of $(1) stopped on DRT-1231: again in a new session ($$$$attempt of 3)"; \
+	done
 
 $(call stepping_results,$(1))/6_final.gds: $(call stepping_results,$(1))/6_1_fill.odb
 	cp $$(<D)/6_1_fill.sdc $$(<D)/6_final.sdc

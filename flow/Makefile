@@ -30,6 +30,17 @@ ROUTE_SETTINGS = ROUTE_REPAIR ROUTE_REPAIR_SLEW ROUTE_REPAIR_HOLD_MARGIN ROUTE_R
   ROUTE_REPAIR_CLOCK_SINK_SLEW
 ROUTE_FILES = $(FLOW_DIR)/lib/route_repair.tcl
 
+# Routing, with the repair after it. A repair whose detailed route stops with
+# DRT-1231 asks for a new session (FLW-0998, route_repair.tcl), which reroutes
+# the nets that it names from the start; the list starts empty with the stage.
+route_with_retry = results=$(call results,$(1)); \
+  [ -e $$results/5_3_fillcell.odb ] || rm -f $$results/route_repair_no_access.txt; \
+  for attempt in 1 2 3; do \
+    $(call orfs,$(1)) route && break; \
+    grep -q 'FLW-0998' $(WORK_HOME)/logs/asap7/$(1)/$(FLOW_VARIANT)/5_3_fillcell.log && [ $$attempt -lt 3 ] || exit 1; \
+    echo "Repair of $(1) stopped on DRT-1231: routing again in a new session ($$attempt of 3)"; \
+  done
+
 .PHONY: engine-stale engine-synth engine-floorplan engine-global-place engine-place \
   engine-check engine-ci engine-ci-checks engine-report engine-abstract \
   engine-cts engine-route engine-final
@@ -66,9 +77,10 @@ engine-cts: engine-stale
 	$(call orfs,engine) cts
 
 engine-route: engine-stale
-	$(call orfs,engine) route
+	@$(call route_with_retry,engine)
 
 engine-final: engine-stale
+	@$(call route_with_retry,engine)
 	$(call orfs,engine) finish
 
 # CI: the engine through global placement, then its checks
@@ -142,9 +154,10 @@ cluster-cts: cluster-stale
 	$(call orfs,cluster) cts
 
 cluster-route: cluster-stale
-	$(call orfs,cluster) route
+	@$(call route_with_retry,cluster)
 
 cluster-final: cluster-stale
+	@$(call route_with_retry,cluster)
 	$(call orfs,cluster) finish
 
 cluster-ci-checks:

@@ -488,16 +488,46 @@ proc route_repair_guided {net} {
 }
 
 # An incremental detailed_route can stop with DRT-1231 (a pin without an access
-# point) on a net that was not touched. That net loses its wire too and the
-# route runs again. The same pin stopped every reroute of the engine, so such
-# nets are kept in the database and lose their wires from the start next time.
+# point) on a net that was not touched. That net must lose its wire too, but
+# not in the same session: the router keeps what it held when it stopped. The
+# third cluster stepping attempt (on c20) stopped so at 80% of its first pass
+# with 6,592 markers, and every later detailed_route in that session started
+# from those 6,592 and ended on them, its last iterations taking no time at all.
+# The nets are therefore written to route_repair_no_access.txt beside the
+# results, the stage stops with FLW-0998, and make runs it again in a new
+# session (flow/Makefile, eco/Makefile), where these nets lose their wires from
+# the start, as do those that an older database names in its property
+# route_repair_no_access.
+proc route_repair_no_access_file {} {
+  return [file join $::env(RESULTS_DIR) route_repair_no_access.txt]
+}
+
+proc route_repair_no_access_nets {} {
+  set names {}
+  set property [odb::dbStringProperty_find [ord::get_db_block] route_repair_no_access]
+  if {$property ne "NULL"} {
+    set names [$property getValue]
+  }
+  set file [route_repair_no_access_file]
+  if {[file exists $file]} {
+    set handle [open $file]
+    foreach name [split [read $handle] "\n"] {
+      if {$name ne "" && $name ni $names} {
+        lappend names $name
+      }
+    }
+    close $handle
+  }
+  return $names
+}
+
 proc route_repair_route {nets router_args} {
   set block [ord::get_db_block]
-  set property [odb::dbStringProperty_find $block route_repair_no_access]
-  if {$property eq "NULL"} {
-    set property [odb::dbStringProperty_create $block route_repair_no_access {}]
+  set no_access [route_repair_no_access_nets]
+  if {[llength $no_access]} {
+    utl::info FLW 997 "[llength $no_access] nets that stopped an earlier detailed route with DRT-1231 lose their wires too: [join $no_access {, }]"
   }
-  foreach name [concat $nets [$property getValue]] {
+  foreach name [concat $nets $no_access] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
     if {[$net getSigType] ni {SIGNAL CLOCK RESET SCAN TIEOFF ANALOG}} continue
@@ -543,6 +573,7 @@ proc route_repair_route {nets router_args} {
     if {![llength $pins]} {
       error $message
     }
+    set found {}
     foreach {match pin_name} $pins {
       set split [string last / $pin_name]
       set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
@@ -550,17 +581,18 @@ proc route_repair_route {nets router_args} {
         utl::error FLW 968 "Pin $pin_name of DRT-1231 not found."
       }
       set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      if {[$net getName] ni [$property getValue]} {
-        $property setValue [concat [$property getValue] [list [$net getName]]]
-      }
-      utl::info FLW 969 "Pin $pin_name has no access point: net [$net getName] is routed again too."
+      lappend found [$net getName]
+      utl::info FLW 969 "Pin $pin_name has no access point: net [$net getName] loses its wire in the next session."
     }
+    set handle [open [route_repair_no_access_file] a]
+    foreach name $found {
+      if {$name ni $no_access} {
+        puts $handle $name
+      }
+    }
+    close $handle
+    utl::error FLW 998 "Detailed routing stopped with DRT-1231; the stage must run again in a new session, with the nets of [route_repair_no_access_file] unrouted from the start."
   }
-  utl::error FLW 970 "Detailed routing still stops with DRT-1231 after [expr {$attempt - 1}] attempts."
 }
 
 # Signal nets named by the markers of the router's last report (-output_drc)
