@@ -19,8 +19,12 @@ What the ECO did
 ----------------
 
 Round 1 added 14 hold buffers and buffers on the nets over 90 ps and rerouted the 2,346 nets it touched (2,074 of them
-on cells beside a changed one). That detailed route started from 14,944 markers, fell to 6,592 by its sixth
-iteration and then held at exactly 6,592 for 59 more iterations, 28 minutes on 8 threads. They are spread over the
+on cells beside a changed one). That detailed route stopped with DRT-1231 on
+``u_link_0.u_well_south.skid_data[30]$_DFFE_PP_/SE`` at 80% of its first pass, with 6,592 markers. The stage, as then
+written, took that net's wire away too and ran the router again in the same session (correction: this record first
+left out that stop; it was found in the log on the next day, runs/2026-12-25-stepping-cluster-c20b.rst). That route
+started from 14,944 markers, fell to 6,592 by its sixth iteration and then held at exactly 6,592 for 59 more
+iterations, 28 minutes on 8 threads, each of the last ones taking no time. They are spread over the
 whole spine and the channels, on M2 to M6, mostly shorts (2,464) and end-of-line keep-outs (2,121) between two signal
 nets, and name 3,526 nets (``5_route_drc.rpt`` of the stepping variant). The stage then rerouted the 3,340 nets that
 the markers name, as it is written to: that route went from 18,472 markers to 6,822 in three passes and ended, 29
@@ -34,9 +38,10 @@ Result
 ------
 
 Not finished: the ECO never left its first round, so neither its own report, its sign-off on
-``signoff/cluster_stepping.toml`` nor the stepping's own checks exist for this attempt. Why the
-router could not clear the markers that it made around the touched nets of c20, when it cleared them on c18f and c19,
-was not found. c20 is denser where it matters: one full post-route reroute with 1,378 added buffers, and the port nets
+``signoff/cluster_stepping.toml`` nor the stepping's own checks exist for this attempt. The cause, found afterwards:
+the router keeps in its session what it held when DRT-1231 stopped it, and every later detailed route of that session
+started from those 6,592 markers and ended on them. Since 531d995 such a stop ends the stage, and make runs it again in
+a new session with the named nets unrouted from the start (runs/2026-12-25-stepping-cluster-c20b.rst). c20 is denser where it matters: one full post-route reroute with 1,378 added buffers, and the port nets
 entering the spine within 30 um of its height.
 
 The stepping also inherits c20's clock tree, whose clock-pin slew at TT (68.7 ps on three pins) fails the base's

@@ -129,6 +129,10 @@ export ROUTE_REPAIR_REROUTE = all
 # west port nets any more, with setup at +47.0 ps and hold at FF +3.6 ps. Its
 # full reroute took 32 minutes, so a second round is affordable again.
 export ROUTE_REPAIR_ROUNDS = 2
+# Run c22 (two rounds) left place6858/A at 122.2 ps on a detoured net that
+# repair on placement estimates cannot see; the second round now makes the
+# buffer that drives such a net a BUFx12f (route_repair_upsize_stubborn).
+export ROUTE_REPAIR_UPSIZE_STUBBORN = 1
 # Clock pins over 108 ps (10% under the limit) at any corner get a tree buffer of
 # their own half way from their driver (route_repair_clock_split): run c18 ended
 # with two tree-buffer inputs at 135.3 and 123.9 ps at SS on one leaf net that

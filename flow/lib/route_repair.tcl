@@ -374,6 +374,54 @@ proc route_repair_thaw {frozen} {
   }
 }
 
+# Stubborn nets
+# repair_design looks at a net on the extracted wires to find it over the
+# limit, and then repairs it on placement estimates. A net whose route detours
+# therefore looks mended and is left as it was: on run c22, net9864 runs 90 um
+# (down the channel beside engine 0 and up over it on M7) between pins 36 um
+# apart, and place6858/A read 127.5 ps after the first round and 122.2 ps after
+# the second, against 120 ps. A data pin that is over the limit on the
+# extracted wires at the start of two rounds in a row has its net's driver, if
+# it is a buffer, made a BUFx12f of the same threshold voltage (on c22's wires
+# that took place6858/A from 122.2 to 89.0 ps at SS). Where a level sets
+# ROUTE_REPAIR_UPSIZE_STUBBORN.
+set ::route_repair_over_before {}
+
+proc route_repair_upsize_stubborn {} {
+  set over {}
+  foreach scene [sta::scenes] {
+    foreach {name slew} [route_repair_violators $scene max_slew] {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq "" || [sta::is_clock $pin] || $name in $over} continue
+      lappend over $name
+    }
+  }
+  set upsized 0
+  foreach name $over {
+    if {$name ni $::route_repair_over_before} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![regexp {^BUFx([0-9]+)f?_ASAP7_75t_([A-Z]+)$} $master -> strength vt]} continue
+    if {$strength >= 12} continue
+    set target BUFx12f_ASAP7_75t_$vt
+    replace_cell [$inst getName] $target
+    incr upsized
+    utl::info FLW 999 "Pin $name over the limit two rounds running: its driver [$inst getName] from $master to $target."
+  }
+  set ::route_repair_over_before $over
+  if {$upsized} {
+    utl::info FLW 999 "$upsized drivers of nets over the limit two rounds running made BUFx12f."
+  }
+}
+
 # Repair
 # Nets that repair changes get placement estimates, and the others keep their
 # extracted parasitics. repair_timing would switch a routed design to estimates
@@ -387,6 +435,9 @@ proc route_repair_fix {slew_limit hold_margin eco} {
   set skip {-skip_buffer_removal}
   if {$eco} {
     lappend skip -skip_pin_swap -skip_gate_cloning
+  }
+  if {[info exists ::env(ROUTE_REPAIR_UPSIZE_STUBBORN)] && $::env(ROUTE_REPAIR_UPSIZE_STUBBORN)} {
+    route_repair_upsize_stubborn
   }
   repair_design -slew_margin $::route_repair_slew_guard -verbose
 
