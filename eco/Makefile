@@ -61,11 +61,11 @@ $(call stepping_results,$(1))/6_1_fill.odb: $(call base_results,$(1))/6_final.od
   flow/lib/route_repair.tcl $(ECO_BUILD)/constraints/$(1)_func.sdc $(2)
 	@mkdir -p $$(@D)
 	rm -f $$(@D)/route_repair_no_access.txt
-	@for attempt in 1 2 3; do \
+	@for attempt in 1 2 3 4 5; do \
 	  cp $(call base_results,$(1))/6_final.odb $$(@D)/eco_base.odb; \
 	  $(call eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/stepping.tcl RUN_LOG_NAME_STEM=6_0_eco && break; \
-	  grep -q 'FLW-0998' $(FLOW_WORK)/logs/asap7/$(1)/stepping/6_0_eco.log && [ $$$$attempt -lt 3 ] || exit 1; \
-	  echo "ECO of $(1) stopped on DRT-1231: again in a new session ($$$$attempt of 3)"; \
+	  grep -q 'FLW-0998' $(FLOW_WORK)/logs/asap7/$(1)/stepping/6_0_eco.log && [ $$$$attempt -lt 5 ] || exit 1; \
+	  echo "ECO of $(1) stopped on DRT-1231: again in a new session ($$$$attempt of 5)"; \
 	done
 
 $(call stepping_results,$(1))/6_final.gds: $(call stepping_results,$(1))/6_1_fill.odb

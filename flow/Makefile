@@ -35,10 +35,10 @@ ROUTE_FILES = $(FLOW_DIR)/lib/route_repair.tcl
 # the nets that it names from the start; the list starts empty with the stage.
 route_with_retry = results=$(call results,$(1)); \
   [ -e $$results/5_3_fillcell.odb ] || rm -f $$results/route_repair_no_access.txt; \
-  for attempt in 1 2 3; do \
+  for attempt in 1 2 3 4 5; do \
     $(call orfs,$(1)) route && break; \
-    grep -q 'FLW-0998' $(WORK_HOME)/logs/asap7/$(1)/$(FLOW_VARIANT)/5_3_fillcell.log && [ $$attempt -lt 3 ] || exit 1; \
-    echo "Repair of $(1) stopped on DRT-1231: routing again in a new session ($$attempt of 3)"; \
+    grep -q 'FLW-0998' $(WORK_HOME)/logs/asap7/$(1)/$(FLOW_VARIANT)/5_3_fillcell.log && [ $$attempt -lt 5 ] || exit 1; \
+    echo "Repair of $(1) stopped on DRT-1231: routing again in a new session ($$attempt of 5)"; \
   done
 
 .PHONY: engine-stale engine-synth engine-floorplan engine-global-place engine-place \
