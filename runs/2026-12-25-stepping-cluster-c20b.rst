@@ -69,6 +69,17 @@ round 2 (72 ps, on those 6 nets alone) and round 3 (63 ps) ended with none.
 - ``clocks`` fails as in c20's base: 68.3 ps at TT on the three late registers of ``clknet_leaf_173_clk_regs``, which
   the base's split mends since c035748 (runs/2026-12-25-cluster-c22-c23.rst).
 
+The stepping's own checks, by hand in the whole-run folder (``make eco-disturbed eco-buffers eco-hold-buffers
+eco-vt-share eco-transition LEVEL=cluster`` and ``make eco-flat-timing``, 2 threads), all pass:
+
+- disturbed: 164 of 27,053 instances (0.61%, 3% allows 811): 160 added, 4 resized, none swapped, moved or removed;
+- only buffers and delay cells off the clock tree were touched;
+- hold buffers 2.01% of the cell area (58 delay cells and 1,008 buffers named ``hold*``, 77.6 um2 of 3,853.8 um2);
+- SLVT 7.2% of the cells;
+- every data pin within 90 ps at SS and at FF (``scripts/data_transition.tcl`` on a new extraction);
+- flat timing with s4's engines: func setup +9.8 ps at SS and hold +7.7 ps at FF, shift hold +7.7 ps at FF, all with
+  the stepping's 10 ps hold uncertainty.
+
 Result
 ------
 
@@ -77,4 +88,4 @@ hold +8.05 ps at 10 ps uncertainty, setup +45.49 ps, 0.49% of instances disturbe
 c20, since the frozen tree has 23 input pins between 90 and 104.4 ps at SS and the three late registers. The tree's
 inputs must come under 90 ps at SS in the base: the base's clock split target of 108 ps (90% of 120 ps) has to fall
 to about 85 ps, or the tree's branches need a lower target at the tree stage (``CTS_BRANCH_SLEW``). Neither was run.
-The whole stepping sign-off and the stepping's own checks were not run on this attempt.
+The whole stepping sign-off was not run on this attempt.

@@ -1,18 +1,18 @@
 name,figure,value
 cluster,bench_well_cycles,26299
-cluster,cell_area_um2,3839.99
+cluster,cell_area_um2,3858.79
 cluster,core_area_um2,130987
 cluster,die_area_um2,131376
 cluster,excepted_endpoints,8
 cluster,exceptions,10
-cluster,hold_slack_ns,0.011028
+cluster,hold_slack_ns,0.012614
 cluster,max_delays_ns,13.528
 cluster,period_ns,1.176
-cluster,power_mw,179.852
-cluster,setup_slack_ns,0.002213
+cluster,power_mw,179.542
+cluster,setup_slack_ns,0.048002
 cluster,synth_cells,19228
 cluster,timed_endpoints,18680
-cluster,wire_length_um,305205
+cluster,wire_length_um,303294
 engine,bench_well_cycles,33370
 engine,cell_area_um2,6559.47
 engine,core_area_um2,14731.6
