@@ -37,19 +37,19 @@ scratch session that replaced the cell and kept the SPEF.
 Figures
 -------
 
-=========================================  ==========  ==========  ==========
-``5_route_repair.rpt``                      before      c22 after   c23 after
-=========================================  ==========  ==========  ==========
-data pins over 90 ps, SS                    1,778       6           1
-data nets over 90 ps, SS                    394         5           1
-worst data transition, SS                   215.1 ps    122.2 ps    90.6 ps
-clock pins over 90 ps, SS                   27          4           4
-worst hold slack, FF                        -0.8 ps     +9.3 ps     +12.6 ps
-worst hold slack, SS                        +6.2 ps     +31.9 ps    +31.7 ps
-setup WNS, SS                               +49.2 ps    +41.8 ps    +48.9 ps
+=========================================  ==========  =================  =================
+``5_route_repair.rpt``                      before      c22 after          c23 after
+=========================================  ==========  =================  =================
+data pins over 90 ps, SS                    1,778       6                  1
+data nets over 90 ps, SS                    394         5                  1
+worst data transition, SS                   215.1 ps    122.2 ps           90.6 ps
+clock pins over 90 ps, SS                   27          4                  4
+worst hold slack, FF                        -0.8 ps     +9.3 ps            +12.6 ps
+worst hold slack, SS                        +6.2 ps     +31.9 ps           +31.7 ps
+setup WNS, SS                               +49.2 ps    +41.8 ps           +48.9 ps
 instances added / resized / moved                       1,559 / 158 / 91   1,559 / 162 / 95
-repair stage time (2 rounds, 10 threads)                2 h 1 min   2 h 1 min
-=========================================  ==========  ==========  ==========
+repair stage time (2 rounds, 10 threads)                2 h 1 min          2 h 1 min
+=========================================  ==========  =================  =================
 
 Round 1 of c23 is c22's (the same commands at the same thread count); the second round of c23 upsized five drivers
 (``wire9866``, ``wire13932``, ``wire13146``, ``wire13083``, ``place7482``). Both runs moved 5.4% of the instances in

@@ -547,7 +547,7 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      -
      -
      - 6,592 markers held for 59 iterations
-     - stopped after 105 minutes in round 1: the reroutes of 2,346 touched nets and of 3,340 nets named by markers both ended at 6,592 markers
+     - stopped after 105 minutes in round 1: its first reroute stopped with DRT-1231 at 6,592 markers, and every later route of that session started and ended there (cause found in c20b)
      - `cluster stepping c20 <2026-12-25-stepping-cluster-c20.rst>`_
    * - c21b
      - 5fd6c34, ROUTE_REPAIR_ROUNDS=1
@@ -560,3 +560,58 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - 0
      - 58 clock pins split, one of them a tree buffer's output (a fault of the split, mended since), which left a clock net undriven; target kept at 108 ps
      - `cluster c20 <2026-12-25-cluster-c20.rst>`_
+   * - c22
+     - c035748, 531d995 on c20
+     - cluster
+     - repair redone on c20's routing: two rounds, register clock split at 60 ps
+     - +40.85
+     - 0
+     - +9.31 (FF)
+     -
+     - 0
+     - partial sign-off: clocks and slack pass (51.2 ps at TT), electrical fails on place6858/A at 122.2 ps (a detoured net)
+     - `cluster c22 and c23 <2026-12-25-cluster-c22-c23.rst>`_
+   * - c23
+     - 23d8033 on c20
+     - cluster
+     - repair redone on c20's routing: c22 plus BUFx12f drivers for nets over the limit two rounds running
+     - +48.00
+     - 0
+     - +12.61 (FF)
+     -
+     - 0
+     - SIGNOFF PASS (28 checks), recorded; own checks pass
+     - `cluster c22 and c23 <2026-12-25-cluster-c22-c23.rst>`_
+   * - c20b
+     - 531d995 on c20
+     - cluster
+     - stepping ECO, fourth attempt (new session after DRT-1231)
+     - +45.49
+     - 0
+     - +8.05 (FF, 10 ps uncertainty)
+     -
+     - 0 markers
+     - partial sign-off: slack and frozen pass, electrical fails on 23 frozen tree pins over 90 ps at SS; 164 instances disturbed (0.49%); own stepping checks pass
+     - `cluster stepping c20b <2026-12-25-stepping-cluster-c20b.rst>`_
+   * - e12, s5
+     - 531d995
+     - engine
+     - whole make -k signoff from an empty folder (w2)
+     - +6.40
+     - 0
+     - +12.35 (FF)
+     -
+     - 0
+     - SIGNOFF PASS (28 checks); stepping s5 changed no instance
+     - `whole run w2 <2026-12-25-whole-run-w2.rst>`_
+   * - c24
+     - 531d995
+     - cluster
+     - whole make -k signoff from an empty folder (w2), two repair rounds
+     - +36.5 (flow)
+     - 0
+     - +12.8 (FF, flow)
+     - 0
+     - 0
+     - every item of electrical and clocks passes; own checks pass; see the record for the verdict
+     - `whole run w2 <2026-12-25-whole-run-w2.rst>`_

@@ -9,34 +9,35 @@ registers are in `doc/interface.rst`, and the review findings and their covers a
 ![Routed engine, run e10](runs/pictures/engine_routed.png)
 
 The routed engine of run e10 (114.144 um by 130 um, the outline fixed at RTL freeze), drawn from its GDS with M4 to M9
-shown (`scripts/layout_render.py`). The routed cluster of run c20 is in `runs/pictures/cluster_routed.png`.
+shown (`scripts/layout_render.py`). The routed cluster of run c23 is in `runs/pictures/cluster_routed.png`.
 
-**Status: the engine is signed off in both revisions; the cluster is signed off in neither.**
-The last build from an empty folder is the whole run of bc467eb (3 hours 26 minutes, runs/2026-12-24-whole-run.rst):
-SIGNOFF PASS on `signoff/engine.toml` for e10 and SIGNOFF FAIL for the cluster's c19. Since then make has redone, in
-that run's folder, what the changes below touched (runs/2026-12-25-cluster-c20.rst):
+**Status: the engine is signed off in both revisions; the cluster's base is signed off on run c23, its stepping is
+not.** The base cluster c23 gives SIGNOFF PASS on `signoff/cluster.toml` (28 checks, setup +48.00 ps, hold +12.61 ps at
+FF, clock-pin slew at TT 51.9 ps), and its figures are recorded in `runs/signoff.csv`. c23 is not a build from an
+empty folder: it is c20's routing (89b8149, pins within 30 um) with the post-route repair of 23d8033 run again through
+ORFS's `finish` target in a copy of the whole-run folder (runs/2026-12-25-cluster-c22-c23.rst). What made it pass:
 
-- The post-route repair reads the committed SDC after each extraction, as sign-off does. The engine, redone from its
-  repair as e11, is figure for figure e10 and gives SIGNOFF PASS (28 checks); its stepping s4 changes no instance, as s3.
-  On the cluster this cleared c19's hold miss: c20 holds +3.58 ps at FF.
-- The west pins lie within 30 um of the edge's middle instead of 60 um (runs/2026-12-25-cluster-pin-span.rst), so no
-  west port net is over 90 ps after the base's repair any more.
-- Cluster c20, redone from its floorplan at 89b8149, gives SIGNOFF FAIL on `signoff/cluster.toml` (25 checks pass,
-  among them drc, LVS, `levels`, `ir` and `slack` with setup +45.85 ps). It misses the clock-pin slew at TT, 68.7 ps
-  against 60 ps on three registers 30 um from the rest of their leaf, and one data pin, `place6858/A`, reads 127.5 ps
-  against 120 ps; `record` still holds c18f's setup. Its own checks pass but the cluster's clock report at TT (flat
-  timing in both modes at SS and FF, scan shift through all 18 chains, the floorplan check, SLVT 7.3%).
-- fa084ac gives the cluster two post-route repair rounds, for `place6858/A`; no run has used it to the end yet. A trial
-  that split clock pins over 65 ps at SS in one round on c20's routing (c21b) split a tree buffer's output pin and missed
-  the three late registers by name; both faults of the split are mended, 65 ps is not tried again yet, and the target
-  stays at 108 ps.
+- two post-route repair rounds, each followed by a full reroute (fa084ac);
+- the clock split after routing also takes register clock pins over 60 ps at SS (c035748), which gave the three
+  registers that stand 30 um from the rest of their leaf a buffer of their own (68.7 ps at TT on c20, 51.9 ps worst
+  register pin on c23);
+- a data pin over the limit at the start of two rounds running has its buffer driver made a BUFx12f (23d8033): repair
+  on placement estimates cannot see a detoured net, and `place6858/A` read 127.5 ps after c20's round and 122.2 ps
+  after c22's second round, against 120 ps; c23 ends with one data pin over 90 ps (90.6 ps).
 
-The cluster's stepping has missed twice (c18f, c19) for the west pin plan, which the ECO may not change; the third
-attempt, on c20, stopped in its first round, whose reroutes twice ended at 6,592 markers
-(runs/2026-12-25-stepping-cluster-c20.rst). `make views REVISION=base` builds every
-base view of e11 and c20 (2 minutes 34 seconds), and `scripts/write_views.sh engine stepping` the engine's stepping views
-of s4, which gives SIGNOFF PASS on `signoff/engine_stepping.toml` (29 checks) and passes every own stepping check. The
-cluster's stepping views and the release are not done. See Open items.
+The last build from an empty folder is the whole run w2 at 531d995 (runs/2026-12-25-whole-run-w2.rst), started before
+23d8033: its engine e12 gives SIGNOFF PASS (28 checks, setup +6.40 ps, hold +12.35 ps) and its stepping s5 changes no
+instance; its cluster's repair ended with the worst data pin at 116.8 ps and hold +12.8 ps at FF, and its sign-off ran
+with the pending rows of 531d995, some of which no longer match.
+
+The cluster's stepping now routes: a detailed route that stops with DRT-1231 stops the stage, and make runs it again
+in a new session (531d995); in the same session the router had kept the state in which it stopped, which held the
+third attempt at 6,592 markers. The fourth attempt, on c20 (c20b), met every data-net target of the stepping with
+0.49% of the instances disturbed (hold +8.05 ps at 10 ps uncertainty, setup +45.49 ps, no data pin over 90 ps at SS or
+FF, flat timing and all own stepping checks passing), but its frozen clock tree has 23 tree-buffer inputs between 90
+and 104.4 ps at SS, which the stepping's 90 ps limit catches (runs/2026-12-25-stepping-cluster-c20b.rst). The stepping
+on c23 is in the runs table. `make views REVISION=base` builds every base view (2 minutes 34 seconds on e11 and c20).
+See Open items.
 
 The RTL was frozen at 21498f3 and changed since only where a sign-off report showed a fault that no script can mend:
 the queue's order bits and the cluster's ports, scan joins and merged registers (doc/plan.rst, "RTL freeze and
@@ -45,34 +46,33 @@ outlines").
 ## Targets and measured results
 
 Timing at SS rests on the SRAMs' typical view with the constraints' 10% SRAM derate, in every run. Figures are the
-sign-off command's: engine e10 from the whole run of bc467eb (e11 repeats every figure), its stepping s3, and cluster
-c20 (89b8149, in that run's folder) judged with e11's views. The stepping column of the cluster is c19's second ECO.
-c18f (c18 at fb67b51 with the clock split of 8ffd548 run on its finished database, judged with e8) is still the only
-cluster database that passed.
+sign-off command's: engine e10 from the whole run of bc467eb (e11 repeats every figure; e12, from the empty-folder run
+w2 at 531d995, passes too), its stepping s3, and cluster c23 (23d8033 on c20's routing of 89b8149) judged with e11's
+views. The stepping column of the cluster is c20b, the fourth ECO attempt, on c20 (531d995).
 
 | target | required (stepping) | base, measured | run (commit) | stepping, measured |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | engine setup WNS +5.54 ps, TNS 0; cluster +45.85 ps (c18f: +2.2 ps) | e10 (bc467eb), c20 (89b8149) | engine +5.54 ps (s3); cluster **-49.0 ps** at sign-off, 6 endpoints on the well stream (c19 eco, c0d126b) |
-| hold at SS and FF | 5 ps (10 ps) uncertainty | engine +12.73 ps (FF), +17.86 ps (SS); cluster +3.58 ps at FF, +28.8 ps at SS (c19: -1.86 ps at FF) | e10, c20 | engine +7.73 ps at 10 ps uncertainty (s3); cluster +8.08 ps at FF (c19 eco) |
-| AXI4-Lite clock | 2,352 ps, synchronous | met; its root is delayed to `clk`'s mean arrival | c20 | |
-| scan shift mode | 100 MHz | engine shift setup +6,999 ps; cluster +6,698.9 ps, hold as in func | e10, c20 | |
-| full scan | 4 chains an engine, 18 in the cluster | engine 4 chains of 1,636 and 1,637 flops; `make scan-shift` on c20 with e11 shifts all 18 chains intact (4,306 spine and 6,547 engine scan flops, all on chains, 13,520 shift cycles) | e10, c20 | |
-| clock tree | skew and insertion per level | engine clock slew 30.6 ps at TT, port registers within 11.7 ps of the mean; cluster **`clocks` fails**: clock-pin slew **68.7 ps at TT** on 3 of 4,310 pins (limit 60), port registers within 28.7 ps (`clk`) and 35.7 ps (`axil_clk`) of the mean; the clock report fails at TT (c19: 48.8 ps, passed) | e10, c20 | |
-| port budgets | 530, 470, 1,180 ps; engine 588 ps | `sdc` and the port checks pass at both levels | e10, c20 | |
-| max transition | 120 ps (90 ps) | engine every data pin within 90 ps at SS and FF; cluster **1 pin over 120 ps** (place6858/A 127.5 ps at SS) and 33 data pins over 90 ps after one repair round, none on a west port net (c19: 122.2 ps on a port net) | e10, c20 | engine every data pin within 90 ps (s3); cluster **10 data pins over 90 ps at SS**, worst 141.9 ps, and 1 at FF, 123.3 ps (`make eco-transition`; sign-off counts 45 pins at SS with ports) |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | engine setup WNS +5.54 ps, TNS 0; cluster +48.00 ps, TNS 0 | e10 (bc467eb), c23 (23d8033) | engine +5.54 ps (s3); cluster +45.49 ps (c20b, partial sign-off) |
+| hold at SS and FF | 5 ps (10 ps) uncertainty | engine +12.73 ps (FF), +17.86 ps (SS); cluster +12.61 ps at FF, +31.74 ps at SS | e10, c23 | engine +7.73 ps at 10 ps uncertainty (s3); cluster +8.05 ps at FF (c20b) |
+| AXI4-Lite clock | 2,352 ps, synchronous | met; its root is delayed to `clk`'s mean arrival | c23 | |
+| scan shift mode | 100 MHz | engine shift setup +6,999 ps; cluster +6,699.2 ps, hold as in func | e10, c23 | |
+| full scan | 4 chains an engine, 18 in the cluster | engine 4 chains of 1,636 and 1,637 flops; `make scan-shift` on c23 with e11 shifts all 18 chains intact (4,306 spine and 6,547 engine scan flops, all on chains, 13,520 shift cycles) | e10, c23 | |
+| clock tree | skew and insertion per level | engine clock slew 30.6 ps at TT, port registers within 11.7 ps of the mean; cluster clock-pin slew 51.9 ps at TT (limit 60), port registers within 27.8 ps (`clk`) and 35.9 ps (`axil_clk`) of the mean at SS; the clock report passes | e10, c23 | cluster tree frozen: **23 tree-buffer inputs over 90 ps at SS** (worst 104.4 ps), which the stepping's limit catches (c20b) |
+| port budgets | 530, 470, 1,180 ps; engine 588 ps | `sdc` and the port checks pass at both levels | e10, c23 | |
+| max transition | 120 ps (90 ps) | engine every data pin within 90 ps at SS and FF; cluster no pin over 120 ps (worst 94.5 ps at SS, a tree buffer's input) and 1 data pin over 90 ps (90.6 ps) after two repair rounds | e10, c23 | engine every data pin within 90 ps (s3); cluster every data pin within 90 ps at SS and FF (c20b, `make eco-transition`) |
 | engine utilization | 56% | 57.3% of the core less the SRAMs (floorplan check on e10) | e10 | |
 | channels between engines | at most 10 um | 9.840 um, spine 9.46 um | c8 floorplan | |
 | routing layers | engine M1-M5, top M1-M7, power M8-M9 | engine routed on M2-M5, supply pins M5 | e10 | |
-| SLVT share | at most 25% a level | engine 10.9%; cluster 7.3% | e10, c20 | engine 10.9% (s3, unchanged); cluster 7.9% |
-| static IR drop | 1% a level | engine VSS 0.58% (4.03 mV), VDD 0.46%; cluster VDD 0.52% (3.65 mV), VSS 0.50% | e10, c20 | engine as the base (s3) |
-| DRC and LVS | no class beyond a stock block's | 0 DRC and LVS passing at both levels; `levels` passes on c20 with e11 | e10, c20 | engine 0 DRC, LVS passes (s3) |
-| hold buffers after the ECO | under 8% of cell area | engine 1.85% (s2 on e8) | e8 | engine 1.87% (s3); cluster 2.66% (c19 eco) |
-| cycles a well (`bench_well_cycles`) | at most 36,000 | engine 33,370; cluster 26,299 | e10, c20 | |
-| flat timing across the hierarchy | met in every mode and corner | c20 with e11 passes in func and shift at SS and FF: func setup +9.8 ps at SS, hold +3.6 ps at FF | c20 | c19 eco with s3: **func setup -54.5 ps at SS** (7 endpoints), hold +17.1 ps |
-| die areas | engine 14,839 um2, cluster 131,376 um2 | engine 14,838.7 um2; cluster 486.576 x 270 um = 131,375.5 um2 | e10, c20 | unchanged (frozen) |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | e10, c20 | |
-| mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 20 of 20; cluster 29 of 30 and 17 of 20 | e10, c20 | |
-| cells | engine about 26,000, top 14,000 | engine 39,288 synthesized, cluster 19,228 | e10, c20 | |
+| SLVT share | at most 25% a level | engine 10.9%; cluster 7.3% | e10, c23 | engine 10.9% (s3, unchanged); cluster 7.2% (c20b) |
+| static IR drop | 1% a level | engine VSS 0.58% (4.03 mV), VDD 0.46%; cluster VDD 0.52% (3.65 mV), VSS 0.50% | e10, c23 | engine as the base (s3) |
+| DRC and LVS | no class beyond a stock block's | 0 DRC and LVS passing at both levels; `levels` passes on c23 with e11 | e10, c23 | engine 0 DRC, LVS passes (s3) |
+| hold buffers after the ECO | under 8% of cell area | engine 1.85% (s2 on e8) | e8 | engine 1.87% (s3); cluster 2.01% (c20b) |
+| cycles a well (`bench_well_cycles`) | at most 36,000 | engine 33,370; cluster 26,299 | e10, c23 | |
+| flat timing across the hierarchy | met in every mode and corner | c23 with e11 passes in func and shift at SS and FF: func setup +9.9 ps at SS, hold +12.6 ps at FF | c23 | c20b with s4 passes: func setup +9.8 ps at SS, hold +7.7 ps at FF |
+| die areas | engine 14,839 um2, cluster 131,376 um2 | engine 14,838.7 um2; cluster 486.576 x 270 um = 131,375.5 um2 | e10, c23 | unchanged (frozen) |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | e10, c23 | |
+| mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 20 of 20; cluster 29 of 30 and 17 of 20 | e10, c23 | |
+| cells | engine about 26,000, top 14,000 | engine 39,288 synthesized, cluster 19,228 | e10, c23 | |
 
 The SRAMs have a typical timing view only, so paths through them are estimates. For IR drop the sign-off command adds a
 macro's `macro_mw` to its own Liberty power. Liberty gives the five engine SRAMs 12.1 mW together in the workload run, more
@@ -128,16 +128,17 @@ to copies under `build/eco/constraints/`. `make eco-engine eco-cluster` repairs 
 first, since the cluster's ECO runs on the engine's stepping views. `make signoff-stepping` runs the sign-off command with
 `signoff/engine_stepping.toml` and `signoff/cluster_stepping.toml`, then the stepping's own checks (`make eco-checks`):
 instances disturbed against 3% of the base's, buffers and delay cells only, hold buffers under 8% of cell area, SLVT
-share, 90 ps on every data pin at SS and FF, and flat timing. The engine's stepping (s4 on e11, as s3 on e10, s1 on e7 and
-s2 on e8) passes sign-off with no instance changed. The cluster's stepping has missed twice. The first ECO on c18f left 26
-data pins over 90 ps (worst 140.1 ps) and setup at -32.7 ps (runs/2026-12-24-stepping-cluster-c18f.rst). The second,
-on c19, reads the wires before its SDC and repairs the nets still over the limit further under it in later rounds, and
-records how far legalization moves each added cell; it showed the cause (runs/2026-12-25-stepping-cluster-c19.rst).
-The nets over 90 ps are input port nets from the west pins, which lie over engines 0 and 4 up to 60 um from the
-nearest row, and every buffer that repair adds along them is legalized back beside the first load. The ECO cannot move
-pins, so the third attempt ran on c20, whose pins lie within 30 um of the edge's middle; it stopped in its first round,
-whose reroutes of the touched nets twice ended at 6,592 markers (runs/2026-12-25-stepping-cluster-c20.rst). An ECO reroutes only the nets that it touched and the
-signal nets on the cells beside them, and every data net only where markers remain.
+share, 90 ps on every data pin at SS and FF, and flat timing. The engine's stepping (s4 on e11, as s3 on e10, s1 on e7,
+s2 on e8 and s5 on e12) passes sign-off with no instance changed. The cluster's stepping missed twice on the old pin
+plan (c18f, c19: port nets from the west pins lay 60 um over engines 0 and 4, and the ECO may not move pins;
+runs/2026-12-24-stepping-cluster-c18f.rst, runs/2026-12-25-stepping-cluster-c19.rst). On c20, whose pins lie within
+30 um of the edge's middle, the third attempt stalled at 6,592 markers: its detailed route had stopped with DRT-1231 and
+was run again in the same session, which keeps the router's state from the stop. Since 531d995 such a stop ends the
+stage and make runs it again in a new session, up to five times, with the named nets unrouted from the start. The
+fourth attempt (c20b) then met every data-net target with 164 instances disturbed (0.49% in the ECO's count, 0.61% in
+`make eco-disturbed`), and all own stepping checks pass; sign-off fails only on the frozen tree, whose inputs reach
+104.4 ps at SS against the stepping's 90 ps (runs/2026-12-25-stepping-cluster-c20b.rst). An ECO reroutes only the
+nets that it touched and the signal nets on the cells beside them, and every data net only where markers remain.
 
 ## Hand-off
 
@@ -161,22 +162,16 @@ together with the clocks, resets, port budgets, supply pins, scan chains and the
 
 ## Open items
 
-- Cluster clock-pin slew at TT, 68.7 ps against 60 ps on c20 (`signoff/pending`): three registers 30 um from the
-  other loads of their leaf net. A trial of a lower split target after routing (65 ps at SS, c21b) was spoiled by two
-  faults of the split, now mended; the lower target has not been tried again.
-- Cluster transitions: one repair round left `place6858/A` at 127.5 ps on c20, over 120 ps, and 33 data pins over
-  90 ps; the cluster takes two rounds since fa084ac, not yet run to the end. The west port nets pass since the pins
-  came within 30 um of the edge's middle.
-- `record` on the cluster holds c18f's setup (+2.2 ps), and c20 reads +45.85 ps. It is recorded again from a run that
-  passes.
-- Cluster stepping: two attempts have missed transitions and setup (c18f, c19) on the old pin plan; on c19's ECO
-  `signoff/cluster_stepping.toml` gives SIGNOFF FAIL (setup -49.0 ps, 45 pins over 90 ps; hold +8.08 ps). The third
-  attempt, on c20, stopped in its first round: both reroutes of the touched nets ended at the same 6,592 markers, and
-why the router could not clear them was not found. The stepping inherits c20's clock tree, whose TT clock-pin
-  slew fails in the base. The stepping's views and the release are not done, and no stepping run has yet gone whole
-  inside one make.
-- The whole flow has not been rebuilt from an empty folder since bc467eb. Every run after it was made by make in that
-  run's folder, where two stage digests were put back by hand after byte-identical rebuilds (runs/2026-12-25-cluster-c20.rst).
+- Cluster stepping: the frozen clock tree has tree-buffer inputs over the stepping's 90 ps at SS (23 on c20, up to
+  104.4 ps; c23's worst tree pin reads 94.5 ps). The stepping's SDC holds data nets to 90 ps with `-data_path`, and the
+  timer gives a propagated clock's tree pins that limit too. The cure lies in the base: a clock split target under
+  90 ps at SS after routing (now 108 ps), or a lower branch target at the tree (`CTS_BRANCH_SLEW`). Neither has run.
+  No passing stepping run is recorded, the cluster's stepping views and the release are not done, and no stepping run
+  has yet gone whole inside one make.
+- The signed-off cluster c23 is not a build from an empty folder. The whole run w2 (531d995, from an empty folder) came
+  before 23d8033's stubborn-net rule; its own cluster passes every item of `electrical` and `clocks` but fails on the
+  pending rows of its checkout, which no longer match (runs/2026-12-25-whole-run-w2.rst).
+- The base repair disturbs 5.4% of the cluster's instances (1,559 added in two rounds); no limit bounds the base.
 - Global routing can detour a clock net where the spine is crowded: with the pins within 20 um a late-leaf trunk net
   ran 230 um for a 46 um gap and hold read -103 ps at FF. 30 um avoided it on one run; no setting prevents it.
 - Clock tree: `clock_late_branches` and the early-leaf buffers were judged by placement estimates at the tree and on the
