@@ -146,7 +146,7 @@ and M7. The static IR budget of 2% of the supply on each rail is shared between 
 level      share          measured                             run
 =========  =============  ===================================  ========
 engine     1%             VSS 0.58% (4.03 mV), VDD 0.46%       e10, e11
-cluster    1%             VDD 0.52% (3.65 mV), VSS 0.50%       c20
+cluster    1%             VDD 0.52% (3.65 mV), VSS 0.50%       c20, c23
 =========  =============  ===================================  ========
 
 The cluster's figure is measured from its M9 pins, with each engine drawing its own run's 21.4 mW (e10), so the drop of the
@@ -177,15 +177,15 @@ rest of the spine's ``clk`` flops and chain 17 its ``axil_clk`` flops. Each engi
 =======  ============  ============================================  ===========
 chain    clock         flops                                         run
 =======  ============  ============================================  ===========
-0 to 15  ``clk``       3,315 or 3,316 (3,272 to 3,274 in the         c20 with e11
+0 to 15  ``clk``       3,315 or 3,316 (3,272 to 3,274 in the         c23 with e11
                        engines, 41 to 44 spine flops in the tail)
-16       ``clk``       3,315                                         c20
-17       ``axil_clk``  321                                           c20
+16       ``clk``       3,315                                         c23
+17       ``axil_clk``  321                                           c23
 =======  ============  ============================================  ===========
 
 The long wires of the chains, from each ``scan_in`` pin to its north engine and from each tail to its end flop by the
 ``scan_out`` pins, carry BUFx12f repeaters at most 60 um apart. ``make scan-shift`` shifts all 18 chains of the routed
-c20 intact (13,520 shift cycles), as it did c19's.
+c23 intact (13,520 shift cycles), as it did c19's and c20's.
 
 To shift, hold ``scan_en`` high, keep both resets released, run both clocks at 10 ns in phase and present one bit a
 chain on each rising edge. The scan flops (``SDFH``) have only an inverting output, so a chain's output is its input
@@ -224,15 +224,16 @@ then runs on the engine's stepping views.
      - 0.00% (3% allows 1,312)
      - s3 on e10 (runs/2026-12-24-whole-run.rst); s1 on e7 and s2 on e8 gave the same
    * - cluster
-     - 27,420 (33,600 in the ECO report, taps and decaps in)
-     - 257
-     - 43
-     - 9
-     - 30
-     - 309
-     - 1.13% (3% allows 822)
-     - second attempt on c19, which missed transitions and setup (runs/2026-12-25-stepping-cluster-c19.rst); the
-       first, on c18f, disturbed 313 of 33,208 in the ECO report's count
+     - 27,053 (33,225 in the ECO report, taps and decaps in)
+     - 160
+     - 4
+     - 0
+     - 0
+     - 164
+     - 0.61% (3% allows 811)
+     - fourth attempt, c20b on c20, which met every data-net target but fails sign-off on the frozen tree's inputs
+       over 90 ps (runs/2026-12-25-stepping-cluster-c20b.rst); the second, on c19, disturbed 309 of 27,420, and
+       the first, on c18f, 313 of 33,208 in the ECO report's count
 
 The counts come from ``make eco-disturbed LEVEL=engine|cluster`` (``scripts/eco_compare.tcl``), which compares the
 stepping's final database with the base's by instance name and leaves fillers, decaps, taps and end caps out. The

@@ -68,4 +68,15 @@ Sign-off
   port registers within 27.8 ps (``clk``) and 35.9 ps (``axil_clk``) of the mean, worst pin 94.5 ps at SS
   (``clkbuf_leaf_174_clk_regs/A``, a tree buffer's input).
 
-The whole sign-off of c23, with ``--record``: see the end of this record.
+The whole sign-off of c23, ``signoff run signoff/cluster.toml --record`` (8 threads, 59 minutes, with the pending rows
+of 758f5bc, which no longer list the cluster's base): **SIGNOFF PASS cluster: 28 passed; not applicable: lock,
+frozen, antenna, rebuilt, faults, record**. ``record`` wrote its 14 figures to ``runs/signoff.csv`` (setup
++48.00 ps, hold +12.61 ps, cell area 3,858.8 um2, wire length 303,294 um, power 179.54 mW) and so compared nothing in
+this run. Among the rest: drc 0 violations (104,617 stock-class markers in 18 rules, not judged), LVS, IR drop VDD
+0.521% and VSS 0.502%, ``levels`` against e11's PASS, mutants 29 of 30 and 17 of 20 in control.
+
+Own checks on c23 with e11 (by hand in the same folder, 2 threads): the floorplan check meets all targets and finds
+all 18 chains; the clock report passes at SS, FF and TT (clock-pin slew at most 56.1 ps at SS, 51.9 ps at TT; port
+registers within 27.8 ps of the mean); SLVT 7.3%; flat timing passes in func and shift at SS and FF (func setup +9.9 ps
+at SS, hold +12.6 ps at FF); ``make scan-shift SCAN_LEVEL=cluster`` shifts all 18 chains intact (13,520 shift cycles).
+The four-state runs do not depend on the layout and passed in the whole run w2.
