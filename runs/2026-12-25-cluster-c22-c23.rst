@@ -68,7 +68,7 @@ Sign-off
   port registers within 27.8 ps (``clk``) and 35.9 ps (``axil_clk``) of the mean, worst pin 94.5 ps at SS
   (``clkbuf_leaf_174_clk_regs/A``, a tree buffer's input).
 
-The whole sign-off of c23, ``signoff run signoff/cluster.toml --record`` (8 threads, 59 minutes, with the pending rows
+The whole sign-off of c23, ``signoff run signoff/cluster.toml --record`` (8 threads, 44 minutes, with the pending rows
 of 758f5bc, which no longer list the cluster's base): **SIGNOFF PASS cluster: 28 passed; not applicable: lock,
 frozen, antenna, rebuilt, faults, record**. ``record`` wrote its 14 figures to ``runs/signoff.csv`` (setup
 +48.00 ps, hold +12.61 ps, cell area 3,858.8 um2, wire length 303,294 um, power 179.54 mW) and so compared nothing in
