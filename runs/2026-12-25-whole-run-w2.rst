@@ -44,4 +44,18 @@ chains, 13,520 shift cycles), flat timing in func and shift at SS and FF (func s
 FF), the floorplan check on both finished databases (all targets met), the clock reports of both levels, SLVT 10.9%
 (engine) and 7.2% (cluster), and the four-state runs: all pass.
 
-``signoff/cluster.toml`` on c24, within the make: see the end of this record.
+``signoff/cluster.toml`` on c24, within the make (6 threads): **SIGNOFF FAIL cluster: 26 passed; failed: clocks,
+electrical; open: record**. Both failures are the pending rows of 531d995's checkout, which describe c20's misses: every
+item of ``electrical`` passes (worst pin ``hold14326/A`` at 116.8 ps at SS, against 120 ps) and every item of
+``clocks`` passes (clock-pin slew 54.0 ps at TT, port registers within 33.5 ps of the mean), and the command fails a
+pending row under which nothing fails. ``record`` compared c24 with c18f's figures of that checkout and found setup
+(+41.60 ps) beyond c18f's +2.2 ps. Among the rest: setup +41.60 ps, hold +12.79 ps at FF, IR drop 0.67%, 0 DRC, LVS.
+Run again by hand on the same database with the pending rows of cffd099 (which no longer list the cluster's base),
+``signoff run signoff/cluster.toml --only electrical,clocks,record`` gave PASS for ``electrical`` and ``clocks`` and an
+error for ``record``, which cannot run alone ("the checks that ran gave no figure").
+
+We stopped the make at 13:37 UTC in the cluster's stepping ECO (round 1), since the stepping could not end within
+the session; c23's stepping had the CPU instead. The run took 5 hours 39 minutes to that point beside the other runs.
+So w2 shows the engine and the cluster rebuilt from an empty folder with every check of the cluster's base passing but
+``record``; it does not have 23d8033's stubborn-net rule, which c24 happened not to need (its worst pin is a hold
+buffer's input at 116.8 ps).
