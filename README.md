@@ -27,8 +27,9 @@ ORFS's `finish` target in a copy of the whole-run folder (runs/2026-12-25-cluste
 
 The last build from an empty folder is the whole run w2 at 531d995 (runs/2026-12-25-whole-run-w2.rst), started before
 23d8033: its engine e12 gives SIGNOFF PASS (28 checks, setup +6.40 ps, hold +12.35 ps) and its stepping s5 changes no
-instance; its cluster's repair ended with the worst data pin at 116.8 ps and hold +12.8 ps at FF, and its sign-off ran
-with the pending rows of 531d995, some of which no longer match.
+instance. Its cluster c24 gives SIGNOFF FAIL with 26 checks passing: `clocks` and `electrical` fail only on the pending
+rows of 531d995, which describe c20's misses (every item of both passes, and both pass again under the current rows),
+and `record` compares it with c18f's setup. We stopped that make in the cluster's stepping ECO.
 
 The cluster's stepping now routes: a detailed route that stops with DRT-1231 stops the stage, and make runs it again
 in a new session (531d995); in the same session the router had kept the state in which it stopped, which held the
@@ -169,8 +170,9 @@ together with the clocks, resets, port budgets, supply pins, scan chains and the
   No passing stepping run is recorded, the cluster's stepping views and the release are not done, and no stepping run
   has yet gone whole inside one make.
 - The signed-off cluster c23 is not a build from an empty folder. The whole run w2 (531d995, from an empty folder) came
-  before 23d8033's stubborn-net rule; its own cluster passes every item of `electrical` and `clocks` but fails on the
-  pending rows of its checkout, which no longer match (runs/2026-12-25-whole-run-w2.rst).
+  before 23d8033's stubborn-net rule; its cluster c24 passes every item of `electrical` and `clocks` but failed on the
+  pending rows of its checkout, which no longer matched, and on `record` (runs/2026-12-25-whole-run-w2.rst). One
+  `make -k signoff` from a clean checkout of the current commit, with SIGNOFF PASS at both levels, is still to run.
 - The base repair disturbs 5.4% of the cluster's instances (1,559 added in two rounds); no limit bounds the base.
 - Global routing can detour a clock net where the spine is crowded: with the pins within 20 um a late-leaf trunk net
   ran 230 um for a 46 um gap and hold read -103 ps at FF. 30 um avoided it on one run; no setting prevents it.
