@@ -54,8 +54,8 @@ Run again by hand on the same database with the pending rows of cffd099 (which n
 ``signoff run signoff/cluster.toml --only electrical,clocks,record`` gave PASS for ``electrical`` and ``clocks`` and an
 error for ``record``, which cannot run alone ("the checks that ran gave no figure").
 
-We stopped the make at 13:37 UTC in the cluster's stepping ECO (round 1), since the stepping could not end within
-the session; c23's stepping had the CPU instead. The run took 5 hours 39 minutes to that point beside the other runs.
+We stopped the make at 13:36 UTC in the cluster's stepping ECO (round 1), since the stepping could not end within
+the session; c23's stepping had the CPU instead. The run took 5 hours 38 minutes to that point beside the other runs.
 So w2 shows the engine and the cluster rebuilt from an empty folder with every check of the cluster's base passing but
 ``record``; it does not have 23d8033's stubborn-net rule, which c24 happened not to need (its worst pin is a hold
 buffer's input at 116.8 ps).
