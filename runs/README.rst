@@ -615,3 +615,14 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - 0
      - every item of electrical and clocks passes; own checks pass; see the record for the verdict
      - `whole run w2 <2026-12-25-whole-run-w2.rst>`_
+   * - c23 eco
+     - 758f5bc on c23
+     - cluster
+     - stepping ECO on the signed-off base (three sessions after DRT-1231)
+     - +48.80
+     - 0
+     - +8.28 (FF, 10 ps uncertainty)
+     -
+     - 0
+     - SIGNOFF OPEN on cluster_stepping (28 checks pass; electrical open on 4 frozen tree pins, a tool: row; record not written); 40 instances disturbed (0.12%); own stepping checks pass; views of both revisions build
+     - `cluster stepping c23 <2026-12-25-stepping-cluster-c23.rst>`_
