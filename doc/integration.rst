@@ -224,16 +224,16 @@ then runs on the engine's stepping views.
      - 0.00% (3% allows 1,312)
      - s3 on e10 (runs/2026-12-24-whole-run.rst); s1 on e7 and s2 on e8 gave the same
    * - cluster
-     - 27,053 (33,225 in the ECO report, taps and decaps in)
-     - 160
-     - 4
+     - 27,234 (33,406 in the ECO report, taps and decaps in)
+     - 40
      - 0
      - 0
-     - 164
-     - 0.61% (3% allows 811)
-     - fourth attempt, c20b on c20, which met every data-net target but fails sign-off on the frozen tree's inputs
-       over 90 ps (runs/2026-12-25-stepping-cluster-c20b.rst); the second, on c19, disturbed 309 of 27,420, and
-       the first, on c18f, 313 of 33,208 in the ECO report's count
+     - 0
+     - 40
+     - 0.15% (3% allows 817)
+     - the ECO on c23, the signed-off base (runs/2026-12-25-stepping-cluster-c23.rst); on c20 the fourth attempt
+       (c20b) disturbed 164 of 27,053, the second, on c19, 309 of 27,420, and the first, on c18f, 313 of 33,208 in
+       the ECO report's count
 
 The counts come from ``make eco-disturbed LEVEL=engine|cluster`` (``scripts/eco_compare.tcl``), which compares the
 stepping's final database with the base's by instance name and leaves fillers, decaps, taps and end caps out. The
