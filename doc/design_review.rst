@@ -91,7 +91,9 @@ Bench runs are named as in ``designs/engine.json`` and ``designs/cluster.json``,
        rebuilt base e8 left +6.9 ps, and its ECO (s2) disturbed 0 too; e10 left +7.7 ps, and s3 disturbed 0. The
        cluster's base c18f left +1.2 ps at FF,
        and its first ECO reached +8.2 ps by disturbing 313 instances (0.94%), but missed transitions and setup
-       (runs/2026-12-24-stepping-cluster-c18f.rst).
+       (runs/2026-12-24-stepping-cluster-c18f.rst). The signed-off base c23 left +12.6 ps at FF, and its ECO
+       disturbed 40 instances (0.15% by ``make eco-disturbed``), ending at +8.28 ps with 10 ps of uncertainty
+       (runs/2026-12-25-stepping-cluster-c23.rst).
    * - DR11
      - With synchronous resets, a clock gate whose enable is low during reset leaves its registers at random values.
      - medium
@@ -132,4 +134,5 @@ Bench runs are named as in ``designs/engine.json`` and ``designs/cluster.json``,
        ``make eco-transition ECO_VARIANT=base`` reads 152 pins above 90 ps at SS on r3's database and 1,261 on
        c6's. The repair stage after detailed routing (``flow/lib/route_repair.tcl``) reports the count of every
        later base run: 0 on the engines e9 and e10 at SS and FF, 47 pins at SS on the cluster c18 after its one
-       round, which the cluster's first ECO took to 26 (worst 140.1 ps) instead of 0, and 40 on c19.
+       round, which the cluster's first ECO took to 26 (worst 140.1 ps) instead of 0, 40 on c19, and 1 (90.6 ps)
+       on c23 after two rounds, which its ECO took to 0 with 40 added buffers (runs/2026-12-25-stepping-cluster-c23.rst).
