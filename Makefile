@@ -17,10 +17,11 @@ ci: cases-check unit fourstate signoff-function flow-ci
 cases-check:
 	python3 model/gen_cases.py --check
 
-# Unit tests of the recursion and the queue
+# Unit tests of the recursion, the queue and the post-route clock grouping
 unit:
 	tb/unit/extend/run.sh
 	tb/unit/queue/run.sh
+	tests/route_repair/run.sh
 
 bench:
 	tb/run.sh engine

@@ -144,8 +144,15 @@ export ROUTE_REPAIR_UPSIZE_STUBBORN = 1
 # tree buffer's output pin, which left a clock net undriven, and it could not
 # find those three registers' pins by name; the round ended with hold at FF
 # -49.9 ps and a data pin at 362.4 ps. Both faults of the split are mended
-# since, but 65 ps has not been tried again, so the target stays at 108 ps.
-export ROUTE_REPAIR_CLOCK_SLEW = 108
+# since. The stepping's SDC limits data nets to 90 ps, and the timer in the
+# sign-off command gives a propagated clock's pins that limit too, so the
+# frozen tree has to read under 90 ps at SS already in the base: c23's stepping
+# had 4 tree-buffer inputs at up to 94.4 ps. Trial c25 (85 ps, two rounds on
+# c20's routing) took the clock pins over 90 ps at SS from 27 to 0, with setup
+# +37.6 ps and hold +3.2 ps at FF at sign-off; its grouping then strung 19
+# leaf-buffer inputs under one new buffer, which is mended since (at most 4
+# loads within 10 um of the first, route_repair_clock_groups).
+export ROUTE_REPAIR_CLOCK_SLEW = 85
 # Register clock pins alone have a target of 60 ps at SS (about 54 ps at TT):
 # on c20's routing 3 register pins read over 58 ps at SS and 65 clock pins
 # over 64 ps, 62 of them tree-buffer inputs, which the 120 ps limit judges.

@@ -908,10 +908,51 @@ proc route_repair_row_point {x y width} {
   return [lrange $best 1 3]
 }
 
-# Pins of one net within this many um of each other share one buffer, half way
-# from the driver to their centre (the three registers of c20 stand within
-# 3 um of each other); a pin apart gets one of its own.
+# Pins of one net within this many um of the group's first pin share one
+# buffer, half way from the driver to their centre (the three registers of c20
+# stand within 3 um of each other), at most route_repair_clock_group_loads of
+# them; a pin apart gets one of its own. Trial c25 joined every pin within
+# 10 um of any pin already in the group: 19 leaf-buffer inputs strung 5 um
+# apart along the spine went under one new buffer, whose own net then read over
+# the target, so the second round split it again and its hold repair, on
+# estimates, left +3.2 ps at FF after the reroute against 13 ps asked.
 set ::route_repair_clock_group 10
+set ::route_repair_clock_group_loads 4
+
+# Groups of loads, each given as {name iterm x y}. The first load left over,
+# in x and then y, seeds a group, which takes the nearest loads within the gap
+# of that seed up to the cap. Pure Tcl, so tests/route_repair/run.sh can try it.
+proc route_repair_clock_groups {loads gap cap} {
+  set left [lsort -integer -index 2 [lsort -integer -index 3 $loads]]
+  set groups {}
+  while {[llength $left]} {
+    set seed [lindex $left 0]
+    lassign $seed - - seed_x seed_y
+    set near {}
+    set rest {}
+    foreach load [lrange $left 1 end] {
+      lassign $load - - x y
+      set distance [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
+      if {$distance <= $gap} {
+        lappend near [list $distance $load]
+      } else {
+        lappend rest $load
+      }
+    }
+    set near [lsort -integer -index 0 $near]
+    set group [list $seed]
+    foreach item $near {
+      if {[llength $group] < $cap} {
+        lappend group [lindex $item 1]
+      } else {
+        lappend rest [lindex $item 1]
+      }
+    }
+    lappend groups $group
+    set left [lsort -integer -index 2 [lsort -integer -index 3 $rest]]
+  }
+  return $groups
+}
 
 proc route_repair_clock_split {pins} {
   # A level without ROUTE_REPAIR_CLOCK_SLEW passes no pins and may have no
@@ -966,27 +1007,7 @@ proc route_repair_clock_split {pins} {
         utl::error FLW 990 "No tree buffer [lindex $::env(CTS_BUF_LIST) 0] for the clock pins over their target."
       }
     }
-    # Groups of loads, joined where two stand within the gap
-    set groups {}
-    set left $loads
-    while {[llength $left]} {
-      set group [list [lindex $left 0]]
-      set left [lrange $left 1 end]
-      for {set index 0} {$index < [llength $group]} {incr index} {
-        lassign [lindex $group $index] - - x y
-        set rest {}
-        foreach load $left {
-          lassign $load - - load_x load_y
-          if {abs($load_x - $x) + abs($load_y - $y) <= $gap} {
-            lappend group $load
-          } else {
-            lappend rest $load
-          }
-        }
-        set left $rest
-      }
-      lappend groups $group
-    }
+    set groups [route_repair_clock_groups $loads $gap $::route_repair_clock_group_loads]
     lassign [[$driver getInst] getLocation] from_x from_y
     foreach group $groups {
       set sum_x 0

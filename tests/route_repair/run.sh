@@ -1,0 +1,16 @@
+#!/usr/bin/env bash
+# Unit test of the post-route clock split's grouping, then the same cases on
+# c25's transitive grouping, which must fail them
+set -euo pipefail
+here=$(cd "$(dirname "$0")" && pwd)
+bad=$(mktemp)
+trap 'rm -f "$bad"' EXIT
+tclsh "$here/clock_groups.tcl"
+if ROUTE_REPAIR_TEST_FILE="$here/transitive_grouping.tcl" ROUTE_REPAIR_TEST_PROC=transitive_groups \
+    tclsh "$here/clock_groups.tcl" > "$bad" 2>&1; then
+  cat "$bad"
+  echo "FAIL: the cases pass c25's transitive grouping too"
+  exit 1
+fi
+grep '^FAIL' "$bad" | sed 's/^/bad input: /'
+echo "PASS: the cases catch c25's transitive grouping"

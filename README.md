@@ -94,8 +94,8 @@ well against the goal of 36,000 (runs/2026-12-22-engine-trial-synthesis.rst).
 - `signoff`, the installed sign-off command (`signoff help`). It judges every level; only `SIGNOFF PASS` is signed off.
   Its configurations are `signoff/engine.toml` and `signoff/cluster.toml`, with the locked limits beside them, and open
   items stand in `signoff/pending`.
-- OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3, as
-  installed on the machine. The only process kit used is ASAP7 from the flow's platform folder.
+- OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3 and
+  tclsh (Debian's `tcl`, which `.ci/run` installs if missing), as installed on the machine. The only process kit used is ASAP7 from the flow's platform folder.
 
 ## Test command
 
@@ -103,8 +103,9 @@ well against the goal of 36,000 (runs/2026-12-22-engine-trial-synthesis.rst).
 .ci/run          # installs what is missing, then: make -j 4 ci
 ```
 
-`make ci` checks that the generated cases equal a fresh run of their generator, runs the unit tests of the recursion and
-the queue and the four-state Icarus runs (`make fourstate`), runs `signoff run --only lock,design,bench,coverage,mutants`
+`make ci` checks that the generated cases equal a fresh run of their generator, runs the unit tests of the recursion, the
+queue and the post-route clock split's grouping (`tests/route_repair/run.sh`, which also runs its cases on the old
+grouping and expects them to fail) and the four-state Icarus runs (`make fourstate`), runs `signoff run --only lock,design,bench,coverage,mutants`
 on both levels, takes the engine through global placement with the flow's checks (unconstrained endpoints, constraints
 that match nothing, illegal macros, unconnected supplies) and the floorplan check (`scripts/check_floorplan.tcl`), and
 runs `signoff run --early` on the placed engine and on the synthesized cluster. `make bench` runs both testbenches alone
