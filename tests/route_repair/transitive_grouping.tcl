@@ -1,25 +1,17 @@
 # deliberate test bug: the grouping of trial c25, which joined every pin within
-# the gap of any pin already in its group, for the bad-input run of run.sh
+# the gap of any pin already in its group, for the bad-input run of run.sh. The
+# clock-gate grouping (clock_groups in flow/lib/clock_gates.tcl) groups so, on
+# {name x y} lists.
+source [file join [file dirname [info script]] ../../flow/lib/clock_gates.tcl]
 proc transitive_groups {loads gap cap} {
-  set groups {}
-  set left $loads
-  while {[llength $left]} {
-    set group [list [lindex $left 0]]
-    set left [lrange $left 1 end]
-    for {set index 0} {$index < [llength $group]} {incr index} {
-      lassign [lindex $group $index] - - x y
-      set rest {}
-      foreach load $left {
-        lassign $load - - load_x load_y
-        if {abs($load_x - $x) + abs($load_y - $y) <= $gap} {
-          lappend group $load
-        } else {
-          lappend rest $load
-        }
-      }
-      set left $rest
-    }
-    lappend groups $group
+  set by_name {}
+  set pins {}
+  foreach load $loads {
+    lassign $load name - x y
+    dict set by_name $name $load
+    lappend pins [list $name $x $y]
   }
-  return $groups
+  lmap group [clock_groups $pins $gap] {
+    lmap pin $group {dict get $by_name [lindex $pin 0]}
+  }
 }
