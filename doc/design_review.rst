@@ -93,7 +93,9 @@ Bench runs are named as in ``designs/engine.json`` and ``designs/cluster.json``,
        and its first ECO reached +8.2 ps by disturbing 313 instances (0.94%), but missed transitions and setup
        (runs/2026-12-24-stepping-cluster-c18f.rst). The signed-off base c23 left +12.6 ps at FF, and its ECO
        disturbed 40 instances (0.15% by ``make eco-disturbed``), ending at +8.28 ps with 10 ps of uncertainty
-       (runs/2026-12-25-stepping-cluster-c23.rst).
+       (runs/2026-12-25-stepping-cluster-c23.rst). The whole run w3 left +12.87 ps on e13 and +10.73 ps on c27 at FF
+       (runs/2026-12-25-whole-run-w3.rst). Trial c25 left +3.2 ps, and its ECO disturbed 70 instances (0.26%),
+       ending at +8.09 ps; c26, with ac0a3ae's grouping, left +12.37 ps (runs/2026-12-25-cluster-c25-c26.rst).
    * - DR11
      - With synchronous resets, a clock gate whose enable is low during reset leaves its registers at random values.
      - medium
@@ -136,3 +138,5 @@ Bench runs are named as in ``designs/engine.json`` and ``designs/cluster.json``,
        later base run: 0 on the engines e9 and e10 at SS and FF, 47 pins at SS on the cluster c18 after its one
        round, which the cluster's first ECO took to 26 (worst 140.1 ps) instead of 0, 40 on c19, and 1 (90.6 ps)
        on c23 after two rounds, which its ECO took to 0 with 40 added buffers (runs/2026-12-25-stepping-cluster-c23.rst).
+       The whole run w3 left 0 on e13 and 2 (worst 105.1 ps) on c27 (runs/2026-12-25-whole-run-w3.rst); trial c25
+       left 1 (91.4 ps), which its ECO took to 0, and c26 left 1 (91.0 ps) (runs/2026-12-25-cluster-c25-c26.rst).

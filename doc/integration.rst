@@ -235,6 +235,10 @@ then runs on the engine's stepping views.
        (c20b) disturbed 164 of 27,053, the second, on c19, 309 of 27,420, and the first, on c18f, 313 of 33,208 in
        the ECO report's count
 
+The stepping on trial c25 (f1e51ca with the clock split at 85 ps, on c20's routing), the first cluster stepping that
+passes every check of ``signoff/cluster_stepping.toml``, added 70 buffers and disturbed 70 of 27,190 instances
+(0.26%; runs/2026-12-25-cluster-c25-c26.rst). The views above are still those of c23 and its stepping.
+
 The counts come from ``make eco-disturbed LEVEL=engine|cluster`` (``scripts/eco_compare.tcl``), which compares the
 stepping's final database with the base's by instance name and leaves fillers, decaps, taps and end caps out. The
 split into added, resized, swapped and moved cells is the ECO's own report (``6_0_eco.rpt``).

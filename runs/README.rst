@@ -626,3 +626,58 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - 0
      - SIGNOFF OPEN on cluster_stepping (28 checks pass; electrical open on 4 frozen tree pins, a tool: row; record not written); 40 instances disturbed (0.12%); own stepping checks pass; views of both revisions build
      - `cluster stepping c23 <2026-12-25-stepping-cluster-c23.rst>`_
+   * - e13, s6
+     - f1e51ca
+     - engine
+     - whole make -k signoff from an empty folder (w3)
+     - +5.83
+     - 0
+     - +12.87 (FF)
+     -
+     - 0
+     - SIGNOFF PASS (28 checks); stepping s6 changed no instance
+     - `whole run w3 <2026-12-25-whole-run-w3.rst>`_
+   * - c27
+     - f1e51ca
+     - cluster
+     - whole make -k signoff from an empty folder (w3), two repair rounds
+     - +38.76
+     - 0
+     - +10.73 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS (29 checks, record within 2% of c23); every own check passes; base verdicts of both levels 4 h 24 min from an empty folder
+     - `whole run w3 <2026-12-25-whole-run-w3.rst>`_
+   * - c25
+     - f1e51ca with ROUTE_REPAIR_CLOCK_SLEW=85, on c20's routing
+     - cluster
+     - post-route repair again (finish), clock split target 85 ps
+     - +37.60
+     - 0
+     - +3.16 (FF)
+     -
+     - 0
+     - clock pins over 90 ps at SS 27 to 0; slack, clocks, electrical pass; whole sign-off 27 pass, levels and record fail for the copy folder's missing engine report; transitive grouping re-split in round 2
+     - `cluster c25 and c26 <2026-12-25-cluster-c25-c26.rst>`_
+   * - c25 eco
+     - f1e51ca on c25
+     - cluster
+     - stepping ECO (two sessions after DRT-1231)
+     - +39.57
+     - 0
+     - +8.09 (FF, 10 ps uncertainty)
+     -
+     - 0
+     - cluster_stepping: electrical passes; SIGNOFF OPEN with only record open (29 passed); the --record run wrote the rows and failed only on the stale pending row; 70 instances disturbed (0.21%); own stepping checks pass
+     - `cluster c25 and c26 <2026-12-25-cluster-c25-c26.rst>`_
+   * - c26
+     - ac0a3ae on c20's routing
+     - cluster
+     - post-route repair again (finish), at most 4 loads a split buffer
+     - +43.97
+     - 0
+     - +12.37 (FF)
+     -
+     -
+     - clock pins over 90 ps at SS 27 to 0, no split in round 2; slack, clocks, electrical pass; whole sign-off and stepping not run
+     - `cluster c25 and c26 <2026-12-25-cluster-c25-c26.rst>`_

@@ -9,41 +9,36 @@ registers are in `doc/interface.rst`, and the review findings and their covers a
 ![Routed engine, run e10](runs/pictures/engine_routed.png)
 
 The routed engine of run e10 (114.144 um by 130 um, the outline fixed at RTL freeze), drawn from its GDS with M4 to M9
-shown (`scripts/layout_render.py`). The routed cluster of run c23 is in `runs/pictures/cluster_routed.png`.
+shown (`scripts/layout_render.py`). The routed cluster of run c27 (whole run w3) is in `runs/pictures/cluster_routed.png`.
 
-**Status: the engine is signed off in both revisions; the cluster's base is signed off on run c23, and its stepping
-gives SIGNOFF OPEN (28 checks pass; `electrical` is open on a 'tool:' row and `record` is not yet written).** The base cluster c23 gives SIGNOFF PASS on `signoff/cluster.toml` (28 checks, setup +48.00 ps, hold +12.61 ps at
-FF, clock-pin slew at TT 51.9 ps), and its figures are recorded in `runs/signoff.csv`. c23 is not a build from an
-empty folder: it is c20's routing (89b8149, pins within 30 um) with the post-route repair of 23d8033 run again through
-ORFS's `finish` target in a copy of the whole-run folder (runs/2026-12-25-cluster-c22-c23.rst). What made it pass:
+**Status: both bases are signed off from one `make -k signoff` in an empty folder; the engine's stepping is signed
+off; the cluster's stepping passes every check on trial c25, and the release waits for one whole run of the current
+commit.**
 
-- two post-route repair rounds, each followed by a full reroute (fa084ac);
-- the clock split after routing also takes register clock pins over 60 ps at SS (c035748), which gave the three
-  registers that stand 30 um from the rest of their leaf a buffer of their own (68.7 ps at TT on c20, 51.9 ps worst
-  register pin on c23);
-- a data pin over the limit at the start of two rounds running has its buffer driver made a BUFx12f (23d8033): repair
-  on placement estimates cannot see a detoured net, and `place6858/A` read 127.5 ps after c20's round and 122.2 ps
-  after c22's second round, against 120 ps; c23 ends with one data pin over 90 ps (90.6 ps).
+- **Whole run w3** (f1e51ca, empty folder, `make -k -j2 signoff NUM_CORES=10 SIGNOFF_CORES=6 ECO_THREADS=8
+  STA_THREADS=2`; runs/2026-12-25-whole-run-w3.rst): engine e13 gives SIGNOFF PASS (28 checks, setup +5.83 ps, hold
+  +12.87 ps at FF), cluster c27 with e13's views gives SIGNOFF PASS (29 checks, setup +38.76 ps, hold +10.73 ps at FF,
+  clock-pin slew 43.0 ps at TT, worst pin 105.1 ps at SS, IR drop 0.63%, `record` within 2% of c23), and every own
+  check passes: four-state runs, floorplan checks, scan shift through all 18 chains, flat timing in func and shift at
+  SS and FF (setup +9.5 ps, hold +12.5 ps at FF), clock reports and SLVT shares. Both verdicts came 4 hours 24 minutes
+  after the start. We stopped that make in the cluster's stepping ECO to land.
+- **Signed-off cluster c23** (23d8033 on c20's routing; runs/2026-12-25-cluster-c22-c23.rst): SIGNOFF PASS, 28 checks,
+  setup +48.00 ps, hold +12.61 ps at FF; its figures are the rows of `runs/signoff.csv`, against which c27's `record`
+  passed.
+- **Stepping.** The engine's stepping changes no instance and passes (s3 to s6). The cluster's stepping on c23 gave
+  SIGNOFF OPEN: the stepping's SDC holds data nets to 90 ps by `set_max_transition -data_path`, and the timer in the
+  sign-off command judges a propagated tree's pins at that limit too (4 tree-buffer inputs up to 94.4 ps at SS; run
+  again with signoff 1.6d, the same). The base now holds the tree under 90 ps at SS: the post-route clock split acts
+  over 85 ps instead of 108 ps, with at most 4 loads a new buffer (ac0a3ae). On trial c25 (85 ps on c20's routing)
+  the clock pins over 90 ps at SS fell from 27 to 0, and its stepping ECO (70 instances disturbed, 0.21%; hold
+  +8.09 ps at FF with 10 ps of uncertainty, setup +39.57 ps) passes every check of `signoff/cluster_stepping.toml`
+  but `record` (29 passed; its run with `--record` wrote the stepping's rows into `runs/signoff.csv` and failed only on
+  the pending row that those rows mend) and every own stepping check. c26 (ac0a3ae's grouping on the same routing) splits no pin in its
+  second round and keeps hold at +12.37 ps at FF (c25: +3.2 ps); its whole sign-off and stepping have not run
+  (runs/2026-12-25-cluster-c25-c26.rst).
 
-The last build from an empty folder is the whole run w2 at 531d995 (runs/2026-12-25-whole-run-w2.rst), started before
-23d8033: its engine e12 gives SIGNOFF PASS (28 checks, setup +6.40 ps, hold +12.35 ps) and its stepping s5 changes no
-instance. Its cluster c24 gives SIGNOFF FAIL with 26 checks passing: `clocks` and `electrical` fail only on the pending
-rows of 531d995, which describe c20's misses (every item of both passes, and both pass again under the current rows),
-and `record` compares it with c18f's setup. We stopped that make in the cluster's stepping ECO.
-
-The cluster's stepping now routes: a detailed route that stops with DRT-1231 stops the stage, and make runs it again
-in a new session (531d995); in the same session the router had kept the state in which it stopped, which held the
-third attempt at 6,592 markers. The fourth attempt, on c20 (c20b), met every data-net target of the stepping with
-0.49% of the instances disturbed (hold +8.05 ps at 10 ps uncertainty, setup +45.49 ps, no data pin over 90 ps at SS or
-FF, flat timing and all own stepping checks passing), but its frozen clock tree has 23 tree-buffer inputs between 90
-and 104.4 ps at SS, which sign-off judges at the stepping's 90 ps (runs/2026-12-25-stepping-cluster-c20b.rst). The ECO
-on the signed-off base c23 disturbed 40 instances (0.12%), left every one of 84,162 data pins within 90 ps at SS and FF,
-hold +8.3 ps at FF with 10 ps of uncertainty and setup +48.8 ps, and passes every own stepping check; sign-off fails
-on 4 tree-buffer inputs at up to 94.4 ps (runs/2026-12-25-stepping-cluster-c23.rst). The stepping's SDC holds only
-data nets to 90 ps (`set_max_transition -data_path`), as the requirement does, but the timer in the sign-off command
-gives a propagated clock's pins the data-path limit, so that item stays open as a 'tool:' row in `signoff/pending`,
-and `make eco-transition` stands in for it. `make views REVISION=base` and `REVISION=stepping` build every view of
-e11 and c23 and of s4 and c23's stepping (2 minutes 25 seconds and 2 minutes 11 seconds). See Open items.
+`make views REVISION=base` and `REVISION=stepping` build every view of e11 and c23 and of s4 and c23's stepping
+(2 minutes 25 seconds and 2 minutes 11 seconds). See Open items.
 
 The RTL was frozen at 21498f3 and changed since only where a sign-off report showed a fault that no script can mend:
 the queue's order bits and the cluster's ports, scan joins and merged registers (doc/plan.rst, "RTL freeze and
@@ -54,17 +49,20 @@ outlines").
 Timing at SS rests on the SRAMs' typical view with the constraints' 10% SRAM derate, in every run. Figures are the
 sign-off command's: engine e10 from the whole run of bc467eb (e11 repeats every figure; e12, from the empty-folder run
 w2 at 531d995, passes too), its stepping s3, and cluster c23 (23d8033 on c20's routing of 89b8149) judged with e11's
-views. The stepping column of the cluster is the ECO on c23 (758f5bc), judged with s4's views: SIGNOFF OPEN, 28 checks
-passing, `electrical` open on a 'tool:' row and `record` not yet written.
+views. The stepping column of the cluster is the ECO on trial c25 (f1e51ca with the clock split at 85 ps, on c20's routing),
+judged with s4's views (runs/2026-12-25-cluster-c25-c26.rst); its flat timing is c23's stepping's. The whole run w3
+(f1e51ca) repeats the base verdicts from an empty folder: engine e13 setup +5.83 ps, hold +12.87 ps at FF, IR drop
+0.57%; cluster c27 setup +38.76 ps, hold +10.73 ps at FF, clock-pin slew 43.0 ps at TT, worst pin 105.1 ps at SS,
+IR drop 0.63% (runs/2026-12-25-whole-run-w3.rst).
 
 | target | required (stepping) | base, measured | run (commit) | stepping, measured |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | engine setup WNS +5.54 ps, TNS 0; cluster +48.00 ps, TNS 0 | e10 (bc467eb), c23 (23d8033) | engine +5.54 ps (s3); cluster +48.80 ps |
-| hold at SS and FF | 5 ps (10 ps) uncertainty | engine +12.73 ps (FF), +17.86 ps (SS); cluster +12.61 ps at FF, +31.74 ps at SS | e10, c23 | engine +7.73 ps at 10 ps uncertainty (s3); cluster +8.28 ps at FF |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1,176 ps | engine setup WNS +5.54 ps, TNS 0; cluster +48.00 ps, TNS 0 | e10 (bc467eb), c23 (23d8033) | engine +5.54 ps (s3); cluster +39.57 ps (c25's stepping) |
+| hold at SS and FF | 5 ps (10 ps) uncertainty | engine +12.73 ps (FF), +17.86 ps (SS); cluster +12.61 ps at FF, +31.74 ps at SS | e10, c23 | engine +7.73 ps at 10 ps uncertainty (s3); cluster +8.09 ps at FF (c25's stepping) |
 | AXI4-Lite clock | 2,352 ps, synchronous | met; its root is delayed to `clk`'s mean arrival | c23 | |
 | scan shift mode | 100 MHz | engine shift setup +6,999 ps; cluster +6,699.2 ps, hold as in func | e10, c23 | |
 | full scan | 4 chains an engine, 18 in the cluster | engine 4 chains of 1,636 and 1,637 flops; `make scan-shift` on c23 with e11 shifts all 18 chains intact (4,306 spine and 6,547 engine scan flops, all on chains, 13,520 shift cycles) | e10, c23 | |
-| clock tree | skew and insertion per level | engine clock slew 30.6 ps at TT, port registers within 11.7 ps of the mean; cluster clock-pin slew 51.9 ps at TT (limit 60), port registers within 27.8 ps (`clk`) and 35.9 ps (`axil_clk`) of the mean at SS; the clock report passes | e10, c23 | cluster tree frozen (0 changes); **4 tree-buffer inputs over 90 ps at SS** (worst 94.4 ps), judged at the data limit ('tool:' row) |
+| clock tree | skew and insertion per level | engine clock slew 30.6 ps at TT, port registers within 11.7 ps of the mean; cluster clock-pin slew 51.9 ps at TT (limit 60), port registers within 27.8 ps (`clk`) and 35.9 ps (`axil_clk`) of the mean at SS; the clock report passes | e10, c23 | cluster tree frozen (0 changes); no pin over 90 ps at SS on c25's stepping, where sign-off judges the tree at the data limit (c23's stepping: 4 tree-buffer inputs up to 94.4 ps) |
 | port budgets | 530, 470, 1,180 ps; engine 588 ps | `sdc` and the port checks pass at both levels | e10, c23 | |
 | max transition | 120 ps (90 ps) | engine every data pin within 90 ps at SS and FF; cluster no pin over 120 ps (worst 94.5 ps at SS, a tree buffer's input) and 1 data pin over 90 ps (90.6 ps) after two repair rounds | e10, c23 | engine every data pin within 90 ps (s3); cluster every one of 84,162 data pins within 90 ps at SS and FF (`make eco-transition`) |
 | engine utilization | 56% | 57.3% of the core less the SRAMs (floorplan check on e10) | e10 | |
@@ -73,7 +71,7 @@ passing, `electrical` open on a 'tool:' row and `record` not yet written.
 | SLVT share | at most 25% a level | engine 10.9%; cluster 7.3% | e10, c23 | engine 10.9% (s3, unchanged); cluster 7.3% |
 | static IR drop | 1% a level | engine VSS 0.58% (4.03 mV), VDD 0.46%; cluster VDD 0.52% (3.65 mV), VSS 0.50% | e10, c23 | engine as the base (s3); cluster 0.52% |
 | DRC and LVS | no class beyond a stock block's | 0 DRC and LVS passing at both levels; `levels` passes on c23 with e11 | e10, c23 | engine 0 DRC, LVS passes (s3); cluster 0 DRC, LVS passes |
-| hold buffers after the ECO | under 8% of cell area | engine 1.85% (s2 on e8) | e8 | engine 1.87% (s3); cluster 1.96%, 40 instances disturbed (0.12%) |
+| hold buffers after the ECO | under 8% of cell area | engine 1.85% (s2 on e8) | e8 | engine 1.87% (s3); cluster 1.96%, 70 instances disturbed (0.21%, c25's stepping) |
 | cycles a well (`bench_well_cycles`) | at most 36,000 | engine 33,370; cluster 26,299 | e10, c23 | |
 | flat timing across the hierarchy | met in every mode and corner | c23 with e11 passes in func and shift at SS and FF: func setup +9.9 ps at SS, hold +12.6 ps at FF | c23 | c23's stepping with s4 passes: func setup +9.9 ps at SS, hold +7.7 ps at FF |
 | die areas | engine 14,839 um2, cluster 131,376 um2 | engine 14,838.7 um2; cluster 486.576 x 270 um = 131,375.5 um2 | e10, c23 | unchanged (frozen) |
@@ -170,20 +168,18 @@ together with the clocks, resets, port budgets, supply pins, scan chains and the
 
 ## Open items
 
-- Cluster stepping (`signoff/pending`, 'tool:'): sign-off judges the frozen tree's inputs at the stepping's 90 ps data
-  limit (4 pins up to 94.4 ps on c23's stepping, 23 up to 104.4 ps on c20b), because the timer gives a propagated
-  clock's pins the `-data_path` limit; `make eco-transition` judges the data pins in its place and passes. The design
-  could meet that reading too, by a clock split target under 90 ps at SS after the base's routing (now 108 ps) or a
-  lower branch target at the tree (`CTS_BRANCH_SLEW`); neither has run.
-- No stepping figures are recorded for the cluster (`record`), no stepping run has gone whole inside one make, and the
-  release (`signoff run --release`) is not done, since the cluster's stepping is not SIGNOFF PASS.
-- The ECO's detailed route stopped with DRT-1231 on scan-enable pins of link registers near added cells in two of
-  three sessions on c23; each new session costs its repair and part of a route (8 and 12 minutes there).
-- The signed-off cluster c23 is not a build from an empty folder. The whole run w2 (531d995, from an empty folder) came
-  before 23d8033's stubborn-net rule; its cluster c24 passes every item of `electrical` and `clocks` but failed on the
-  pending rows of its checkout, which no longer matched, and on `record` (runs/2026-12-25-whole-run-w2.rst). One
-  `make -k signoff` from a clean checkout of the current commit, with SIGNOFF PASS at both levels, is still to run.
-- The base repair disturbs 5.4% of the cluster's instances (1,559 added in two rounds); no limit bounds the base.
+- The current commit (ac0a3ae's clock split) has not run inside one whole `make -k signoff`: the base verdicts of
+  w3 are of f1e51ca, the cluster's stepping passes on trial c25, and c26 has only the timing checks of its base. So no
+  stepping has yet run whole inside one make, and the release (`signoff run --release` on all four configurations) is
+  not done.
+- The cluster's stepping figures in `runs/signoff.csv` are c25's stepping, on a base that f1e51ca's grouping built;
+  ac0a3ae's base (c26) holds hold at FF 9 ps better, so its stepping may move them beyond 2% and need `--record`
+  again.
+- The ECO's detailed route stops with DRT-1231 on scan-enable pins of link registers near added cells in most cluster
+  ECOs (c23: two of three sessions, c25: one of two, w3: two before we stopped it); each new session costs its repair
+  and part of a route.
+- The base repair disturbs 5.3% of the cluster's instances (c27: 1,690 of 31,974, 1,518 added in two rounds); no limit
+  bounds the base.
 - Global routing can detour a clock net where the spine is crowded: with the pins within 20 um a late-leaf trunk net
   ran 230 um for a 46 um gap and hold read -103 ps at FF. 30 um avoided it on one run; no setting prevents it.
 - Clock tree: `clock_late_branches` and the early-leaf buffers were judged by placement estimates at the tree and on the
