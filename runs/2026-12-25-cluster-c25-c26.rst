@@ -84,7 +84,8 @@ pending row ``cluster_stepping:record``, under which nothing failed any more ("r
 the cluster's stepping are removed since; no run has judged c25's stepping under the rows as they now stand.
 
 Flat timing of c25's stepping with s4's engines (``make eco-flat-timing``, 10 ps hold uncertainty): func setup
-+9.8 ps at SS, hold +17.2 ps at SS and +7.7 ps at FF; the shift-mode corners were still running when we stopped to land.
++9.8 ps at SS, hold +17.2 ps at SS and +7.7 ps at FF; shift hold +27.5 ps at SS and +7.7 ps at FF: **PASS** in every mode
+and corner.
 
 c26: the grouping mended
 ------------------------

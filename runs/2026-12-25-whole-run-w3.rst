@@ -79,9 +79,29 @@ Stepping
 
 The make went on to the cluster's stepping ECO at 18:55. Its detailed route stopped with DRT-1231 on scan-enable pins
 of link skid registers twice (``u_link_0.u_well_south.out_data[50]$_DFFE_PP_/SE``, then
-``u_link_2.u_call_north.skid_data[26]$_DFFE_PP_/SE``), and make ran it again in a new session each time. We stopped
-the make in the third session, before the stepping's sign-offs, to land the results; at f1e51ca the cluster's
-stepping would in any case give SIGNOFF OPEN on the 'tool:' row of its tree pins.
+``u_link_2.u_call_north.skid_data[26]$_DFFE_PP_/SE``), and make ran it again in a new session each time; the third
+session ended the ECO, and the stepping's GDS was written at 19:50.
+
+================================================  ==========  ==========
+``6_0_eco.rpt`` of c27's stepping                  before      after
+================================================  ==========  ==========
+data pins over 90 ps, SS                           2           0
+worst data transition, SS                          105.1 ps    within 90
+clock pins over 90 ps, SS (frozen tree)            26          26
+worst hold slack, FF (10 ps uncertainty)           +7.0 ps     +8.1 ps
+setup WNS, SS                                      +38.8 ps    +40.0 ps
+instances added / resized / moved                              60 / 2 / 0
+instances disturbed                                            62 (0.19% of 33,492)
+================================================  ==========  ==========
+
+- ``signoff/engine_stepping.toml`` on s6 (19:57): **SIGNOFF PASS engine_stepping: 29 passed; not applicable: lock,
+  antenna, rebuilt, levels, faults**.
+- ``signoff/cluster_stepping.toml`` on c27's stepping: we stopped the make at 20:10, 741 s into this sign-off, with
+  mutants, drc, levels, goals and record still to come. Every check that had ended passed (frozen, slack, clocks, lvs,
+  power, ir, bench and 16 more) but ``electrical``, which was open on the 'tool:' row of f1e51ca: 26 tree-buffer inputs
+  over 90 ps at SS (worst ``clkbuf_leaf_145_clk_regs/A``, 102.7 ps), the tree that the split at 108 ps leaves and that
+  ac0a3ae's 85 ps target takes under 90 ps. ``record`` would have been open too, since f1e51ca's ``runs/signoff.csv``
+  had no stepping row for the cluster. The stepping's own checks did not run.
 
 What it shows
 -------------

@@ -648,6 +648,17 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - 0
      - SIGNOFF PASS (29 checks, record within 2% of c23); every own check passes; base verdicts of both levels 4 h 24 min from an empty folder
      - `whole run w3 <2026-12-25-whole-run-w3.rst>`_
+   * - c27 eco
+     - f1e51ca on c27
+     - cluster
+     - stepping ECO inside the whole run w3 (three sessions after DRT-1231)
+     - +40.0 (flow)
+     - 0
+     - +8.1 (FF, 10 ps uncertainty, flow)
+     -
+     - 0 markers
+     - 62 instances disturbed (0.19%); engine_stepping on s6 SIGNOFF PASS (29); cluster_stepping stopped 741 s in, electrical open on the tool row (26 tree pins up to 102.7 ps)
+     - `whole run w3 <2026-12-25-whole-run-w3.rst>`_
    * - c25
      - f1e51ca with ROUTE_REPAIR_CLOCK_SLEW=85, on c20's routing
      - cluster

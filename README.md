@@ -21,7 +21,10 @@ commit.**
   clock-pin slew 43.0 ps at TT, worst pin 105.1 ps at SS, IR drop 0.63%, `record` within 2% of c23), and every own
   check passes: four-state runs, floorplan checks, scan shift through all 18 chains, flat timing in func and shift at
   SS and FF (setup +9.5 ps, hold +12.5 ps at FF), clock reports and SLVT shares. Both verdicts came 4 hours 24 minutes
-  after the start. We stopped that make in the cluster's stepping ECO to land.
+  after the start. In the same make the engine's stepping s6 gave SIGNOFF PASS (29 checks) and the cluster's
+  stepping ECO ended (62 instances disturbed, 0.19%; hold +8.1 ps at FF with 10 ps of uncertainty; no data pin over
+  90 ps). We stopped the make 741 s into the cluster's stepping sign-off, where `electrical` was open on f1e51ca's
+  'tool:' row (26 tree-buffer inputs up to 102.7 ps at SS, from the split target of 108 ps).
 - **Signed-off cluster c23** (23d8033 on c20's routing; runs/2026-12-25-cluster-c22-c23.rst): SIGNOFF PASS, 28 checks,
   setup +48.00 ps, hold +12.61 ps at FF; its figures are the rows of `runs/signoff.csv`, against which c27's `record`
   passed.
@@ -50,7 +53,8 @@ Timing at SS rests on the SRAMs' typical view with the constraints' 10% SRAM der
 sign-off command's: engine e10 from the whole run of bc467eb (e11 repeats every figure; e12, from the empty-folder run
 w2 at 531d995, passes too), its stepping s3, and cluster c23 (23d8033 on c20's routing of 89b8149) judged with e11's
 views. The stepping column of the cluster is the ECO on trial c25 (f1e51ca with the clock split at 85 ps, on c20's routing),
-judged with s4's views (runs/2026-12-25-cluster-c25-c26.rst); its flat timing is c23's stepping's. The whole run w3
+judged with s4's views (runs/2026-12-25-cluster-c25-c26.rst); its flat timing is c23's stepping's (c25's stepping also
+passes flat timing: func setup +9.8 ps at SS, hold +7.7 ps at FF). The whole run w3
 (f1e51ca) repeats the base verdicts from an empty folder: engine e13 setup +5.83 ps, hold +12.87 ps at FF, IR drop
 0.57%; cluster c27 setup +38.76 ps, hold +10.73 ps at FF, clock-pin slew 43.0 ps at TT, worst pin 105.1 ps at SS,
 IR drop 0.63% (runs/2026-12-25-whole-run-w3.rst).
@@ -169,9 +173,9 @@ together with the clocks, resets, port budgets, supply pins, scan chains and the
 ## Open items
 
 - The current commit (ac0a3ae's clock split) has not run inside one whole `make -k signoff`: the base verdicts of
-  w3 are of f1e51ca, the cluster's stepping passes on trial c25, and c26 has only the timing checks of its base. So no
-  stepping has yet run whole inside one make, and the release (`signoff run --release` on all four configurations) is
-  not done.
+  w3 are of f1e51ca, the cluster's stepping passes on trial c25, and c26 has only the timing checks of its base. No
+  make has yet run the cluster's stepping sign-off to its end (w3 was stopped in it), and the release (`signoff run
+  --release` on all four configurations) is not done.
 - The cluster's stepping figures in `runs/signoff.csv` are c25's stepping, on a base that f1e51ca's grouping built;
   ac0a3ae's base (c26) holds hold at FF 9 ps better, so its stepping may move them beyond 2% and need `--record`
   again.
