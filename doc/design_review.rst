@@ -96,6 +96,8 @@ Bench runs are named as in ``designs/engine.json`` and ``designs/cluster.json``,
        (runs/2026-12-25-stepping-cluster-c23.rst). The whole run w3 left +12.87 ps on e13 and +10.73 ps on c27 at FF
        (runs/2026-12-25-whole-run-w3.rst). Trial c25 left +3.2 ps, and its ECO disturbed 70 instances (0.26%),
        ending at +8.09 ps; c26, with ac0a3ae's grouping, left +12.37 ps (runs/2026-12-25-cluster-c25-c26.rst).
+       Run w5 at 20caf49 left +9.70 ps on c28 at FF, and its ECO disturbed 58 instances (0.21% by ``make eco-disturbed``),
+       ending at +8.0 ps in its report and +7.17 ps at sign-off; the engine's stepping s7 on e13 disturbed 0 (runs/2026-12-25-run-w5.rst).
    * - DR11
      - With synchronous resets, a clock gate whose enable is low during reset leaves its registers at random values.
      - medium
@@ -140,3 +142,4 @@ Bench runs are named as in ``designs/engine.json`` and ``designs/cluster.json``,
        on c23 after two rounds, which its ECO took to 0 with 40 added buffers (runs/2026-12-25-stepping-cluster-c23.rst).
        The whole run w3 left 0 on e13 and 2 (worst 105.1 ps) on c27 (runs/2026-12-25-whole-run-w3.rst); trial c25
        left 1 (91.4 ps), which its ECO took to 0, and c26 left 1 (91.0 ps) (runs/2026-12-25-cluster-c25-c26.rst).
+       Run w5 left 3 (worst 105.1 ps) on c28, which its ECO took to 0 (runs/2026-12-25-run-w5.rst).

@@ -145,11 +145,11 @@ and M7. The static IR budget of 2% of the supply on each rail is shared between 
 =========  =============  ===================================  ========
 level      share          measured                             run
 =========  =============  ===================================  ========
-engine     1%             VSS 0.58% (4.03 mV), VDD 0.46%       e10, e11
-cluster    1%             VDD 0.52% (3.65 mV), VSS 0.50%       c20, c23
+engine     1%             VSS 0.57% (4.01 mV), VDD 0.47%       e13 (w3, w5)
+cluster    1%             VSS 0.64% (4.49 mV), VDD 0.52%       c28 (w5)
 =========  =============  ===================================  ========
 
-The cluster's figure is measured from its M9 pins, with each engine drawing its own run's 21.4 mW (e10), so the drop of the
+The cluster's figure is measured from its M9 pins, with each engine drawing its own run's 21.4 mW (e13), so the drop of the
 chip's own grid up to those pins comes on top of the 2%.
 
 Timing views of the engine
@@ -177,15 +177,15 @@ rest of the spine's ``clk`` flops and chain 17 its ``axil_clk`` flops. Each engi
 =======  ============  ============================================  ===========
 chain    clock         flops                                         run
 =======  ============  ============================================  ===========
-0 to 15  ``clk``       3,315 or 3,316 (3,272 to 3,274 in the         c23 with e11
+0 to 15  ``clk``       3,315 or 3,316 (3,272 to 3,274 in the         c28 with e13
                        engines, 41 to 44 spine flops in the tail)
-16       ``clk``       3,315                                         c23
-17       ``axil_clk``  321                                           c23
+16       ``clk``       3,315                                         c28
+17       ``axil_clk``  321                                           c28
 =======  ============  ============================================  ===========
 
 The long wires of the chains, from each ``scan_in`` pin to its north engine and from each tail to its end flop by the
 ``scan_out`` pins, carry BUFx12f repeaters at most 60 um apart. ``make scan-shift`` shifts all 18 chains of the routed
-c23 intact (13,520 shift cycles), as it did c19's and c20's.
+c28 with e13 intact (13,520 shift cycles; run w5), as it did c19's, c20's, c23's and c27's.
 
 To shift, hold ``scan_en`` high, keep both resets released, run both clocks at 10 ns in phase and present one bit a
 chain on each rising edge. The scan flops (``SDFH``) have only an inverting output, so a chain's output is its input
@@ -215,29 +215,29 @@ then runs on the engine's stepping views.
      - share
      - run
    * - engine
-     - 43,733 (45,500 in the ECO report)
+     - 43,725 (45,490 in the ECO report)
      - 0
      - 0
      - 0
      - 0
      - 0
-     - 0.00% (3% allows 1,312)
-     - s3 on e10 (runs/2026-12-24-whole-run.rst); s1 on e7 and s2 on e8 gave the same
+     - 0.00% (3% allows 1,311)
+     - s7 on e13, run w5 (runs/2026-12-25-run-w5.rst); s1 to s6 on the engines before gave the same
    * - cluster
-     - 27,234 (33,406 in the ECO report, taps and decaps in)
-     - 40
+     - 27,324 (33,496 in the ECO report, taps and decaps in)
+     - 58
      - 0
      - 0
      - 0
-     - 40
-     - 0.15% (3% allows 817)
-     - the ECO on c23, the signed-off base (runs/2026-12-25-stepping-cluster-c23.rst); on c20 the fourth attempt
-       (c20b) disturbed 164 of 27,053, the second, on c19, 309 of 27,420, and the first, on c18f, 313 of 33,208 in
-       the ECO report's count
+     - 58
+     - 0.21% (3% allows 819)
+     - the ECO on c28, run w5 (runs/2026-12-25-run-w5.rst); on c23 it disturbed 40 of 27,234, on trial c25 70 of
+       27,190, on c20 (c20b) 164 of 27,053, on c19 309 of 27,420 and on c18f 313 of 33,208 in the ECO report's count
 
-The stepping on trial c25 (f1e51ca with the clock split at 85 ps, on c20's routing), the first cluster stepping that
-passes every check of ``signoff/cluster_stepping.toml``, added 70 buffers and disturbed 70 of 27,190 instances
-(0.26%; runs/2026-12-25-cluster-c25-c26.rst). The views above are still those of c23 and its stepping.
+Both revisions are signed off on these databases: SIGNOFF PASS on ``signoff/engine.toml``, ``signoff/cluster.toml``,
+``signoff/engine_stepping.toml`` and ``signoff/cluster_stepping.toml`` in run w5, with ``--release`` after the make.
+The views described above were built from them in w5's folder (``make views REVISION=base``, 2 minutes 12 seconds;
+``REVISION=stepping``, 2 minutes 6 seconds).
 
 The counts come from ``make eco-disturbed LEVEL=engine|cluster`` (``scripts/eco_compare.tcl``), which compares the
 stepping's final database with the base's by instance name and leaves fillers, decaps, taps and end caps out. The

@@ -692,3 +692,36 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      -
      - clock pins over 90 ps at SS 27 to 0, no split in round 2; slack, clocks, electrical pass; whole sign-off and stepping not run
      - `cluster c25 and c26 <2026-12-25-cluster-c25-c26.rst>`_
+   * - e13, s7
+     - 20caf49
+     - engine
+     - make -k signoff (w5) from w3's base results; stepping s7 redone
+     - +5.83
+     - 0
+     - +12.87 (FF); s7 +7.87 (FF, 10 ps uncertainty)
+     -
+     - 0
+     - SIGNOFF PASS (28 checks) and engine_stepping SIGNOFF PASS (29); s7 changed no instance; --release passes on both
+     - `run w5 <2026-12-25-run-w5.rst>`_
+   * - c28
+     - 20caf49
+     - cluster
+     - make -k signoff (w5): post-route repair with the split at 85 ps, two rounds, from w3's detailed route
+     - +24.74
+     - 0
+     - +9.70 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS (29 checks); clock pins over 90 ps at SS 25 to 0 (17 splits, none in round 2); every own check passes
+     - `run w5 <2026-12-25-run-w5.rst>`_
+   * - c28 eco
+     - 20caf49 on c28
+     - cluster
+     - stepping ECO inside the make w5 (two sessions after DRT-1231)
+     - +24.70
+     - 0
+     - +7.17 (FF, 10 ps uncertainty)
+     -
+     - 0
+     - cluster_stepping SIGNOFF PASS (30 checks, record within 2% of c25's stepping); 58 instances disturbed (0.21%); every own stepping check passes
+     - `run w5 <2026-12-25-run-w5.rst>`_
