@@ -142,4 +142,6 @@ Bench runs are named as in ``designs/engine.json`` and ``designs/cluster.json``,
        on c23 after two rounds, which its ECO took to 0 with 40 added buffers (runs/2026-12-25-stepping-cluster-c23.rst).
        The whole run w3 left 0 on e13 and 2 (worst 105.1 ps) on c27 (runs/2026-12-25-whole-run-w3.rst); trial c25
        left 1 (91.4 ps), which its ECO took to 0, and c26 left 1 (91.0 ps) (runs/2026-12-25-cluster-c25-c26.rst).
-       Run w5 left 3 (worst 105.1 ps) on c28, which its ECO took to 0 (runs/2026-12-25-run-w5.rst).
+       Run w5 left 3 (worst 105.1 ps) on c28, which its ECO took to 0; run w4 left 4 (worst 115.6 ps) on c29, and
+       its ECO left 2 (115.0 and 108.8 ps, nets whose drivers are already BUFx12f), so that stepping fails
+       ``electrical`` (runs/2026-12-25-run-w5.rst). This finding is not covered on every rebuild.

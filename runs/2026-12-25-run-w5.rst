@@ -147,8 +147,10 @@ own:
 What it shows
 -------------
 
-One ``make -k signoff`` at 20caf49 gives SIGNOFF PASS on both levels in both revisions, with every own check, and the
-release bars pass on all four configurations. The split at 85 ps takes the cluster's tree under the stepping's 90 ps
+One ``make -k signoff`` at 20caf49, started from w3's base results, gives SIGNOFF PASS on both levels in both
+revisions, with every own check, and the release bars pass on all four configurations of its databases. The same make
+from an empty folder (w4, below) misses the stepping's 90 ps on two nets of the cluster, so the result does not yet
+hold for every rebuild. The split at 85 ps takes the cluster's tree under the stepping's 90 ps
 at SS in the base, so the stepping's ``electrical`` check, the last open item of the stepping, passes with the tree
 frozen; the ECO then needs 58 buffers, all for hold at FF and three data nets.
 
@@ -176,5 +178,33 @@ w5. Its engine is e14, its stepping s8 and its cluster c29.
   slew 51.4 ps at TT, port registers within 37.1 ps, worst pin 115.6 ps at SS against 120 ps, IR drop 0.52%.
 - Own checks of the bases, all pass: four-state runs, floorplan checks, scan shift through all 18 chains, flat timing
   (func setup +9.7 ps at SS, hold +11.9 ps at FF), clock reports, SLVT 10.9% and 7.3%.
-- The cluster's stepping ECO stopped with DRT-1231 once and was in its second session at 01:12, when this was
-  written; the steppings' sign-offs had not run.
+- Engine stepping s8: ``signoff/engine_stepping.toml`` **SIGNOFF PASS, 29 passed** at 01:37; hold +7.73 ps at FF
+  with 10 ps of uncertainty.
+- Cluster stepping on c29: the ECO stopped with DRT-1231 once and ended in its second session; the GDS was written at
+  01:31.
+
+  ================================================  ==========  ==========
+  ``6_0_eco.rpt`` of c29's stepping                  before      after
+  ================================================  ==========  ==========
+  data pins over 90 ps, SS                           4           2
+  worst data transition, SS                          115.6 ps    115.0 ps
+  worst hold slack, FF (10 ps uncertainty)           +7.1 ps     +8.1 ps
+  setup WNS, SS                                      +39.5 ps    +40.4 ps
+  instances added / resized / moved                              58 / 1 / 1
+  instances disturbed                                            59 (0.18% of 33,385)
+  ================================================  ==========  ==========
+
+  The two nets left over are ``net13945`` (``wire13947``, BUFx12f at (70.7, 133.7) um in the spine, to
+  ``wire13946/A`` at (115.0, 123.7) um, 54.0 um, 23.4 fF) and ``net10272`` (``wire10274``, BUFx12f at (84.3, 133.4) um,
+  to ``wire13739/A`` at (115.0, 119.1) um, 44.7 um, 23.8 fF), both running from the spine down the channel between
+  engines 4 and 5. Rounds 2 and 3 repaired to 72 ps and 63 ps and changed neither net: their drivers are already
+  BUFx12f, the ECO's rule for stubborn nets has nothing larger, and no repeater was put along them.
+- ``signoff/cluster_stepping.toml`` on c29's stepping: ``electrical`` **fails** on those two pins at every corner and
+  mode (``wire13946/A`` 115.0 ps at SS, 110.6 ps at TT, 108.8 ps at FF against 90 ps); ``frozen``, ``slack``,
+  ``clocks`` and the other checks that had ended by 01:53 passed. The rest of that run and the stepping's own checks
+  had not ended when this was written, and the make was stopped with the session.
+
+So the cluster's stepping closed on c28 (three nets over 90 ps, up to 105.1 ps, all mended) but not on c29 (four,
+up to 115.6 ps, two left). Which of the two a rebuild gives depends on run-to-run variation, so the release waits for
+an ECO remedy for such nets (a repeater half way along a net whose driver is already BUFx12f) and a whole make from an
+empty folder with four passing verdicts.

@@ -725,3 +725,36 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - 0
      - cluster_stepping SIGNOFF PASS (30 checks, record within 2% of c25's stepping); 58 instances disturbed (0.21%); every own stepping check passes
      - `run w5 <2026-12-25-run-w5.rst>`_
+   * - e14, s8
+     - 20caf49
+     - engine
+     - whole make -k signoff from an empty folder (w4), lowest priority beside w5
+     - +5.54
+     - 0
+     - +12.73 (FF); s8 +7.73 (FF, 10 ps uncertainty)
+     -
+     - 0
+     - SIGNOFF PASS (28 checks) and engine_stepping SIGNOFF PASS (29); differs from e13 from CTS on, same inputs and threads
+     - `run w5 <2026-12-25-run-w5.rst>`_
+   * - c29
+     - 20caf49
+     - cluster
+     - whole make -k signoff from an empty folder (w4)
+     - +47.52
+     - 0
+     - +12.08 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS (29 checks); clock pins over 90 ps at SS 27 to 0; every own check of the base passes
+     - `run w5 <2026-12-25-run-w5.rst>`_
+   * - c29 eco
+     - 20caf49 on c29
+     - cluster
+     - stepping ECO inside w4 (two sessions after DRT-1231)
+     - +40.4 (flow)
+     - 0
+     - +8.1 (FF, 10 ps uncertainty, flow)
+     -
+     - 0 markers
+     - 59 instances disturbed (0.18%); 2 data nets left at 115.0 and 108.8 ps at SS (BUFx12f drivers, 45 to 54 um down the channel between engines 4 and 5); cluster_stepping fails electrical on them
+     - `run w5 <2026-12-25-run-w5.rst>`_

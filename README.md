@@ -11,10 +11,12 @@ registers are in `doc/interface.rst`, and the review findings and their covers a
 The routed engine e13 (114.144 um by 130 um, the outline fixed at RTL freeze), drawn from its GDS with M4 to M9 shown
 (`scripts/layout_render.py`). The routed cluster c28 is in `runs/pictures/cluster_routed.png`.
 
-**Status: release 1.0. Both revisions of both levels are signed off at 20caf49. One `make -k signoff` (run w5) gave
-SIGNOFF PASS on all four configurations, `signoff/engine.toml`, `signoff/cluster.toml`, `signoff/engine_stepping.toml`
-and `signoff/cluster_stepping.toml`, and every own check passed; `signoff run --release` then passed on each of
-them.** `signoff/pending` is empty.
+**Status: both revisions of both levels are signed off on run w5's databases at 20caf49. One `make -k signoff`
+(run w5, started from the base results of run w3) gave SIGNOFF PASS on all four configurations, `signoff/engine.toml`,
+`signoff/cluster.toml`, `signoff/engine_stepping.toml` and `signoff/cluster_stepping.toml`, every own check passed,
+and `signoff run --release` then passed on each of them. Release 1.0 is not declared: the same make from an empty
+folder (run w4) passed both bases and the engine's stepping, but its cluster stepping ECO left 2 data nets over 90 ps
+(115.0 ps and 108.8 ps at SS), and `cluster_stepping` fails `electrical` there.** `signoff/pending` is empty.
 
 - **Run w5** (20caf49; runs/2026-12-25-run-w5.rst). The make started from the base results of the whole run w3
   (f1e51ca, whose flow differs from 20caf49 only in the cluster's post-route clock split) and redid the cluster from
@@ -36,8 +38,12 @@ them.** `signoff/pending` is empty.
   gave both base verdicts from an empty folder at the release commit: engine e14 SIGNOFF PASS (28 checks, setup
   +5.54 ps, hold +12.73 ps at FF) and cluster c29 with e14's views SIGNOFF PASS (29 checks, setup +47.52 ps, hold
   +12.08 ps at FF, clock-pin slew 51.4 ps at TT, IR drop 0.52%), with every own check of the bases passing, 4 hours
-  16 minutes after its start. Its steppings had not ended when this was written (the cluster's stepping ECO was in its
-  second session after DRT-1231).
+  16 minutes after its start. Its engine stepping s8 gave SIGNOFF PASS (29 checks, 0 instances disturbed, hold +7.73 ps at
+  FF). Its cluster stepping ECO disturbed 59 instances (0.18%) with hold +8.1 ps at FF and setup +40.4 ps, but left
+  2 data nets over 90 ps after three rounds: two repeater-to-repeater nets driven by BUFx12f in the spine, 45 um and
+  54 um down the channel between engines 4 and 5 (23.4 fF of wire), at 115.0 ps and 108.8 ps at SS. In its
+  `cluster_stepping` sign-off `electrical` fails on those 2 pins at every corner; the rest of that run had not ended
+  when this was written.
 - `make views REVISION=base` and `REVISION=stepping` build every view of e13 and c28 and of s7 and c28's stepping
   (2 minutes 12 seconds and 2 minutes 6 seconds, in w5's folder).
 
@@ -177,9 +183,13 @@ together with the clocks, resets, port budgets, supply pins, scan chains and the
 ## Open items
 
 - Run w5 started from the base results of the whole run w3 rather than from an empty folder: its engine is w3's
-  e13, and its cluster is w3's up to the detailed route. Run w4, the same make from an empty clone of 20caf49, passed
-  both bases, but its steppings had not ended when this was written, so
-  no make from an empty folder at 20caf49 has yet reached all four verdicts.
+  e13, and its cluster is w3's up to the detailed route.
+- **The cluster's stepping does not close on every rebuild.** In run w4, from an empty folder at 20caf49, the ECO
+  left 2 data nets at 115.0 ps and 108.8 ps at SS against 90 ps (see the status above). Their drivers are already
+  BUFx12f, the largest buffer that the ECO's rule for stubborn nets sizes to, and the ECO has no other remedy for a
+  long net between two repeaters; a repeater half way along such a net, as the base's clock split places one, is the
+  next step. No make from an empty folder at 20caf49 has reached four passing verdicts, so release 1.0 is not
+  declared, although `--release` passes on w5's databases.
 - Stage results do not repeat exactly from run to run: w4's engine differs from w3's e13 from clock tree synthesis on
   (94,037 DEF components against 94,023, same commit inputs, 10 threads each), and gives setup +5.54 ps and hold
   +12.73 ps at FF, the figures of e10 and e11, against e13's +5.83 ps and +12.87 ps. Each run's figures are its own.
