@@ -1,6 +1,7 @@
 # Second stepping on a copy of a level's routed base: transitions to 90 ps and hold at 10 ps of uncertainty,
 # by buffers and delay cells alone
 
+set ::eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_LIB)/route_repair.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -73,7 +74,121 @@ proc route_repair_fix {slew_limit hold_margin eco} {
   set ::route_repair_slew_guard [lindex $::eco_slew_guards $index]
   eco_note [list "" [format "Round %d: transitions repaired to %.1f ps" $::eco_round \
     [expr {$slew_limit * (1 - $::route_repair_slew_guard / 100.0)}]]]
+  eco_repeat_stubborn
   route_repair_fix_stock $slew_limit $hold_margin $eco
+}
+
+# Repeaters on stubborn nets
+# Run w4 (an empty folder at 20caf49) ended its cluster ECO with two data pins
+# over 90 ps at SS: wire13946/A at 115.0 ps on net13945, 54 um from a BUFx12f
+# at (70.7, 133.7) um to a BUFx3 at (115.0, 123.7) um down the channel between
+# engines 4 and 5, and wire13739/A at 108.8 ps on net10272, 44.7 um from
+# another BUFx12f. Both were over the limit on the base's wires, and no round
+# changed them: repair_design finds them under the limit on placement
+# estimates, and the stubborn rule of route_repair.tcl has nothing above
+# BUFx12f. A data pin that two extractions in a row find over the limit, on a
+# net whose driver cannot grow (a BUFx12f, or a logic cell, which the stepping
+# keeps as it is), now gets a repeater at the start of the round: a BUFx12f of
+# the driver's threshold voltage, half way from the driver to the centre of
+# the net's pins over the limit, in the nearest row, driving those pins and
+# every other load nearer that point than the driver (eco/repeater.tcl).
+# Where the level upsizes stubborn drivers (ROUTE_REPAIR_UPSIZE_STUBBORN), a
+# smaller buffer is left to that rule. A port over the limit, or a net that a
+# port drives, is only reported.
+source [file join $::eco_dir repeater.tcl]
+set ::eco_over_pins {}
+set ::eco_over_pins_previous {}
+
+proc eco_pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc eco_repeat_stubborn {} {
+  set upsizing [expr {[info exists ::env(ROUTE_REPAIR_UPSIZE_STUBBORN)] && $::env(ROUTE_REPAIR_UPSIZE_STUBBORN)}]
+  set by_net {}
+  set lines {}
+  dict for {name net_name} $::eco_over_pins {
+    if {![dict exists $::eco_over_pins_previous $name]} continue
+    set pin [get_pins -quiet $name]
+    set iterm NULL
+    if {[llength $pin] == 1} {
+      set iterm [sta::sta_to_db_pin $pin]
+    }
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      lappend lines "  $name: over the limit twice, but no instance input; left as it is"
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      lappend lines "  $name: over the limit twice on [$net getName], which a port drives; left as it is"
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {$upsizing && [regexp {^BUFx([0-9]+)f?_ASAP7_75t_} $master -> strength] && $strength < 12} continue
+    dict lappend by_net [$net getName] $iterm
+  }
+  dict for {net_name iterms} $by_net {
+    lappend lines [eco_insert_repeater $net_name $iterms]
+  }
+  if {[llength $lines]} {
+    eco_note [concat [list "repeaters on nets over the limit two extractions running:"] $lines]
+  }
+}
+
+# One repeater on a net, for the given load pins (database objects). Returns a
+# line for the rounds report.
+proc eco_insert_repeater {net_name over_iterms} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  set driver_inst [$driver getInst]
+  set driver_master [[$driver_inst getMaster] getName]
+  set vt R
+  regexp {_ASAP7_75t_([A-Z]+)$} $driver_master -> vt
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+  if {$master eq "NULL"} {
+    utl::error FLW 904 "No BUFx12f_ASAP7_75t_$vt for a repeater on $net_name."
+  }
+  set over [lmap iterm $over_iterms {eco_pin_name $iterm}]
+  set loads {}
+  set by_name {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set name [eco_pin_name $iterm]
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $name $x $y]
+    dict set by_name $name $iterm
+  }
+  set plan [eco_repeater_plan [$driver_inst getLocation] $loads $over]
+  if {![llength $plan]} {
+    return "  $net_name: the pins over the limit are no loads of it; left as it is"
+  }
+  lassign $plan point_x point_y moved
+  lassign [route_repair_row_point $point_x $point_y [$master getWidth]] x y orient
+  set count 0
+  while {[$block findInst "eco_repeater_$count"] ne "NULL" || [$block findNet "eco_repeater_net_$count"] ne "NULL"} {
+    incr count
+  }
+  set buffer [odb::dbInst_create $block $master "eco_repeater_$count"]
+  set out [odb::dbNet_create $block "eco_repeater_net_$count"]
+  $out setSigType [$net getSigType]
+  [$buffer findITerm A] connect $net
+  foreach name $moved {
+    set iterm [dict get $by_name $name]
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm Y] connect $out
+  $buffer setOrient $orient
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set line [format "  %s (driver %s, %s): repeater eco_repeater_%d, %s, at (%.2f, %.2f) um, drives %s" \
+    $net_name [$driver_inst getName] $driver_master $count [$master getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [join $moved {, }]]
+  utl::info FLW 905 [string trim $line]
+  return $line
 }
 
 rename repair_design eco_repair_design_stock
@@ -138,6 +253,8 @@ proc route_repair_figures {} {
   set figures [route_repair_figures_stock]
   set block [ord::get_db_block]
   set ::eco_over_nets {}
+  set ::eco_over_pins_previous $::eco_over_pins
+  set ::eco_over_pins {}
   set rows {}
   foreach scene [lreverse [sta::scenes]] {
     foreach {name slew} [route_repair_violators $scene max_slew] {
@@ -146,6 +263,7 @@ proc route_repair_figures {} {
       set net [get_nets -quiet -of_objects $pin]
       set net_name [expr {$net eq "" || $net eq "NULL" ? $name : [get_full_name $net]}]
       dict set ::eco_over_nets $net_name 1
+      dict set ::eco_over_pins $name $net_name
       if {$scene eq [lindex [sta::scenes] 0]
           && (![dict exists $rows $net_name] || [lindex [dict get $rows $net_name] 0] < $slew)} {
         dict set rows $net_name [list $slew $name $net_name]
