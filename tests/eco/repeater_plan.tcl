@@ -1,26 +1,13 @@
 # Unit test of the stepping ECO's repeater plan (eco_repeater_plan in
 # eco/repeater.tcl), in plain tclsh on made-up positions in database units
 # (1000 a micron).
-# With ECO_TEST_FILE naming a file and ECO_TEST_PROC a plan proc in it, the
+# With CASES_FILE naming a file and CASES_PROC a plan proc in it, the
 # same cases judge that one (the bad-input runs of tests/eco/run.sh).
 
 set root [file normalize [file join [file dirname [info script]] ../..]]
 source [file join $root eco/repeater.tcl]
-set plan_proc eco_repeater_plan
-if {[info exists ::env(ECO_TEST_FILE)]} {
-  source $::env(ECO_TEST_FILE)
-  set plan_proc $::env(ECO_TEST_PROC)
-}
-
-set failures 0
-proc expect {name condition} {
-  if {[uplevel 1 [list expr $condition]]} {
-    puts "pass: $name"
-  } else {
-    puts "FAIL: $name"
-    incr ::failures
-  }
-}
+source [file join $root tests/lib/cases.tcl]
+set plan_proc [cases_proc eco_repeater_plan]
 
 proc um {value} {
   return [expr {round($value * 1000)}]
@@ -58,8 +45,4 @@ expect "opposite pins: both move" {[lsort $moved] eq {east west}}
 # No load over the limit on the net: no plan
 expect "nothing over the limit: no plan" {[llength [$plan_proc [list 0 0] [list [list a 10 10]] {b}]] == 0}
 
-if {$failures} {
-  puts "FAIL: $failures repeater plan cases"
-  exit 1
-}
-puts "PASS: repeater plan"
+cases_end "repeater plan"

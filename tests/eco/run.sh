@@ -7,7 +7,7 @@ bad=$(mktemp)
 trap 'rm -f "$bad"' EXIT
 tclsh "$here/repeater_plan.tcl"
 for wrong in over_only_plan at_loads_plan; do
-  if ECO_TEST_FILE="$here/bad_plans.tcl" ECO_TEST_PROC=$wrong tclsh "$here/repeater_plan.tcl" > "$bad" 2>&1; then
+  if CASES_FILE="$here/bad_plans.tcl" CASES_PROC=$wrong tclsh "$here/repeater_plan.tcl" > "$bad" 2>&1; then
     cat "$bad"
     echo "FAIL: the cases pass the wrong plan $wrong too"
     exit 1

@@ -2,26 +2,13 @@
 # in flow/lib/route_repair.tcl), in plain tclsh on made-up load positions.
 # Positions are in database units (1000 a micron); the gap is 10 um and the
 # cap 4 loads, as the flow sets them.
-# With ROUTE_REPAIR_TEST_PROC naming another grouping proc in a file given by
-# ROUTE_REPAIR_TEST_FILE, the same cases judge that one (the bad-input run).
+# With CASES_PROC naming another grouping proc in a file given by CASES_FILE,
+# the same cases judge that one (the bad-input run).
 
 set root [file normalize [file join [file dirname [info script]] ../..]]
 source [file join $root flow/lib/route_repair.tcl]
-set grouping route_repair_clock_groups
-if {[info exists ::env(ROUTE_REPAIR_TEST_FILE)]} {
-  source $::env(ROUTE_REPAIR_TEST_FILE)
-  set grouping $::env(ROUTE_REPAIR_TEST_PROC)
-}
-
-set failures 0
-proc expect {name condition} {
-  if {[uplevel 1 [list expr $condition]]} {
-    puts "pass: $name"
-  } else {
-    puts "FAIL: $name"
-    incr ::failures
-  }
-}
+source [file join $root tests/lib/cases.tcl]
+set grouping [cases_proc route_repair_clock_groups]
 
 proc loads {points} {
   set result {}
@@ -77,8 +64,4 @@ expect "order of the loads does not matter" {[names [$grouping $shuffled $gap $c
 # No loads, no groups
 expect "no loads" {[llength [$grouping {} $gap $cap]] == 0}
 
-if {$failures} {
-  puts "FAIL: $failures of the clock grouping cases"
-  exit 1
-}
-puts "PASS: clock grouping"
+cases_end "clock grouping"

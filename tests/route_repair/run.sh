@@ -6,7 +6,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 bad=$(mktemp)
 trap 'rm -f "$bad"' EXIT
 tclsh "$here/clock_groups.tcl"
-if ROUTE_REPAIR_TEST_FILE="$here/transitive_grouping.tcl" ROUTE_REPAIR_TEST_PROC=transitive_groups \
+if CASES_FILE="$here/transitive_grouping.tcl" CASES_PROC=transitive_groups \
     tclsh "$here/clock_groups.tcl" > "$bad" 2>&1; then
   cat "$bad"
   echo "FAIL: the cases pass c25's transitive grouping too"
