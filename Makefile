@@ -17,12 +17,11 @@ ci: cases-check unit fourstate signoff-function flow-ci
 cases-check:
 	python3 model/gen_cases.py --check
 
-# Unit tests of the recursion, the queue, the post-route clock grouping and the stepping ECO's repeater plan
+# Unit tests of the recursion, the queue, the post-route clock grouping and the repeater plan
 unit:
 	tb/unit/extend/run.sh
 	tb/unit/queue/run.sh
 	tests/route_repair/run.sh
-	tests/eco/run.sh
 
 bench:
 	tb/run.sh engine

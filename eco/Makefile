@@ -57,7 +57,7 @@ eco_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURD
 define eco_stage
 $(call base_results,$(1))/6_final.odb: | $(1)-gds ;
 
-$(call stepping_results,$(1))/6_1_fill.odb: $(call base_results,$(1))/6_final.odb eco/stepping.tcl eco/repeater.tcl \
+$(call stepping_results,$(1))/6_1_fill.odb: $(call base_results,$(1))/6_final.odb eco/stepping.tcl \
   flow/lib/route_repair.tcl $(ECO_BUILD)/constraints/$(1)_func.sdc $(2)
 	@mkdir -p $$(@D)
 	rm -f $$(@D)/route_repair_no_access.txt

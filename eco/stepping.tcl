@@ -1,7 +1,6 @@
 # Second stepping on a copy of a level's routed base: transitions to 90 ps and hold at 10 ps of uncertainty,
 # by buffers and delay cells alone
 
-set ::eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_LIB)/route_repair.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -91,17 +90,14 @@ proc route_repair_fix {slew_limit hold_margin eco} {
 # keeps as it is), now gets a repeater at the start of the round: a BUFx12f of
 # the driver's threshold voltage, half way from the driver to the centre of
 # the net's pins over the limit, in the nearest row, driving those pins and
-# every other load nearer that point than the driver (eco/repeater.tcl).
+# every other load nearer that point than the driver
+# (route_repair_insert_repeater in route_repair.tcl).
 # Where the level upsizes stubborn drivers (ROUTE_REPAIR_UPSIZE_STUBBORN), a
 # smaller buffer is left to that rule. A port over the limit, or a net that a
 # port drives, is only reported.
-source [file join $::eco_dir repeater.tcl]
+set ::route_repair_repeater_prefix eco_repeater
 set ::eco_over_pins {}
 set ::eco_over_pins_previous {}
-
-proc eco_pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
 
 proc eco_repeat_stubborn {} {
   set upsizing [expr {[info exists ::env(ROUTE_REPAIR_UPSIZE_STUBBORN)] && $::env(ROUTE_REPAIR_UPSIZE_STUBBORN)}]
@@ -130,85 +126,10 @@ proc eco_repeat_stubborn {} {
     dict lappend by_net [$net getName] $iterm
   }
   dict for {net_name iterms} $by_net {
-    lappend lines [eco_insert_repeater $net_name $iterms]
+    lappend lines [route_repair_insert_repeater $net_name $iterms]
   }
   if {[llength $lines]} {
     eco_note [concat [list "repeaters on nets over the limit two extractions running:"] $lines]
-  }
-}
-
-# One repeater on a net, for the given load pins (database objects). Returns a
-# line for the rounds report.
-proc eco_insert_repeater {net_name over_iterms} {
-  set block [ord::get_db_block]
-  set net [$block findNet $net_name]
-  set driver [$net getFirstOutput]
-  set driver_inst [$driver getInst]
-  set driver_master [[$driver_inst getMaster] getName]
-  set vt R
-  regexp {_ASAP7_75t_([A-Z]+)$} $driver_master -> vt
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
-  if {$master eq "NULL"} {
-    utl::error FLW 904 "No BUFx12f_ASAP7_75t_$vt for a repeater on $net_name."
-  }
-  set over [lmap iterm $over_iterms {eco_pin_name $iterm}]
-  set loads {}
-  set by_name {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set name [eco_pin_name $iterm]
-    lassign [[$iterm getInst] getLocation] x y
-    lappend loads [list $name $x $y]
-    dict set by_name $name $iterm
-  }
-  set plan [eco_repeater_plan [$driver_inst getLocation] $loads $over]
-  if {![llength $plan]} {
-    return "  $net_name: the pins over the limit are no loads of it; left as it is"
-  }
-  lassign $plan point_x point_y moved
-  lassign [route_repair_row_point $point_x $point_y [$master getWidth]] x y orient
-  set count 0
-  while {[$block findInst "eco_repeater_$count"] ne "NULL" || [$block findNet "eco_repeater_net_$count"] ne "NULL"} {
-    incr count
-  }
-  set buffer [odb::dbInst_create $block $master "eco_repeater_$count"]
-  set out [odb::dbNet_create $block "eco_repeater_net_$count"]
-  $out setSigType [$net getSigType]
-  [$buffer findITerm A] connect $net
-  foreach name $moved {
-    set iterm [dict get $by_name $name]
-    $iterm disconnect
-    $iterm connect $out
-  }
-  [$buffer findITerm Y] connect $out
-  $buffer setOrient $orient
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set line [format "  %s (driver %s, %s): repeater eco_repeater_%d, %s, at (%.2f, %.2f) um, drives %s" \
-    $net_name [$driver_inst getName] $driver_master $count [$master getName] \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [join $moved {, }]]
-  utl::info FLW 905 [string trim $line]
-  return $line
-}
-
-rename repair_design eco_repair_design_stock
-proc repair_design {args} {
-  if {$::eco_round < 2} {
-    return [eco_repair_design_stock {*}$args]
-  }
-  set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $::eco_over_nets [$net getName]]} continue
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-  eco_note [list "transition repair on [dict size $::eco_over_nets] nets over the limit, [llength $held] held"]
-  set failed [catch {eco_repair_design_stock {*}$args} message options]
-  foreach net $held {
-    $net setDoNotTouch 0
-  }
-  if {$failed} {
-    return -options $options $message
   }
 }
 

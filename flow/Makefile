@@ -27,7 +27,7 @@ CTS_SETTINGS =
 CTS_FILES = $(addprefix $(FLOW_DIR)/lib/,backend.mk pre_cts.tcl post_cts.tcl scan_reorder.tcl free_scan_enable.tcl \
   clock_gates.tcl pre_global_route.tcl)
 ROUTE_SETTINGS = ROUTE_REPAIR ROUTE_REPAIR_SLEW ROUTE_REPAIR_HOLD_MARGIN ROUTE_REPAIR_ROUNDS ROUTE_REPAIR_REROUTE ROUTE_REPAIR_CLOCK_SLEW \
-  ROUTE_REPAIR_CLOCK_SINK_SLEW ROUTE_REPAIR_UPSIZE_STUBBORN
+  ROUTE_REPAIR_CLOCK_SINK_SLEW ROUTE_REPAIR_UPSIZE_STUBBORN ROUTE_REPAIR_FINAL_ROUNDS
 ROUTE_FILES = $(FLOW_DIR)/lib/route_repair.tcl
 
 # Routing, with the repair after it. A repair whose detailed route stops with

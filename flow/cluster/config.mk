@@ -133,6 +133,13 @@ export ROUTE_REPAIR_ROUNDS = 2
 # repair on placement estimates cannot see; the second round now makes the
 # buffer that drives such a net a BUFx12f (route_repair_upsize_stubborn).
 export ROUTE_REPAIR_UPSIZE_STUBBORN = 1
+# Run w6 (c30) ended its second full reroute with two data pins over the
+# 120 ps limit at SS, at 366.7 ps and 258.6 ps, on nets in the spine west of
+# the channel between engines 4 and 5 (route_repair_mend_over). Up to two
+# final rounds now follow while a target is missed: each gives every data net
+# over the limit a repeater or a BUFx12f driver at once, and reroutes only
+# what it touched.
+export ROUTE_REPAIR_FINAL_ROUNDS = 2
 # Clock pins over 108 ps (10% under the limit) at any corner get a tree buffer of
 # their own half way from their driver (route_repair_clock_split): run c18 ended
 # with two tree-buffer inputs at 135.3 and 123.9 ps at SS on one leaf net that

@@ -725,7 +725,9 @@ proc route_repair_data_nets {} {
 
 # The whole repair
 # Options: -eco (the stepping restriction), -rounds (repair, route and extract
-# again while a target is missed), -reroute, -spef (the extracted parasitics),
+# again while a target is missed), -final_rounds (further rounds that mend each
+# data net over the limit at once and reroute only what they touched, see
+# route_repair_mend_over), -reroute, -spef (the extracted parasitics),
 # -report and -router_args (detailed_route arguments, the stage's by default).
 # -reroute names the nets routed again after each round: touched (the nets
 # that repair changed), all (every data net) or first (every data net after
@@ -738,7 +740,7 @@ proc route_repair_run {slew_limit hold_margin args} {
   if {[info exists ::env(ROUTE_REPAIR_REROUTE)]} {
     set reroute $::env(ROUTE_REPAIR_REROUTE)
   }
-  set options [dict merge [dict create -eco 0 -rounds 2 -reroute $reroute \
+  set options [dict merge [dict create -eco 0 -rounds 2 -final_rounds 0 -reroute $reroute \
     -spef [file join $::env(RESULTS_DIR) 5_3_route_repair.spef] \
     -report [file join $::env(REPORTS_DIR) 5_route_repair.rpt]] $args]
   if {![dict exists $options -router_args]} {
@@ -785,7 +787,9 @@ proc route_repair_run {slew_limit hold_margin args} {
       set sink_target $::env(ROUTE_REPAIR_CLOCK_SINK_SLEW)
     }
   }
-  for {set round 1} {$round <= [dict get $options -rounds]} {incr round} {
+  set rounds [dict get $options -rounds]
+  for {set round 1} {$round <= $rounds + [dict get $options -final_rounds]} {incr round} {
+    set final [expr {$round > $rounds}]
     set clock_pins {}
     if {$clock_target ne ""} {
       set clock_pins [route_repair_clock_over $clock_target $slew_limit]
@@ -804,11 +808,14 @@ proc route_repair_run {slew_limit hold_margin args} {
     # changed nets again at the end.
     global_route -start_incremental
     route_repair_clock_split $clock_pins
+    if {$final} {
+      route_repair_mend_over
+    }
     route_repair_fix $slew_limit $hold_margin [dict get $options -eco]
     route_repair_legalize $state
     global_route -end_incremental
     set nets [route_repair_touched_nets $state [route_repair_changes $state]]
-    set mode [dict get $options -reroute]
+    set mode [expr {$final ? "touched" : [dict get $options -reroute]}]
     set whole [expr {$mode eq "all" || ($mode eq "first" && $round == 1)}]
     if {$whole} {
       # Tree nets that the clock split changed are routed again too.
@@ -844,7 +851,7 @@ proc route_repair_run {slew_limit hold_margin args} {
   route_repair_write_report [dict get $options -report] $title $before $figures \
     [list $markers_before $markers_after] [route_repair_changes $start_state] $instances
   if {![route_repair_met $figures $before $hold_margin]} {
-    utl::warn FLW 973 "A repair target is still missed after [dict get $options -rounds] rounds; see [dict get $options -report]."
+    utl::warn FLW 973 "A repair target is still missed after [expr {$round - 1}] rounds; see [dict get $options -report]."
   }
   return $figures
 }
@@ -1045,6 +1052,160 @@ proc route_repair_clock_split {pins} {
   }
 }
 
+# Repeaters
+# A data net that stays over the transition limit on its extracted wires after
+# repair on placement estimates, and whose driver cannot grow, gets a repeater:
+# a BUFx12f of the driver's threshold voltage, half way from the driver to the
+# centre of the pins over the limit, in the nearest row. The final rounds below
+# and the stepping's ECO (eco/stepping.tcl) use it. The plan is plain Tcl, so
+# that tests/route_repair/run.sh can try it in tclsh on made-up positions.
+#
+# driver: {x y} of the net's driving instance. loads: {name x y} for each load
+# that may move to the repeater. over: the names of the loads over the
+# transition limit. Positions are in database units.
+# Returns {x y names}: the repeater's point, half way from the driver to the
+# centre of the loads over the limit, and the loads that the repeater drives,
+# which are those over the limit and every other load nearer that point than
+# the driver (Manhattan distance). A load beside a far pin over the limit thus
+# leaves the long wire with it, and a load beside the driver stays. Returns an
+# empty list when no load over the limit is among the loads.
+proc route_repair_repeater_plan {driver loads over} {
+  lassign $driver driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach load $loads {
+    lassign $load name x y
+    if {$name in $over} {
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {!$count} {
+    return {}
+  }
+  set point_x [expr {($driver_x + $sum_x / $count) / 2}]
+  set point_y [expr {($driver_y + $sum_y / $count) / 2}]
+  set moved {}
+  foreach load $loads {
+    lassign $load name x y
+    set to_point [expr {abs($x - $point_x) + abs($y - $point_y)}]
+    set to_driver [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$name in $over || $to_point < $to_driver} {
+      lappend moved $name
+    }
+  }
+  return [list $point_x $point_y $moved]
+}
+
+proc route_repair_pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# One repeater on a net, for the given load pins (database objects). Returns a
+# line for a report.
+proc route_repair_insert_repeater {net_name over_iterms} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  set driver_inst [$driver getInst]
+  set driver_master [[$driver_inst getMaster] getName]
+  set vt R
+  regexp {_ASAP7_75t_([A-Z]+)$} $driver_master -> vt
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+  if {$master eq "NULL"} {
+    utl::error FLW 904 "No BUFx12f_ASAP7_75t_$vt for a repeater on $net_name."
+  }
+  set over [lmap iterm $over_iterms {route_repair_pin_name $iterm}]
+  set loads {}
+  set by_name {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set name [route_repair_pin_name $iterm]
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $name $x $y]
+    dict set by_name $name $iterm
+  }
+  set plan [route_repair_repeater_plan [$driver_inst getLocation] $loads $over]
+  if {![llength $plan]} {
+    return "  $net_name: the pins over the limit are no loads of it; left as it is"
+  }
+  lassign $plan point_x point_y moved
+  lassign [route_repair_row_point $point_x $point_y [$master getWidth]] x y orient
+  set prefix [expr {[info exists ::route_repair_repeater_prefix] ? $::route_repair_repeater_prefix : "repeater"}]
+  set count 0
+  while {[$block findInst "${prefix}_$count"] ne "NULL" || [$block findNet "${prefix}_net_$count"] ne "NULL"} {
+    incr count
+  }
+  set buffer [odb::dbInst_create $block $master "${prefix}_$count"]
+  set out [odb::dbNet_create $block "${prefix}_net_$count"]
+  $out setSigType [$net getSigType]
+  [$buffer findITerm A] connect $net
+  foreach name $moved {
+    set iterm [dict get $by_name $name]
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm Y] connect $out
+  $buffer setOrient $orient
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set line [format "  %s (driver %s, %s): repeater %s_%d, %s, at (%.2f, %.2f) um, drives %s" \
+    $net_name [$driver_inst getName] $driver_master $prefix $count [$master getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [join $moved {, }]]
+  utl::info FLW 905 [string trim $line]
+  return $line
+}
+
+# Final rounds
+# Run w6 (c30, an empty folder at 3df3836) ended the cluster's two full rounds
+# with two data pins over the 120 ps limit at SS: wire9797/A at 366.7 ps, 63 um
+# from its driver wire15998 (BUFx8; 44.5 fF and 6.3 kohm of wire), and
+# wire16505/A at 258.6 ps, 35 um from place8428 (BUFx12f). Both run in the
+# spine west of the channel between engines 4 and 5, and the second round's
+# full reroute left them so; no round followed, and a round on placement
+# estimates would not have seen them. Where a level sets
+# ROUTE_REPAIR_FINAL_ROUNDS, up to that many rounds follow while a target is
+# missed. Each reroutes only what it touched, and mends every data net over the
+# limit on the extracted wires at once: a load over the limit gets a repeater,
+# and a driver's output over the limit, if the driver is a buffer under BUFx12f,
+# becomes a BUFx12f of its threshold voltage. Ports, nets that a port drives
+# and the clock tree are left as they are.
+proc route_repair_mend_over {} {
+  set by_net {}
+  set upsized {}
+  foreach scene [sta::scenes] {
+    foreach {name slew} [route_repair_violators $scene max_slew] {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1 || [sta::is_clock $pin]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} continue
+      if {[$net getFirstOutput] eq "NULL"} continue
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$inst isDoNotTouch] || [dict exists $upsized [$inst getName]]
+            || ![regexp {^BUFx([0-9]+)f?_ASAP7_75t_([A-Z]+)$} $master -> strength vt] || $strength >= 12} continue
+        replace_cell [$inst getName] BUFx12f_ASAP7_75t_$vt
+        dict set upsized [$inst getName] 1
+        utl::info FLW 906 "Output $name over the limit: [$inst getName] from $master to BUFx12f_ASAP7_75t_$vt."
+        continue
+      }
+      set net_name [$net getName]
+      if {![dict exists $by_net $net_name] || $iterm ni [dict get $by_net $net_name]} {
+        dict lappend by_net $net_name $iterm
+      }
+    }
+  }
+  dict for {net_name iterms} $by_net {
+    route_repair_insert_repeater $net_name $iterms
+  }
+  utl::info FLW 907 "Final round: [dict size $by_net] repeaters and [dict size $upsized] drivers made BUFx12f for data pins over the limit."
+}
+
 # Stage
 # Detailed routing writes 5_2_route.odb unrepaired, with its detailed_route
 # arguments and marker count recorded in it, and the repair runs in the filler
@@ -1071,5 +1232,6 @@ if {[info exists ::env(ROUTE_REPAIR_EXTRACT)]} {
 } elseif {[info level] > 0 && [info level 1] eq "source_step_tcl POST DETAIL_ROUTE"} {
   route_repair_record
 } elseif {[info level] > 0 && [info level 1] eq "source_step_tcl PRE FILLCELL"} {
-  route_repair_run $::env(ROUTE_REPAIR_SLEW) $::env(ROUTE_REPAIR_HOLD_MARGIN) -rounds $::env(ROUTE_REPAIR_ROUNDS)
+  route_repair_run $::env(ROUTE_REPAIR_SLEW) $::env(ROUTE_REPAIR_HOLD_MARGIN) -rounds $::env(ROUTE_REPAIR_ROUNDS) \
+    -final_rounds [expr {[info exists ::env(ROUTE_REPAIR_FINAL_ROUNDS)] ? $::env(ROUTE_REPAIR_FINAL_ROUNDS) : 0}]
 }

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Unit test of the post-route clock split's grouping, then the same cases on
-# c25's transitive grouping, which must fail them
+# Unit tests of the post-route clock split's grouping and of the repeater plan,
+# then the same cases on c25's transitive grouping and on two wrong plans, which
+# must fail them
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 bad=$(mktemp)
@@ -14,3 +15,13 @@ if CASES_FILE="$here/transitive_grouping.tcl" CASES_PROC=transitive_groups \
 fi
 grep '^FAIL' "$bad" | sed 's/^/bad input: /'
 echo "PASS: the cases catch c25's transitive grouping"
+tclsh "$here/repeater_plan.tcl"
+for wrong in over_only_plan at_loads_plan; do
+  if CASES_FILE="$here/bad_plans.tcl" CASES_PROC=$wrong tclsh "$here/repeater_plan.tcl" > "$bad" 2>&1; then
+    cat "$bad"
+    echo "FAIL: the cases pass the wrong plan $wrong too"
+    exit 1
+  fi
+  grep '^FAIL' "$bad" | sed "s/^/bad input $wrong: /"
+done
+echo "PASS: the cases catch both wrong plans"

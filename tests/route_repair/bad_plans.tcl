@@ -3,7 +3,7 @@
 # Moves only the pins over the limit: a load beside a far pin stays on the
 # long wire.
 proc over_only_plan {driver loads over} {
-  set plan [eco_repeater_plan $driver $loads $over]
+  set plan [route_repair_repeater_plan $driver $loads $over]
   if {![llength $plan]} {
     return {}
   }
@@ -14,7 +14,7 @@ proc over_only_plan {driver loads over} {
 # Puts the repeater at the centre of the pins over the limit, which leaves the
 # whole wire on the driver.
 proc at_loads_plan {driver loads over} {
-  set plan [eco_repeater_plan $driver $loads $over]
+  set plan [route_repair_repeater_plan $driver $loads $over]
   if {![llength $plan]} {
     return {}
   }

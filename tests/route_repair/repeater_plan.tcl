@@ -1,13 +1,14 @@
-# Unit test of the stepping ECO's repeater plan (eco_repeater_plan in
-# eco/repeater.tcl), in plain tclsh on made-up positions in database units
+# Unit test of the repeater plan (route_repair_repeater_plan in
+# flow/lib/route_repair.tcl), which the post-route repair's final rounds and the
+# stepping ECO use, in plain tclsh on made-up positions in database units
 # (1000 a micron).
 # With CASES_FILE naming a file and CASES_PROC a plan proc in it, the
-# same cases judge that one (the bad-input runs of tests/eco/run.sh).
+# same cases judge that one (the bad-input runs of tests/route_repair/run.sh).
 
 set root [file normalize [file join [file dirname [info script]] ../..]]
-source [file join $root eco/repeater.tcl]
+source [file join $root flow/lib/route_repair.tcl]
 source [file join $root tests/lib/cases.tcl]
-set plan_proc [cases_proc eco_repeater_plan]
+set plan_proc [cases_proc route_repair_repeater_plan]
 
 proc um {value} {
   return [expr {round($value * 1000)}]

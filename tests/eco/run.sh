@@ -1,17 +1,0 @@
-#!/usr/bin/env bash
-# Unit test of the stepping ECO's repeater plan, then the same cases on two
-# wrong plans, which must fail them
-set -euo pipefail
-here=$(cd "$(dirname "$0")" && pwd)
-bad=$(mktemp)
-trap 'rm -f "$bad"' EXIT
-tclsh "$here/repeater_plan.tcl"
-for wrong in over_only_plan at_loads_plan; do
-  if CASES_FILE="$here/bad_plans.tcl" CASES_PROC=$wrong tclsh "$here/repeater_plan.tcl" > "$bad" 2>&1; then
-    cat "$bad"
-    echo "FAIL: the cases pass the wrong plan $wrong too"
-    exit 1
-  fi
-  grep '^FAIL' "$bad" | sed "s/^/bad input $wrong: /"
-done
-echo "PASS: the cases catch both wrong plans"

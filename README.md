@@ -106,9 +106,9 @@ well against the goal of 36,000 (runs/2026-12-22-engine-trial-synthesis.rst).
 ```
 
 `make ci` checks that the generated cases equal a fresh run of their generator, runs the unit tests of the recursion, the
-queue, the post-route clock split's grouping (`tests/route_repair/run.sh`, which also runs its cases on the old
-grouping and expects them to fail) and the stepping ECO's repeater plan (`tests/eco/run.sh`, which expects its cases to
-fail on two wrong plans) and the four-state Icarus runs (`make fourstate`), runs `signoff run --only lock,design,bench,coverage,mutants`
+queue, the post-route clock split's grouping and the repeater plan of the post-route repair and the stepping ECO
+(`tests/route_repair/run.sh`, which also runs the cases on the old grouping and on two wrong plans and expects them to
+fail) and the four-state Icarus runs (`make fourstate`), runs `signoff run --only lock,design,bench,coverage,mutants`
 on both levels, takes the engine through global placement with the flow's checks (unconstrained endpoints, constraints
 that match nothing, illegal macros, unconnected supplies) and the floorplan check (`scripts/check_floorplan.tcl`), and
 runs `signoff run --early` on the placed engine and on the synthesized cluster. `make bench` runs both testbenches alone
