@@ -91,7 +91,8 @@ proc route_repair_fix {slew_limit hold_margin eco} {
 # the driver's threshold voltage, half way from the driver to the centre of
 # the net's pins over the limit, in the nearest row, driving those pins and
 # every other load nearer that point than the driver
-# (route_repair_insert_repeater in route_repair.tcl).
+# (route_repair_insert_repeater in route_repair.tcl). A net whose half way
+# point has no row near it, such as one that crosses an engine, gets none.
 # Where the level upsizes stubborn drivers (ROUTE_REPAIR_UPSIZE_STUBBORN), a
 # smaller buffer is left to that rule. A port over the limit, or a net that a
 # port drives, is only reported.
@@ -126,7 +127,7 @@ proc eco_repeat_stubborn {} {
     dict lappend by_net [$net getName] $iterm
   }
   dict for {net_name iterms} $by_net {
-    lappend lines [route_repair_insert_repeater $net_name $iterms]
+    lappend lines [dict get [route_repair_insert_repeater $net_name $iterms] line]
   }
   if {[llength $lines]} {
     eco_note [concat [list "repeaters on nets over the limit two extractions running:"] $lines]

@@ -1099,12 +1099,29 @@ proc route_repair_repeater_plan {driver loads over} {
   return [list $point_x $point_y $moved]
 }
 
+# A repeater splits the wire only where a row lies near its half way point. A
+# net that crosses an engine has no row under its middle, and the nearest row
+# may stand beside the driver or the pins: in trial ft, net17007 ran 116 um over
+# engine 2 from wire17009 at (247.05, 62.91) um to a load at (362.99, 63.18) um,
+# and its repeater went to (363.53, 62.91) um, beside the load. The row point
+# counts as near when it lies within a quarter of the driver's distance to the
+# pins' centre from the half way point. Positions {x y} in database units.
+proc route_repair_repeater_near {driver point row_point} {
+  lassign $driver driver_x driver_y
+  lassign $point point_x point_y
+  lassign $row_point row_x row_y
+  set span [expr {2 * (abs($point_x - $driver_x) + abs($point_y - $driver_y))}]
+  set off [expr {abs($row_x - $point_x) + abs($row_y - $point_y)}]
+  return [expr {4 * $off <= $span}]
+}
+
 proc route_repair_pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# One repeater on a net, for the given load pins (database objects). Returns a
-# line for a report.
+# One repeater on a net, for the given load pins (database objects). Returns
+# a dict: inserted (1, or 0 where no row lies near the half way point or the
+# pins are no loads of the net) and line, for a report.
 proc route_repair_insert_repeater {net_name over_iterms} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
@@ -1129,10 +1146,14 @@ proc route_repair_insert_repeater {net_name over_iterms} {
   }
   set plan [route_repair_repeater_plan [$driver_inst getLocation] $loads $over]
   if {![llength $plan]} {
-    return "  $net_name: the pins over the limit are no loads of it; left as it is"
+    return [dict create inserted 0 line "  $net_name: the pins over the limit are no loads of it; no repeater"]
   }
   lassign $plan point_x point_y moved
   lassign [route_repair_row_point $point_x $point_y [$master getWidth]] x y orient
+  if {![route_repair_repeater_near [$driver_inst getLocation] [list $point_x $point_y] [list $x $y]]} {
+    return [dict create inserted 0 line [format "  %s (driver %s, %s): no row near (%.2f, %.2f) um, half way to its pins; no repeater" \
+      $net_name [$driver_inst getName] $driver_master [ord::dbu_to_microns $point_x] [ord::dbu_to_microns $point_y]]]
+  }
   set prefix [expr {[info exists ::route_repair_repeater_prefix] ? $::route_repair_repeater_prefix : "repeater"}]
   set count 0
   while {[$block findInst "${prefix}_$count"] ne "NULL" || [$block findNet "${prefix}_net_$count"] ne "NULL"} {
@@ -1155,7 +1176,7 @@ proc route_repair_insert_repeater {net_name over_iterms} {
     $net_name [$driver_inst getName] $driver_master $prefix $count [$master getName] \
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [join $moved {, }]]
   utl::info FLW 905 [string trim $line]
-  return $line
+  return [dict create inserted 1 line $line]
 }
 
 # Final rounds
@@ -1169,9 +1190,10 @@ proc route_repair_insert_repeater {net_name over_iterms} {
 # ROUTE_REPAIR_FINAL_ROUNDS, up to that many rounds follow while a target is
 # missed. Each reroutes only what it touched, and mends every data net over the
 # limit on the extracted wires at once: a load over the limit gets a repeater,
-# and a driver's output over the limit, if the driver is a buffer under BUFx12f,
-# becomes a BUFx12f of its threshold voltage. Ports, nets that a port drives
-# and the clock tree are left as they are.
+# or, where no row lies near the repeater's point, its driver, if a buffer under
+# BUFx12f, becomes a BUFx12f of its threshold voltage, as does the driver of an
+# output pin over the limit. Ports, nets that a port drives and the clock tree
+# are left as they are.
 proc route_repair_mend_over {} {
   set by_net {}
   set upsized {}
@@ -1200,10 +1222,23 @@ proc route_repair_mend_over {} {
       }
     }
   }
+  set repeaters 0
   dict for {net_name iterms} $by_net {
-    route_repair_insert_repeater $net_name $iterms
+    set result [route_repair_insert_repeater $net_name $iterms]
+    if {[dict get $result inserted]} {
+      incr repeaters
+      continue
+    }
+    utl::info FLW 908 [string trim [dict get $result line]]
+    set inst [[[[ord::get_db_block] findNet $net_name] getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || [dict exists $upsized [$inst getName]]
+        || ![regexp {^BUFx([0-9]+)f?_ASAP7_75t_([A-Z]+)$} $master -> strength vt] || $strength >= 12} continue
+    replace_cell [$inst getName] BUFx12f_ASAP7_75t_$vt
+    dict set upsized [$inst getName] 1
+    utl::info FLW 906 "Net $net_name over the limit with no row half way: its driver [$inst getName] from $master to BUFx12f_ASAP7_75t_$vt."
   }
-  utl::info FLW 907 "Final round: [dict size $by_net] repeaters and [dict size $upsized] drivers made BUFx12f for data pins over the limit."
+  utl::info FLW 907 "Final round: $repeaters repeaters and [dict size $upsized] drivers made BUFx12f for data pins over the limit."
 }
 
 # Stage

@@ -1,4 +1,5 @@
-# Plans that the cases of repeater_plan.tcl must reject (the bad inputs)
+# Plans and reach rules that the cases of repeater_plan.tcl and repeater_near.tcl
+# must reject (the bad inputs)
 
 # Moves only the pins over the limit: a load beside a far pin stays on the
 # long wire.
@@ -21,4 +22,10 @@ proc at_loads_plan {driver loads over} {
   lassign $plan x y moved
   lassign $driver driver_x driver_y
   return [list [expr {2 * $x - $driver_x}] [expr {2 * $y - $driver_y}] $moved]
+}
+
+# Takes every row point as near, as the first repeater code did: trial ft's
+# net17007 then got a repeater beside its load.
+proc always_near {driver point row_point} {
+  return 1
 }

@@ -25,3 +25,11 @@ for wrong in over_only_plan at_loads_plan; do
   grep '^FAIL' "$bad" | sed "s/^/bad input $wrong: /"
 done
 echo "PASS: the cases catch both wrong plans"
+tclsh "$here/repeater_near.tcl"
+if CASES_FILE="$here/bad_plans.tcl" CASES_PROC=always_near tclsh "$here/repeater_near.tcl" > "$bad" 2>&1; then
+  cat "$bad"
+  echo "FAIL: the reach cases pass a rule that takes every row as near"
+  exit 1
+fi
+grep '^FAIL' "$bad" | sed 's/^/bad input always_near: /'
+echo "PASS: the reach cases catch a rule that takes every row as near"
