@@ -144,4 +144,8 @@ Bench runs are named as in ``designs/engine.json`` and ``designs/cluster.json``,
        left 1 (91.4 ps), which its ECO took to 0, and c26 left 1 (91.0 ps) (runs/2026-12-25-cluster-c25-c26.rst).
        Run w5 left 3 (worst 105.1 ps) on c28, which its ECO took to 0; run w4 left 4 (worst 115.6 ps) on c29, and
        its ECO left 2 (115.0 and 108.8 ps, nets whose drivers are already BUFx12f), so that stepping fails
-       ``electrical`` (runs/2026-12-25-run-w5.rst). This finding is not covered on every rebuild.
+       ``electrical`` (runs/2026-12-25-run-w5.rst). With the ECO's repeaters (3df3836), c29's stepping ECO left 0,
+       and ``cluster_stepping`` passed. Run w6 left 8 on c30, 2 of them over the base's 120 ps (366.7 and 258.6 ps);
+       the post-route repair's final rounds (72895f1) took c30's worst to 108.2 ps with 2 left over 90 ps
+       (runs/2026-12-26-run-w6.rst). This finding is not yet covered on every rebuild: no whole run has tried the
+       final rounds.

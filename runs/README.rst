@@ -758,3 +758,58 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - 0 markers
      - 59 instances disturbed (0.18%); 2 data nets left at 115.0 and 108.8 ps at SS (BUFx12f drivers, 45 to 54 um down the channel between engines 4 and 5); cluster_stepping fails electrical on them
      - `run w5 <2026-12-25-run-w5.rst>`_
+   * - c29 eco2
+     - 3df3836 on c29
+     - cluster
+     - stepping ECO with repeaters for stubborn nets, by hand in w4's folder (5 threads, two sessions after DRT-1231)
+     - +46.07
+     - 0
+     - +8.08 (FF, 10 ps uncertainty)
+     -
+     - 0
+     - cluster_stepping SIGNOFF PASS (30 checks); 2 repeaters mended both nets left by c29 eco; 61 instances disturbed (0.22%); every own stepping check passes
+     - `run w6 <2026-12-26-run-w6.rst>`_
+   * - e15, s9
+     - base flow of 20caf49 (w6 at a091c6c)
+     - engine
+     - whole make -k signoff from an empty folder (w6)
+     - +9.26
+     - 0
+     - +11.76 (FF)
+     -
+     - 0
+     - SIGNOFF PASS (28 checks); s9 changed no instance; matches e14 up to global routing
+     - `run w6 <2026-12-26-run-w6.rst>`_
+   * - c30
+     - base flow of 20caf49 (w6 at a091c6c)
+     - cluster
+     - whole make -k signoff from an empty folder (w6)
+     - +8.45
+     - 0
+     - +11.22 (FF)
+     - 0
+     - 0
+     - SIGNOFF FAIL (26 passed): clocks (port registers 81.0 ps from the mean, limit 58.8), electrical (wire9797/A 366.7 ps, wire16505/A 258.6 ps at SS), record (setup)
+     - `run w6 <2026-12-26-run-w6.rst>`_
+   * - c30 ft
+     - 72895f1 on c30
+     - cluster
+     - trial of the post-route repair's two final rounds on c30's repaired database (5 threads)
+     - +6.9 (flow)
+     - 0
+     - +13.0 (FF, flow)
+     -
+     - 0 markers
+     - worst data pin 366.7 to 108.2 ps at SS, 2 over 90 ps; 10 repeaters, 84 instances added
+     - `run w6 <2026-12-26-run-w6.rst>`_
+   * - c30 ht
+     - 72895f1 with CTS_LATE_HOP 40 (c94dfb1)
+     - cluster
+     - trial from c30's placement, judged at global routing
+     - +13.53 (global route)
+     -
+     - +10.02 (global route)
+     - 0
+     -
+     - 61 hold buffers at global routing against c30's 339; not routed to the end in this record
+     - `run w6 <2026-12-26-run-w6.rst>`_

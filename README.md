@@ -14,10 +14,31 @@ The routed engine e13 (114.144 um by 130 um, the outline fixed at RTL freeze), d
 **Status: both revisions of both levels are signed off on run w5's databases at 20caf49. One `make -k signoff`
 (run w5, started from the base results of run w3) gave SIGNOFF PASS on all four configurations, `signoff/engine.toml`,
 `signoff/cluster.toml`, `signoff/engine_stepping.toml` and `signoff/cluster_stepping.toml`, every own check passed,
-and `signoff run --release` then passed on each of them. Release 1.0 is not declared: the same make from an empty
-folder (run w4) passed both bases and the engine's stepping, but its cluster stepping ECO left 2 data nets over 90 ps
-(115.0 ps and 108.8 ps at SS), and `cluster_stepping` fails `electrical` there.** `signoff/pending` is empty.
+and `signoff run --release` then passed on each of them. Release 1.0 is not declared, because no make from an empty
+folder has yet passed all four. The latest one (run w6) failed the cluster's base on `clocks`, `electrical` and
+`record`. The flow at the head of main has a remedy for each of the three misses that stopped w4 and w6, but no whole
+run has tried them together.** `signoff/pending` is empty.
 
+- **Since w5** (runs/2026-12-26-run-w6.rst):
+  - The stepping ECO gives a repeater to a data net that stays over 90 ps on a driver that cannot grow (3df3836). It
+    mended the two nets that stopped w4's cluster stepping. On w4's c29, `cluster_stepping` then gave SIGNOFF PASS
+    (30 checks): 61 instances disturbed (0.22%), hold +8.08 ps at FF with 10 ps of uncertainty, setup +46.07 ps, worst
+    pin 82.6 ps at SS, and every own stepping check passed. That ECO was run by hand in w4's folder, not by the make.
+  - Run w6, from an empty folder with the base flow of 20caf49 and the ECO of 3df3836:
+    - engine e15: SIGNOFF PASS, 28 checks (setup +9.26 ps, hold +11.76 ps at FF);
+    - its stepping s9: 0 instances disturbed;
+    - cluster c30: SIGNOFF FAIL on three checks.
+      - `electrical`: 2 data pins at 366.7 ps and 258.6 ps at SS. The last full reroute of the post-route repair
+        left them there, and no round followed.
+      - `clocks`: port registers up to 81.0 ps from the mean, against 58.8 ps.
+      - `record`: setup +8.45 ps against the recorded +48.0 ps.
+  - The post-route repair now ends with up to two final rounds (72895f1). Each gives a repeater, or a BUFx12f driver,
+    to every data net still over the limit, and reroutes only what it touched. On c30 (trial ft) they took the worst
+    data pin from 366.7 ps to 108.2 ps at SS, with 84 instances added.
+  - The clock late-branch feed now hops at most 40 um, not 50 um (c94dfb1). In c28 and c30, the post-route clock split
+    buffered a 48 um hop of that feed, and the spine's west end ran late. That is where the port-skew miss and the
+    setup drop on the reset-to-capture-gate path lie. On c30's placement (trial ht), global routing then needed 61
+    hold buffers against 339, and hold read +10.0 ps against -0.04 ps. That trial was not routed to the end.
 - **Run w5** (20caf49; runs/2026-12-25-run-w5.rst). The make started from the base results of the whole run w3
   (f1e51ca, whose flow differs from 20caf49 only in the cluster's post-route clock split) and redid the cluster from
   that repair on, both steppings, every sign-off and every own check:
@@ -42,8 +63,8 @@ folder (run w4) passed both bases and the engine's stepping, but its cluster ste
   FF). Its cluster stepping ECO disturbed 59 instances (0.18%) with hold +8.1 ps at FF and setup +40.4 ps, but left
   2 data nets over 90 ps after three rounds: two repeater-to-repeater nets driven by BUFx12f in the spine, 45 um and
   54 um down the channel between engines 4 and 5 (23.4 fF of wire), at 115.0 ps and 108.8 ps at SS. In its
-  `cluster_stepping` sign-off `electrical` fails on those 2 pins at every corner; the rest of that run had not ended
-  when this was written.
+  `cluster_stepping` sign-off `electrical` fails on those 2 pins at every corner. With the ECO's repeater rule
+  (3df3836), the same stepping passes (above).
 - `make views REVISION=base` and `REVISION=stepping` build every view of e13 and c28 and of s7 and c28's stepping
   (2 minutes 12 seconds and 2 minutes 6 seconds, in w5's folder).
 
@@ -158,7 +179,11 @@ fourth attempt (c20b) then met every data-net target with 164 instances disturbe
 nets that it touched and the signal nets on the cells beside them, and every data net only where markers remain. The frozen tree then stood over 90 ps at SS, where the sign-off command
 judges a propagated clock's pins at the stepping's data limit too; since ac0a3ae the base's post-route split holds
 the tree under 85 ps at SS, and the stepping on c28 (run w5) passes all 30 checks of `signoff/cluster_stepping.toml`
-with 58 buffers added.
+with 58 buffers added. On c29 (run w4) the ECO left two data nets at 115.0 ps and 108.8 ps, 45 um and 54 um from
+BUFx12f drivers. Since 3df3836, a data pin that two extractions in a row find over 90 ps, on a net whose driver cannot
+grow, gets a BUFx12f repeater at the start of the next round. The repeater stands half way from the driver to the pins
+over the limit, in the nearest row (`route_repair_insert_repeater` in `flow/lib/route_repair.tcl`). On c29 it mended
+both nets in one round, and `cluster_stepping` passed (runs/2026-12-26-run-w6.rst).
 
 ## Hand-off
 
@@ -185,24 +210,38 @@ together with the clocks, resets, port budgets, supply pins, scan chains and the
 
 - Run w5 started from the base results of the whole run w3 rather than from an empty folder: its engine is w3's
   e13, and its cluster is w3's up to the detailed route.
-- **The cluster's stepping does not close on every rebuild.** In run w4, from an empty folder at 20caf49, the ECO
-  left 2 data nets at 115.0 ps and 108.8 ps at SS against 90 ps (see the status above). Their drivers are already
-  BUFx12f, the largest buffer that the ECO's rule for stubborn nets sizes to, and the ECO has no other remedy for a
-  long net between two repeaters; a repeater half way along such a net, as the base's clock split places one, is the
-  next step. No make from an empty folder at 20caf49 has reached four passing verdicts, so release 1.0 is not
-  declared, although `--release` passes on w5's databases.
-- Stage results do not repeat exactly from run to run: w4's engine differs from w3's e13 from clock tree synthesis on
-  (94,037 DEF components against 94,023, same commit inputs, 10 threads each), and gives setup +5.54 ps and hold
-  +12.73 ps at FF, the figures of e10 and e11, against e13's +5.83 ps and +12.87 ps. Each run's figures are its own.
+- **No make from an empty folder has passed all four configurations.**
+  - w4 (20caf49) missed the cluster's stepping.
+  - w6 (base flow of 20caf49) missed the cluster's base on `clocks`, `electrical` and `record`
+    (runs/2026-12-26-run-w6.rst).
+  - Each miss has a change at the head of main, but each was tried only on one run's database:
+    - the stepping ECO's repeaters, on c29 to sign-off;
+    - the post-route repair's final rounds, on c30 through its repair and its sign-off run (see the record);
+    - the 40 um late-branch hop, on c30's placement to global routing.
+  - The next step is one whole make from an empty folder at the head of main, then the release runs.
+- The final rounds on c30 left 2 data pins over 90 ps (worst 108.2 ps at SS). The stepping ECO's job is to take
+  those under 90 ps; it was not run on that database.
+- The sign-off command's `record` compares each figure with the recorded row, within its tolerance. The cluster's
+  setup slack has read +8.45 ps (c30), +24.74 ps (c28), +38.76 ps (c27) and +47.52 ps (c29), against +48.0 ps
+  recorded, within 23.5 ps. So the check passes or fails with run-to-run variation.
+- The cluster's post-route repair can leave nets in the spine west of the channel between engines 4 and 5 with long
+  detours after its full reroute. c29 had 2 such nets (up to 115.6 ps at SS), and c30 had 2 at 366.7 ps and 258.6 ps,
+  one of them with 6.3 kohm of wire for pins 63 um apart. The final rounds mend such nets after the fact; the
+  crowding itself is not relieved.
+- Stage results do not repeat exactly from run to run. w4's engine differs from w3's e13 from clock tree synthesis
+  on (94,037 DEF components against 94,023, same commit inputs, 10 threads each), and gives setup +5.54 ps and hold
+  +12.73 ps at FF, the figures of e10 and e11, against e13's +5.83 ps and +12.87 ps. w6's engine matches w4's up to
+  global routing and parts from it in the detailed router (223,563 um of wire against 223,556 um). Each run's figures
+  are its own.
 - The stage stamps (`flow/lib/stale.sh`) hash the inputs' absolute paths with their content, so a build folder
   copied to another place redoes every stage; w5's folder needed its stamps written and its results copied back.
 - Every `make engine-gds` or `make cluster-gds` writes the base's GDS anew (ORFS's phony `check-klayout`), with a new
   timestamp inside, and the stepping stage calls both. A sign-off report of the base is then about the GDS before
   that, and the cluster's `levels` fails until the engine's base is judged again (see the release steps above).
-- The cluster's worst setup path at SS, from `u_reset_tree.spine_rst_n` to the enable of the dispatcher's capture
-  clock gate, fell from +38.76 ps on c27 to +24.74 ps on c28, the first base with the split at 85 ps; its cause was
-  not traced. c29 (w4), on the same flow from an empty folder, reads +47.52 ps with another worst path, so the drop
-  is not the split's alone.
+- The cluster's worst setup path at SS runs from `u_reset_tree.spine_rst_n` to the enable of the dispatcher's capture
+  clock gate. It read +38.76 ps on c27, +24.74 ps on c28 and +8.45 ps on c30. The drop goes with the post-route
+  split of the late-branch hop into the spine's west end: c28 had three such splits and c30 one, while c29 had none
+  (+47.52 ps, another worst path). This is a match across three runs; no timing report traces it.
 - The ECO's detailed route stops with DRT-1231 on scan-enable pins of link registers near added cells in most cluster
   ECOs (c23: two of three sessions, c25: one of two, w3: two of three, w5: one of two); each new session costs its
   repair and part of a route.
