@@ -138,6 +138,36 @@ The own checks that ran in the make:
 - flat timing passes: func setup +8.0 ps at SS, hold +10.6 ps at FF;
 - the cluster's clock report fails on the same 44 port registers.
 
+Stepping of w6
+~~~~~~~~~~~~~~
+
+The make went on to both stepping ECOs, which ran on 3df3836's rule. The engine's s9 changed no instance.
+``signoff/engine_stepping.toml`` gave **SIGNOFF PASS engine_stepping: 29 passed**, with hold +6.76 ps at FF and
++12.84 ps at SS, both with 10 ps of uncertainty.
+
+The cluster's ECO on c30 ran in one session from 05:37 to 06:42 UTC, in three rounds.
+
+- Round 1 left 6 of the 7 nets over 90 ps.
+- Round 2 used both stubborn-net rules:
+  - repeaters on ``net8426`` (``wire16505/A``) and on ``u_dispatcher.beat[40]``, whose driver is an INVx5;
+  - BUFx12f drivers for ``wire9797/A`` (from a BUFx8) and ``wire17109/A`` (from a BUFx3).
+
+  Rerouting ``net15996`` behind its larger driver took ``wire9797/A`` from 366.7 ps to within the limit.
+- Round 3's transition repair mended the last 2 nets. Its 4 new buffers moved 32 to 42 um in legalization.
+
+=================================================  ==========  ==========
+``6_0_eco.rpt`` of c30's stepping                   before      after
+=================================================  ==========  ==========
+data pins over 90 ps, SS                            8           0
+worst data transition, SS                           366.7 ps    within 90
+worst hold slack, FF (10 ps uncertainty)            +6.2 ps     +8.0 ps
+setup WNS, SS                                       +8.4 ps     +15.7 ps
+instances added / resized                                       80 / 2
+instances disturbed                                             82 (0.24% of 34,757, taps and fillers in)
+=================================================  ==========  ==========
+
+The stepping keeps the tree frozen, so it cannot mend the base's port skew.
+
 The late west end and the clock split
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
