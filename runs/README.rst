@@ -775,10 +775,10 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - whole make -k signoff from an empty folder (w6)
      - +9.26
      - 0
-     - +11.76 (FF)
+     - +11.76 (FF); s9 +6.76 (FF, 10 ps uncertainty)
      -
      - 0
-     - SIGNOFF PASS (28 checks); s9 changed no instance; matches e14 up to global routing
+     - SIGNOFF PASS (28 checks) and engine_stepping SIGNOFF PASS (29); s9 changed no instance; matches e14 up to global routing
      - `run w6 <2026-12-26-run-w6.rst>`_
    * - c30
      - base flow of 20caf49 (w6 at a091c6c)

@@ -961,6 +961,34 @@ proc route_repair_clock_groups {loads gap cap} {
   return $groups
 }
 
+# A buffer of the given master, named PREFIX_N with its output net PREFIX_net_N
+# (the first N free for both), fed from net, driving the given load pins, at
+# x y in the given orientation. Its output net takes the net's signal type and
+# non-default rule. Returns N.
+proc route_repair_add_buffer {master prefix net iterms x y orient} {
+  set block [ord::get_db_block]
+  set count 0
+  while {[$block findInst "${prefix}_$count"] ne "NULL" || [$block findNet "${prefix}_net_$count"] ne "NULL"} {
+    incr count
+  }
+  set buffer [odb::dbInst_create $block $master "${prefix}_$count"]
+  set out [odb::dbNet_create $block "${prefix}_net_$count"]
+  $out setSigType [$net getSigType]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $out setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$buffer findITerm A] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm Y] connect $out
+  $buffer setOrient $orient
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $count
+}
+
 proc route_repair_clock_split {pins} {
   # A level without ROUTE_REPAIR_CLOCK_SLEW passes no pins and may have no
   # CTS_BUF_LIST.
@@ -996,7 +1024,6 @@ proc route_repair_clock_split {pins} {
     lassign [[$iterm getInst] getLocation] x y
     dict lappend by_net [$net getName] [list $name $iterm $x $y]
   }
-  set count 0
   dict for {net_name loads} $by_net {
     set net [$block findNet $net_name]
     set driver [$net getFirstOutput]
@@ -1027,27 +1054,8 @@ proc route_repair_clock_split {pins} {
       set to_x [expr {$sum_x / [llength $group]}]
       set to_y [expr {$sum_y / [llength $group]}]
       lassign [route_repair_row_point [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}] [$master getWidth]] x y orient
-      while {[$block findInst "clock_split_$count"] ne "NULL"} {
-        incr count
-      }
-      set buffer [odb::dbInst_create $block $master "clock_split_$count"]
-      set out [odb::dbNet_create $block "clock_split_net_$count"]
-      $out setSigType CLOCK
-      if {[$net getNonDefaultRule] ne "NULL"} {
-        $out setNonDefaultRule [$net getNonDefaultRule]
-      }
-      [$buffer findITerm A] connect $net
-      foreach load $group {
-        set iterm [lindex $load 1]
-        $iterm disconnect
-        $iterm connect $out
-      }
-      [$buffer findITerm Y] connect $out
-      $buffer setOrient $orient
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+      set count [route_repair_add_buffer $master clock_split $net [lmap load $group {lindex $load 1}] $x $y $orient]
       utl::info FLW 992 "Clock pins [join [lmap load $group {lindex $load 0}] {, }]: tree buffer clock_split_$count at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um, half way from [[$driver getInst] getName]."
-      incr count
     }
   }
 }
@@ -1155,23 +1163,7 @@ proc route_repair_insert_repeater {net_name over_iterms} {
       $net_name [$driver_inst getName] $driver_master [ord::dbu_to_microns $point_x] [ord::dbu_to_microns $point_y]]]
   }
   set prefix [expr {[info exists ::route_repair_repeater_prefix] ? $::route_repair_repeater_prefix : "repeater"}]
-  set count 0
-  while {[$block findInst "${prefix}_$count"] ne "NULL" || [$block findNet "${prefix}_net_$count"] ne "NULL"} {
-    incr count
-  }
-  set buffer [odb::dbInst_create $block $master "${prefix}_$count"]
-  set out [odb::dbNet_create $block "${prefix}_net_$count"]
-  $out setSigType [$net getSigType]
-  [$buffer findITerm A] connect $net
-  foreach name $moved {
-    set iterm [dict get $by_name $name]
-    $iterm disconnect
-    $iterm connect $out
-  }
-  [$buffer findITerm Y] connect $out
-  $buffer setOrient $orient
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  set count [route_repair_add_buffer $master $prefix $net [lmap name $moved {dict get $by_name $name}] $x $y $orient]
   set line [format "  %s (driver %s, %s): repeater %s_%d, %s, at (%.2f, %.2f) um, drives %s" \
     $net_name [$driver_inst getName] $driver_master $prefix $count [$master getName] \
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [join $moved {, }]]

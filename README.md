@@ -26,12 +26,16 @@ run has tried them together.** `signoff/pending` is empty.
     pin 82.6 ps at SS, and every own stepping check passed. That ECO was run by hand in w4's folder, not by the make.
   - Run w6, from an empty folder with the base flow of 20caf49 and the ECO of 3df3836:
     - engine e15: SIGNOFF PASS, 28 checks (setup +9.26 ps, hold +11.76 ps at FF);
-    - its stepping s9: 0 instances disturbed;
+    - its stepping s9: SIGNOFF PASS, 29 checks, 0 instances disturbed, hold +6.76 ps at FF with 10 ps of
+      uncertainty;
     - cluster c30: SIGNOFF FAIL on three checks.
       - `electrical`: 2 data pins at 366.7 ps and 258.6 ps at SS. The last full reroute of the post-route repair
         left them there, and no round followed.
       - `clocks`: port registers up to 81.0 ps from the mean, against 58.8 ps.
       - `record`: setup +8.45 ps against the recorded +48.0 ps.
+    - c30's stepping ECO took all 8 data pins over 90 ps to 0, the one at 366.7 ps included, with 82 instances
+      disturbed (0.24%). Hold ended at +8.0 ps at FF and setup at +15.7 ps in its report. The frozen tree keeps the
+      base's port skew.
   - The post-route repair now ends with up to two final rounds (72895f1). Each gives a repeater, or a BUFx12f driver,
     to every data net still over the limit, and reroutes only what it touched. On c30 (trial ft) they took the worst
     data pin from 366.7 ps to 108.2 ps at SS, with 84 instances added.
