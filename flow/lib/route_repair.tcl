@@ -1188,7 +1188,7 @@ proc route_repair_insert_repeater {net_name over_iterms} {
 # are left as they are.
 proc route_repair_mend_over {} {
   set by_net {}
-  set upsized {}
+  set ::route_repair_upsized {}
   foreach scene [sta::scenes] {
     foreach {name slew} [route_repair_violators $scene max_slew] {
       set pin [get_pins -quiet $name]
@@ -1199,13 +1199,7 @@ proc route_repair_mend_over {} {
       if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} continue
       if {[$net getFirstOutput] eq "NULL"} continue
       if {[$iterm isOutputSignal]} {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[$inst isDoNotTouch] || [dict exists $upsized [$inst getName]]
-            || ![regexp {^BUFx([0-9]+)f?_ASAP7_75t_([A-Z]+)$} $master -> strength vt] || $strength >= 12} continue
-        replace_cell [$inst getName] BUFx12f_ASAP7_75t_$vt
-        dict set upsized [$inst getName] 1
-        utl::info FLW 906 "Output $name over the limit: [$inst getName] from $master to BUFx12f_ASAP7_75t_$vt."
+        route_repair_upsize_driver $net "output $name over the limit"
         continue
       }
       set net_name [$net getName]
@@ -1222,15 +1216,25 @@ proc route_repair_mend_over {} {
       continue
     }
     utl::info FLW 908 [string trim [dict get $result line]]
-    set inst [[[[ord::get_db_block] findNet $net_name] getFirstOutput] getInst]
-    set master [[$inst getMaster] getName]
-    if {[$inst isDoNotTouch] || [dict exists $upsized [$inst getName]]
-        || ![regexp {^BUFx([0-9]+)f?_ASAP7_75t_([A-Z]+)$} $master -> strength vt] || $strength >= 12} continue
-    replace_cell [$inst getName] BUFx12f_ASAP7_75t_$vt
-    dict set upsized [$inst getName] 1
-    utl::info FLW 906 "Net $net_name over the limit with no row half way: its driver [$inst getName] from $master to BUFx12f_ASAP7_75t_$vt."
+    route_repair_upsize_driver [[ord::get_db_block] findNet $net_name] "no row half way on $net_name"
   }
-  utl::info FLW 907 "Final round: $repeaters repeaters and [dict size $upsized] drivers made BUFx12f for data pins over the limit."
+  utl::info FLW 907 "Final round: $repeaters repeaters and [dict size $::route_repair_upsized] drivers made BUFx12f for data pins over the limit."
+}
+
+# The driver of a net, if a buffer under BUFx12f and not dont_touch, becomes a
+# BUFx12f of its threshold voltage, once a final round
+# (::route_repair_upsized holds those of the round).
+proc route_repair_upsize_driver {net reason} {
+  set inst [[$net getFirstOutput] getInst]
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch] || [dict exists $::route_repair_upsized $name]
+      || ![regexp {^BUFx([0-9]+)f?_ASAP7_75t_([A-Z]+)$} $master -> strength vt] || $strength >= 12} {
+    return
+  }
+  replace_cell $name BUFx12f_ASAP7_75t_$vt
+  dict set ::route_repair_upsized $name 1
+  utl::info FLW 906 "$reason: $name from $master to BUFx12f_ASAP7_75t_$vt."
 }
 
 # Stage
