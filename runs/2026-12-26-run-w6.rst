@@ -189,9 +189,11 @@ c29  none                                                    37.1 ps            
 c30  ``clock_late_3``                                        81.0 ps              +8.45 ps
 ===  ======================================================  ===================  ======================
 
-So the setup drop from c27 to c28, which the last record left untraced, goes with a split on that hop; the
-split adds a buffer's delay to the west end's registers. The feed's timing assumes 32 ps for a 40 um hop, but
-``CTS_LATE_HOP`` allowed 50 um. c94dfb1 sets 40 um (trial ht, below).
+The split is not the whole story. The clock report of c30's unrepaired routing (``5_2_route.odb``, extracted
+the repair stage's way) already has the dispatcher's port registers up to 68.3 ps from the mean, with 41 over. The
+split then took them to 81.0 ps. The feed itself ran late: its timing assumes 32 ps for a 40 um hop, but
+``CTS_LATE_HOP`` allowed 50 um. The setup drop from c27 to c28, which the last record left untraced, goes with that
+late west end. c94dfb1 sets the hop to 40 um (trial ht, below).
 
 Trial ft: final rounds on c30
 -----------------------------
@@ -225,6 +227,12 @@ instances added                                         84 (0.24% of 34,757, fil
 router markers                                          0
 =========================================  ==========  ==========
 
+``signoff/cluster.toml`` on ft's database with e15's views (06:36 to 07:14): **SIGNOFF FAIL cluster: 27 passed;
+failed: clocks, record**. ``electrical`` passes, with the worst pin ``repeater_7/A`` at 108.2 ps at SS against 120 ps.
+``clocks`` fails on c30's unchanged tree (port registers up to 82.4 ps from the mean at SS). ``record`` fails on setup
+(+6.94 ps), cell area (3,972.1 um2) and wire length (311,770 um). The final rounds thus mend what they aim at, and
+nothing else; 0 DRC.
+
 The pin left at 108.2 ps is ``repeater_7/A``. Round 2 put that repeater beside the load of ``net17007``, which
 runs 116 um over engine 2 from ``wire17009`` (BUFx6f at (247.05, 62.91) um) to ``repeater_4`` (at (362.99, 63.18)
 um). The half way point lies over the engine, and its nearest row is in the channel beside the load, so the repeater
@@ -257,5 +265,17 @@ overflow                                         0           0
 M7 use                                           1.35%       1.19%
 ===============================================  ==========  ==========
 
-c94dfb1 sets the 40 um hop. What decides it comes after routing: the late chain's pins against the split's 85 ps, and
-the port registers against 58.8 ps. The trial had reached detailed routing when this record was written.
+After detailed routing (07:05 UTC), the split's list of clock pins over 85 ps at SS held no pin of the late feed: 20
+splits, all on leaf buffers, channel buffers and one register. The clock report on ht's unrepaired routing
+(``5_2_route.odb`` with the repair stage's extraction, SS) compares with c30's at the same stage:
+
+=============================================  ===================  ===================
+``5_2_route.odb``, SS, clock ``clk``           c30 (50 um)          ht (40 um)
+=============================================  ===================  ===================
+port registers, worst from the mean            68.3 ps, 41 over     17.5 ps, 0 over
+registers' spread                              111.8 ps             114.4 ps
+clock-pin slew, worst                          73.3 ps              72.7 ps
+=============================================  ===================  ===================
+
+c94dfb1 sets the 40 um hop on this evidence. The trial's post-route repair was still running when this record was
+written, so ht has no sign-off figures.

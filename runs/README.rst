@@ -800,7 +800,7 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - +13.0 (FF, flow)
      -
      - 0 markers
-     - worst data pin 366.7 to 108.2 ps at SS, 2 over 90 ps; 10 repeaters, 84 instances added
+     - worst data pin 366.7 to 108.2 ps at SS, 2 over 90 ps; 10 repeaters, 84 instances added; cluster SIGNOFF FAIL (27 passed): electrical passes, clocks (c30's tree, port registers 82.4 ps) and record fail
      - `run w6 <2026-12-26-run-w6.rst>`_
    * - c30 ht
      - 72895f1 with CTS_LATE_HOP 40 (c94dfb1)
@@ -811,5 +811,5 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - +10.02 (global route)
      - 0
      -
-     - 61 hold buffers at global routing against c30's 339; not routed to the end in this record
+     - 61 hold buffers at global routing against c30's 339; after detailed routing, port registers within 17.5 ps at SS (c30: 68.3 ps) and no split on the late feed; repair not ended in this record
      - `run w6 <2026-12-26-run-w6.rst>`_

@@ -103,17 +103,14 @@ export CTS_BRANCH_SLEW = 60
 # on c9n's tree left every register within 43.4 ps at SS and 30.9 ps at FF, by
 # placement estimates.
 # The hop was 50 um until run w6, while the feed's timing assumes the delay of
-# a 40 um hop (32 ps). After routing, the 48 um hop from clock_late_2 to
-# clock_late_3, both BUFx12f, read over the post-route split's 85 ps at SS in
-# c28 and c30, and where the split put a new buffer on it the spine's west end
-# ran late: c30's dispatcher port registers read up to 81.0 ps from the mean against
-# 58.8 ps, and the reset tree's path to the dispatcher's capture clock gate
-# +8.4 ps (c28, three late-chain splits: 51.6 ps and +24.7 ps; c29, none:
-# 37.1 ps and +47.5 ps). With 40 um on c30's placement (trial ht), the first
-# late group is fed from the root, and at global routing the tree needed 61
-# hold buffers against 339, hold read +10.0 ps against -0.04 ps and setup
-# +13.5 ps against +16.1 ps, with no overflow; the routed result was not
-# judged.
+# a 40 um hop (32 ps). On c30 the dispatcher's port registers read up to
+# 68.3 ps from the mean at SS after detailed routing, against 58.8 ps, and
+# 81.0 ps at sign-off, once the post-route split had buffered the 48 um hop
+# from clock_late_2 to clock_late_3 (c28, three splits on that feed: 51.6 ps;
+# c29, none: 37.1 ps). With 40 um on c30's placement (trial ht), the first late
+# group is fed from the root; after detailed routing the port registers read
+# within 17.5 ps and no pin of the late feed reached the split's 85 ps, and
+# global routing needed 61 hold buffers against 339.
 export CTS_LATE_LIMIT = 25
 export CTS_LATE_HOP = 40
 

@@ -39,10 +39,14 @@ run has tried them together.** `signoff/pending` is empty.
   - The post-route repair now ends with up to two final rounds (72895f1). Each gives a repeater, or a BUFx12f driver,
     to every data net still over the limit, and reroutes only what it touched. On c30 (trial ft) they took the worst
     data pin from 366.7 ps to 108.2 ps at SS, with 84 instances added.
-  - The clock late-branch feed now hops at most 40 um, not 50 um (c94dfb1). In c28 and c30, the post-route clock split
-    buffered a 48 um hop of that feed, and the spine's west end ran late. That is where the port-skew miss and the
-    setup drop on the reset-to-capture-gate path lie. On c30's placement (trial ht), global routing then needed 61
-    hold buffers against 339, and hold read +10.0 ps against -0.04 ps. That trial was not routed to the end.
+  - The clock late-branch feed now hops at most 40 um, not 50 um (c94dfb1), the hop that its timing assumes. In c30
+    the feed ran late, and the spine's west end with it. The dispatcher's port registers read up to 68.3 ps from the
+    mean after detailed routing, and 81.0 ps once the post-route split had buffered a 48 um hop of the feed. That is
+    where the port-skew miss and the setup drop on the reset-to-capture-gate path lie.
+    - On c30's placement with 40 um (trial ht), the port registers read within 17.5 ps after detailed routing, and no
+      pin of the feed needed a split.
+    - Global routing needed 61 hold buffers against 339.
+    - The trial's repair had not ended when this was written.
 - **Run w5** (20caf49; runs/2026-12-25-run-w5.rst). The make started from the base results of the whole run w3
   (f1e51ca, whose flow differs from 20caf49 only in the cluster's post-route clock split) and redid the cluster from
   that repair on, both steppings, every sign-off and every own check:
@@ -221,7 +225,7 @@ together with the clocks, resets, port budgets, supply pins, scan chains and the
   - Each miss has a change at the head of main, but each was tried only on one run's database:
     - the stepping ECO's repeaters, on c29 to sign-off;
     - the post-route repair's final rounds, on c30 through its repair and its sign-off run (see the record);
-    - the 40 um late-branch hop, on c30's placement to global routing.
+    - the 40 um late-branch hop, on c30's placement to detailed routing.
   - The next step is one whole make from an empty folder at the head of main, then the release runs.
 - The final rounds on c30 left 2 data pins over 90 ps (worst 108.2 ps at SS). The stepping ECO's job is to take
   those under 90 ps; it was not run on that database.
@@ -243,9 +247,9 @@ together with the clocks, resets, port budgets, supply pins, scan chains and the
   timestamp inside, and the stepping stage calls both. A sign-off report of the base is then about the GDS before
   that, and the cluster's `levels` fails until the engine's base is judged again (see the release steps above).
 - The cluster's worst setup path at SS runs from `u_reset_tree.spine_rst_n` to the enable of the dispatcher's capture
-  clock gate. It read +38.76 ps on c27, +24.74 ps on c28 and +8.45 ps on c30. The drop goes with the post-route
-  split of the late-branch hop into the spine's west end: c28 had three such splits and c30 one, while c29 had none
-  (+47.52 ps, another worst path). This is a match across three runs; no timing report traces it.
+  clock gate. It read +38.76 ps on c27, +24.74 ps on c28 and +8.45 ps on c30, while c29 read +47.52 ps on another
+  path. The drop goes with a late west end: port registers 51.6 ps (c28) and 81.0 ps (c30) from the mean, against
+  37.1 ps on c29. This is a match across runs; no timing report of the path traces it to the tree.
 - The ECO's detailed route stops with DRT-1231 on scan-enable pins of link registers near added cells in most cluster
   ECOs (c23: two of three sessions, c25: one of two, w3: two of three, w5: one of two); each new session costs its
   repair and part of a route.
