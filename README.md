@@ -38,7 +38,8 @@ run has tried them together.** `signoff/pending` is empty.
       base's port skew.
   - The post-route repair now ends with up to two final rounds (72895f1). Each gives a repeater, or a BUFx12f driver,
     to every data net still over the limit, and reroutes only what it touched. On c30 (trial ft) they took the worst
-    data pin from 366.7 ps to 108.2 ps at SS, with 84 instances added.
+    data pin from 366.7 ps to 108.2 ps at SS, with 84 instances added. `signoff/cluster.toml` on that database then
+    passed `electrical`, and still failed `clocks` and `record` on c30's tree and figures.
   - The clock late-branch feed now hops at most 40 um, not 50 um (c94dfb1), the hop that its timing assumes. In c30
     the feed ran late, and the spine's west end with it. The dispatcher's port registers read up to 68.3 ps from the
     mean after detailed routing, and 81.0 ps once the post-route split had buffered a 48 um hop of the feed. That is
@@ -224,7 +225,7 @@ together with the clocks, resets, port budgets, supply pins, scan chains and the
     (runs/2026-12-26-run-w6.rst).
   - Each miss has a change at the head of main, but each was tried only on one run's database:
     - the stepping ECO's repeaters, on c29 to sign-off;
-    - the post-route repair's final rounds, on c30 through its repair and its sign-off run (see the record);
+    - the post-route repair's final rounds, on c30's repaired database to sign-off;
     - the 40 um late-branch hop, on c30's placement to detailed routing.
   - The next step is one whole make from an empty folder at the head of main, then the release runs.
 - The final rounds on c30 left 2 data pins over 90 ps (worst 108.2 ps at SS). The stepping ECO's job is to take
