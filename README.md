@@ -232,7 +232,9 @@ together with the clocks, resets, port budgets, supply pins, scan chains and the
   those under 90 ps; it was not run on that database.
 - The sign-off command's `record` compares each figure with the recorded row, within its tolerance. The cluster's
   setup slack has read +8.45 ps (c30), +24.74 ps (c28), +38.76 ps (c27) and +47.52 ps (c29), against +48.0 ps
-  recorded, within 23.5 ps. So the check passes or fails with run-to-run variation.
+  recorded, within 23.5 ps. So the check passes or fails with run-to-run variation. The command's help says to run
+  with `--record` and commit `runs/signoff.csv` after a change that moves the figures. The flow has changed since the
+  rows were written, so the next whole run will need that for the rows that it moves.
 - The cluster's post-route repair can leave nets in the spine west of the channel between engines 4 and 5 with long
   detours after its full reroute. c29 had 2 such nets (up to 115.6 ps at SS), and c30 had 2 at 366.7 ps and 258.6 ps,
   one of them with 6.3 kohm of wire for pins 63 um apart. The final rounds mend such nets after the fact; the
