@@ -166,7 +166,15 @@ instances added / resized                                       80 / 2
 instances disturbed                                             82 (0.24% of 34,757, taps and fillers in)
 =================================================  ==========  ==========
 
-The stepping keeps the tree frozen, so it cannot mend the base's port skew.
+``signoff/cluster_stepping.toml`` on it with s9's views: **SIGNOFF FAIL cluster_stepping: 28 passed; failed:
+clocks, record**.
+
+- ``electrical`` passes: every pin is within 90 ps, the worst ``wire16745/A`` at 89.1 ps at SS.
+- ``slack`` passes: setup +14.85 ps at SS; hold +8.01 ps at FF and +30.51 ps at SS, with 10 ps of uncertainty.
+- ``frozen`` passes with 0 changes, and there are 0 DRC.
+- ``clocks`` fails on the base's port skew, which the frozen tree keeps: 82.4 ps at SS, 67.9 ps at TT and 59.4 ps at
+  FF, against 58.8 ps.
+- ``record`` fails on cell area, setup and wire length, as the base does.
 
 The late west end and the clock split
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

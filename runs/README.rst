@@ -791,6 +791,17 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - 0
      - SIGNOFF FAIL (26 passed): clocks (port registers 81.0 ps from the mean, limit 58.8), electrical (wire9797/A 366.7 ps, wire16505/A 258.6 ps at SS), record (setup)
      - `run w6 <2026-12-26-run-w6.rst>`_
+   * - c30 eco
+     - a091c6c on c30
+     - cluster
+     - stepping ECO inside the make w6 (one session)
+     - +14.85
+     - 0
+     - +8.01 (FF, 10 ps uncertainty)
+     -
+     - 0
+     - all 8 data pins over 90 ps to 0 (366.7 ps included; two repeaters, two BUFx12f drivers); 82 instances disturbed (0.24%); cluster_stepping SIGNOFF FAIL (28 passed): clocks (frozen tree's port skew) and record
+     - `run w6 <2026-12-26-run-w6.rst>`_
    * - c30 ft
      - 72895f1 on c30
      - cluster

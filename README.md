@@ -34,8 +34,9 @@ run has tried them together.** `signoff/pending` is empty.
       - `clocks`: port registers up to 81.0 ps from the mean, against 58.8 ps.
       - `record`: setup +8.45 ps against the recorded +48.0 ps.
     - c30's stepping ECO took all 8 data pins over 90 ps to 0, the one at 366.7 ps included, with 82 instances
-      disturbed (0.24%). Hold ended at +8.0 ps at FF and setup at +15.7 ps in its report. The frozen tree keeps the
-      base's port skew.
+      disturbed (0.24%). `cluster_stepping` then passed `electrical` (worst pin 89.1 ps at SS) and `slack` (setup
+      +14.85 ps; hold +8.01 ps at FF with 10 ps of uncertainty). It failed `clocks` on the base's port skew, which the
+      frozen tree keeps, and `record`.
   - The post-route repair now ends with up to two final rounds (72895f1). Each gives a repeater, or a BUFx12f driver,
     to every data net still over the limit, and reroutes only what it touched. On c30 (trial ft) they took the worst
     data pin from 366.7 ps to 108.2 ps at SS, with 84 instances added. `signoff/cluster.toml` on that database then
