@@ -176,6 +176,19 @@ clocks, record**.
   FF, against 58.8 ps.
 - ``record`` fails on cell area, setup and wire length, as the base does.
 
+The own stepping checks (``make eco-checks``, 07:34) all pass:
+
+- instances disturbed: engine 0, cluster 82 (0.29% of the base's instances; 3% allows 857);
+- only buffers and delay cells were touched;
+- hold buffers: 1.87% of the engine's cell area and 4.06% of the cluster's (2,178 buffers named ``hold*`` and 34
+  delay cells; c28's stepping: 2.10%);
+- SLVT: 11.0% and 7.3%;
+- every data pin within 90 ps at SS and FF at both levels;
+- flat timing of the stepping with s9: func setup +7.2 ps at SS, hold +5.6 ps at FF; shift hold +5.8 ps at FF, all with
+  10 ps of uncertainty.
+
+The make ended at 07:34 with exit status 2, from the cluster's two failed sign-offs and its failed clock report.
+
 The late west end and the clock split
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
