@@ -214,7 +214,7 @@ together with the clocks, resets, port budgets, supply pins, scan chains and the
 | `scripts/` | the project's own checks and reports |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
 | `doc/` | specification, interface, review table, integration notes |
-| `runs/` | runs table, run records and pictures |
+| `runs/` | runs table, run records, pictures and the scripts of trials on copied databases (`runs/trials/`) |
 
 ## Open items
 
