@@ -10,6 +10,11 @@ proc cases_proc {default} {
   return $default
 }
 
+# Positions in the tests are in database units, 1000 a micron
+proc um {value} {
+  return [expr {round($value * 1000)}]
+}
+
 set ::failures 0
 proc expect {name condition} {
   if {[uplevel 1 [list expr $condition]]} {

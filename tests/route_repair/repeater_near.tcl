@@ -9,9 +9,6 @@ source [file join $root flow/lib/route_repair.tcl]
 source [file join $root tests/lib/cases.tcl]
 set near [cases_proc route_repair_repeater_near]
 
-proc um {value} {
-  return [expr {round($value * 1000)}]
-}
 proc at {x y} {
   return [list [um $x] [um $y]]
 }

@@ -10,10 +10,6 @@ source [file join $root flow/lib/route_repair.tcl]
 source [file join $root tests/lib/cases.tcl]
 set plan_proc [cases_proc route_repair_repeater_plan]
 
-proc um {value} {
-  return [expr {round($value * 1000)}]
-}
-
 # Run w4's net13945: a BUFx12f at (70.7, 133.7) um driving one BUFx3 at
 # (115.0, 123.7) um. The repeater goes half way and drives the load.
 set plan [$plan_proc [list [um 70.7] [um 133.7]] [list [list far [um 115.0] [um 123.7]]] {far}]
