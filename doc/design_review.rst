@@ -98,6 +98,9 @@ Bench runs are named as in ``designs/engine.json`` and ``designs/cluster.json``,
        ending at +8.09 ps; c26, with ac0a3ae's grouping, left +12.37 ps (runs/2026-12-25-cluster-c25-c26.rst).
        Run w5 at 20caf49 left +9.70 ps on c28 at FF, and its ECO disturbed 58 instances (0.21% by ``make eco-disturbed``),
        ending at +8.0 ps in its report and +7.17 ps at sign-off; the engine's stepping s7 on e13 disturbed 0 (runs/2026-12-25-run-w5.rst).
+       Run w7 at 61fdfff, from an empty folder, left +13.12 ps on c31 at FF, and its ECO disturbed 9 instances
+       (0.03%), ending at +8.12 ps at sign-off with 10 ps of uncertainty; e16 left +11.76 ps, and s10 disturbed 0
+       (runs/2026-12-26-run-w7.rst).
    * - DR11
      - With synchronous resets, a clock gate whose enable is low during reset leaves its registers at random values.
      - medium
@@ -147,5 +150,7 @@ Bench runs are named as in ``designs/engine.json`` and ``designs/cluster.json``,
        ``electrical`` (runs/2026-12-25-run-w5.rst). With the ECO's repeaters (3df3836), c29's stepping ECO left 0,
        and ``cluster_stepping`` passed. Run w6 left 8 on c30, 2 of them over the base's 120 ps (366.7 and 258.6 ps);
        the post-route repair's final rounds (72895f1) took c30's worst to 108.2 ps with 2 left over 90 ps
-       (runs/2026-12-26-run-w6.rst). This finding is not yet covered on every rebuild: no whole run has tried the
-       final rounds.
+       (runs/2026-12-26-run-w6.rst). Run w7, the first whole run with the final rounds, left 0 on e16 and 2 (102.4
+       and 99.9 ps) on c31, both on nets across engine 2 that the final rounds' BUFx12f drivers did not keep, and
+       its ECO took them to 0 with 8 cells (runs/2026-12-26-run-w7.rst). Each rebuild reports its count; none is
+       bound to leave 0.

@@ -824,3 +824,36 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      -
      - 61 hold buffers at global routing against c30's 339; after detailed routing, port registers within 17.5 ps at SS (c30: 68.3 ps) and no split on the late feed; repair not ended in this record
      - `run w6 <2026-12-26-run-w6.rst>`_
+   * - e16, s10
+     - 61fdfff (w7)
+     - engine
+     - whole make -k signoff from an empty folder (w7)
+     - +9.26
+     - 0
+     - +11.76 (FF); s10 +6.76 (FF, 10 ps uncertainty)
+     -
+     - 0
+     - SIGNOFF PASS (28 checks) and engine_stepping SIGNOFF PASS (29); both with --release after the make; final DEF identical to e15's; s10 changed no instance
+     - `run w7 <2026-12-26-run-w7.rst>`_
+   * - c31
+     - 61fdfff (w7)
+     - cluster
+     - whole make -k signoff from an empty folder (w7)
+     - +9.60
+     - 0
+     - +13.12 (FF)
+     - 0
+     - 0
+     - SIGNOFF FAIL in the make (28 passed): record only (setup, cell area, wire against c23's rows); port registers 19.0 ps from the mean; worst pin 102.4 ps at SS; rows written with --record (SIGNOFF PASS, 28 passed), then --release
+     - `run w7 <2026-12-26-run-w7.rst>`_
+   * - c31 eco
+     - 61fdfff on c31 (w7)
+     - cluster
+     - stepping ECO inside the make w7 (one session, one round)
+     - +19.70
+     - 0
+     - +8.12 (FF, 10 ps uncertainty)
+     -
+     - 0
+     - 2 data pins over 90 ps to 0 with 5 buffers and 3 delay cells; 9 instances disturbed (0.03%); cluster_stepping SIGNOFF FAIL in the make (29 passed): record only (cell area, wire against c25's rows); every own stepping check passes
+     - `run w7 <2026-12-26-run-w7.rst>`_

@@ -1,18 +1,18 @@
 name,figure,value
 cluster,bench_well_cycles,26299
-cluster,cell_area_um2,3858.79
+cluster,cell_area_um2,3946.95
 cluster,core_area_um2,130987
 cluster,die_area_um2,131376
 cluster,excepted_endpoints,8
 cluster,exceptions,10
-cluster,hold_slack_ns,0.012614
+cluster,hold_slack_ns,0.013116
 cluster,max_delays_ns,13.528
 cluster,period_ns,1.176
-cluster,power_mw,179.542
-cluster,setup_slack_ns,0.048002
+cluster,power_mw,179.872
+cluster,setup_slack_ns,0.009596
 cluster,synth_cells,19228
 cluster,timed_endpoints,18680
-cluster,wire_length_um,303294
+cluster,wire_length_um,309642
 cluster_stepping,bench_well_cycles,26299
 cluster_stepping,cell_area_um2,3860.84
 cluster_stepping,core_area_um2,130987
