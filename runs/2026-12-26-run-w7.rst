@@ -125,3 +125,7 @@ stands).
 - ``engine.toml --release`` (``--out build/signoff/engine``), 12:38 to 12:48: **SIGNOFF PASS engine: 28 passed**,
   release bars met.
 - ``engine_stepping.toml --release``, 12:57 to 13:07: **SIGNOFF PASS engine_stepping: 29 passed**, release bars met.
+- ``cluster.toml --release`` (after the engine's), 12:57 to 13:40: **SIGNOFF PASS cluster: 29 passed**, release bars
+  met, ``record`` and ``levels`` passing.
+- ``cluster_stepping.toml --record``, 13:04 to 13:40: **SIGNOFF PASS cluster_stepping: 29 passed**, ``record`` not
+  applicable (14 figures written).

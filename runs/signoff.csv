@@ -14,19 +14,19 @@ cluster,synth_cells,19228
 cluster,timed_endpoints,18680
 cluster,wire_length_um,309642
 cluster_stepping,bench_well_cycles,26299
-cluster_stepping,cell_area_um2,3860.84
+cluster_stepping,cell_area_um2,3947.62
 cluster_stepping,core_area_um2,130987
 cluster_stepping,die_area_um2,131376
 cluster_stepping,excepted_endpoints,8
 cluster_stepping,exceptions,10
-cluster_stepping,hold_slack_ns,0.008087
+cluster_stepping,hold_slack_ns,0.00812
 cluster_stepping,max_delays_ns,13.528
 cluster_stepping,period_ns,1.176
-cluster_stepping,power_mw,179.549
-cluster_stepping,setup_slack_ns,0.039574
+cluster_stepping,power_mw,179.871
+cluster_stepping,setup_slack_ns,0.019702
 cluster_stepping,synth_cells,19228
 cluster_stepping,timed_endpoints,18680
-cluster_stepping,wire_length_um,303270
+cluster_stepping,wire_length_um,309623
 engine,bench_well_cycles,33370
 engine,cell_area_um2,6559.47
 engine,core_area_um2,14731.6
