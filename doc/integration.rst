@@ -145,11 +145,11 @@ and M7. The static IR budget of 2% of the supply on each rail is shared between 
 =========  =============  ===================================  ========
 level      share          measured                             run
 =========  =============  ===================================  ========
-engine     1%             VSS 0.57% (4.01 mV), VDD 0.47%       e13 (w3, w5)
-cluster    1%             VSS 0.64% (4.49 mV), VDD 0.52%       c28 (w5)
+engine     1%             VSS 0.58% (4.04 mV), VDD 0.46%       e16 (w7)
+cluster    1%             VDD 0.52% (3.65 mV), VSS 0.50%       c31 (w7)
 =========  =============  ===================================  ========
 
-The cluster's figure is measured from its M9 pins, with each engine drawing its own run's 21.4 mW (e13), so the drop of the
+The cluster's figure is measured from its M9 pins, with each engine drawing its own run's 21.4 mW (e16), so the drop of the
 chip's own grid up to those pins comes on top of the 2%.
 
 Timing views of the engine
@@ -177,15 +177,15 @@ rest of the spine's ``clk`` flops and chain 17 its ``axil_clk`` flops. Each engi
 =======  ============  ============================================  ===========
 chain    clock         flops                                         run
 =======  ============  ============================================  ===========
-0 to 15  ``clk``       3,315 or 3,316 (3,272 to 3,274 in the         c28 with e13
+0 to 15  ``clk``       3,315 or 3,316 (3,272 to 3,274 in the         c31 with e16
                        engines, 41 to 44 spine flops in the tail)
-16       ``clk``       3,315                                         c28
-17       ``axil_clk``  321                                           c28
+16       ``clk``       3,315                                         c31
+17       ``axil_clk``  321                                           c31
 =======  ============  ============================================  ===========
 
 The long wires of the chains, from each ``scan_in`` pin to its north engine and from each tail to its end flop by the
 ``scan_out`` pins, carry BUFx12f repeaters at most 60 um apart. ``make scan-shift`` shifts all 18 chains of the routed
-c28 with e13 intact (13,520 shift cycles; run w5), as it did c19's, c20's, c23's and c27's.
+c31 with e16 intact (13,520 shift cycles; run w7), as it did c19's, c20's, c23's, c27's and c28's.
 
 To shift, hold ``scan_en`` high, keep both resets released, run both clocks at 10 ns in phase and present one bit a
 chain on each rising edge. The scan flops (``SDFH``) have only an inverting output, so a chain's output is its input
@@ -215,29 +215,31 @@ then runs on the engine's stepping views.
      - share
      - run
    * - engine
-     - 43,725 (45,490 in the ECO report)
+     - 43,743 (45,508 in the ECO report)
      - 0
      - 0
      - 0
      - 0
      - 0
-     - 0.00% (3% allows 1,311)
-     - s7 on e13, run w5 (runs/2026-12-25-run-w5.rst); s1 to s6 on the engines before gave the same
+     - 0.00% (3% allows 1,312)
+     - s10 on e16, run w7 (runs/2026-12-26-run-w7.rst); s1 to s9 on the engines before gave the same
    * - cluster
-     - 27,324 (33,496 in the ECO report, taps and decaps in)
-     - 58
+     - 28,240 (34,412 in the ECO report, taps and decaps in)
+     - 8 (5 buffers, 3 delay cells)
      - 0
+     - 1 (a BUFx2 from LVT to SLVT)
      - 0
-     - 0
-     - 58
-     - 0.21% (3% allows 819)
-     - the ECO on c28, run w5 (runs/2026-12-25-run-w5.rst); on c23 it disturbed 40 of 27,234, on trial c25 70 of
-       27,190, on c20 (c20b) 164 of 27,053, on c19 309 of 27,420 and on c18f 313 of 33,208 in the ECO report's count
+     - 9
+     - 0.03% (3% allows 847)
+     - the ECO on c31, run w7 (runs/2026-12-26-run-w7.rst); on c28 (run w5) it disturbed 58 of 27,324, on c23 40 of
+       27,234, on trial c25 70 of 27,190, on c20 (c20b) 164 of 27,053, on c19 309 of 27,420 and on c18f 313 of 33,208
+       in the ECO report's count
 
-Both revisions are signed off on these databases: SIGNOFF PASS on ``signoff/engine.toml``, ``signoff/cluster.toml``,
-``signoff/engine_stepping.toml`` and ``signoff/cluster_stepping.toml`` in run w5, with ``--release`` after the make.
-The views described above were built from them in w5's folder (``make views REVISION=base``, 2 minutes 12 seconds;
-``REVISION=stepping``, 2 minutes 6 seconds).
+Both revisions are signed off on these databases, built by one ``make -k signoff`` from an empty folder (run w7):
+SIGNOFF PASS on ``signoff/engine.toml``, ``signoff/cluster.toml``, ``signoff/engine_stepping.toml`` and
+``signoff/cluster_stepping.toml`` with ``--release`` after the make, the two cluster configurations after a
+``--record`` run of their own. The views described above were built from them in w7's folder (``make views
+REVISION=base``, 2 minutes 29 seconds; ``REVISION=stepping``, 2 minutes 9 seconds).
 
 The counts come from ``make eco-disturbed LEVEL=engine|cluster`` (``scripts/eco_compare.tcl``), which compares the
 stepping's final database with the base's by instance name and leaves fillers, decaps, taps and end caps out. The

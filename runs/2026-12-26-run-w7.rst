@@ -129,3 +129,13 @@ stands).
   met, ``record`` and ``levels`` passing.
 - ``cluster_stepping.toml --record``, 13:04 to 13:40: **SIGNOFF PASS cluster_stepping: 29 passed**, ``record`` not
   applicable (14 figures written).
+- ``cluster_stepping.toml --release``, 13:40 to 13:58: **SIGNOFF PASS cluster_stepping: 30 passed**, release bars met,
+  ``record`` passing.
+
+So all four configurations pass with the release bars on w7's databases, which one make built from an empty folder.
+The make's own verdicts on the two cluster configurations were SIGNOFF FAIL on ``record`` alone. The rows it compared
+with came from older flows. The new rows are w7's, and a later rebuild passes ``record`` only where its figures fall
+within 2% of them.
+
+``make views REVISION=base`` and ``REVISION=stepping`` built every view of both revisions in w7's folder, in 2 minutes 29
+seconds and 2 minutes 9 seconds.

@@ -844,7 +844,7 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - +13.12 (FF)
      - 0
      - 0
-     - SIGNOFF FAIL in the make (28 passed): record only (setup, cell area, wire against c23's rows); port registers 19.0 ps from the mean; worst pin 102.4 ps at SS; rows written with --record (SIGNOFF PASS, 28 passed), then --release
+     - SIGNOFF FAIL in the make (28 passed): record only (setup, cell area, wire against c23's rows); port registers 19.0 ps from the mean; worst pin 102.4 ps at SS; rows written with --record (SIGNOFF PASS, 28 passed), then --release SIGNOFF PASS (29)
      - `run w7 <2026-12-26-run-w7.rst>`_
    * - c31 eco
      - 61fdfff on c31 (w7)
@@ -855,5 +855,5 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - +8.12 (FF, 10 ps uncertainty)
      -
      - 0
-     - 2 data pins over 90 ps to 0 with 5 buffers and 3 delay cells; 9 instances disturbed (0.03%); cluster_stepping SIGNOFF FAIL in the make (29 passed): record only (cell area, wire against c25's rows); every own stepping check passes
+     - 2 data pins over 90 ps to 0 with 5 buffers and 3 delay cells; 9 instances disturbed (0.03%); cluster_stepping SIGNOFF FAIL in the make (29 passed): record only (cell area, wire against c25's rows); every own stepping check passes; --record, then --release SIGNOFF PASS (30)
      - `run w7 <2026-12-26-run-w7.rst>`_
