@@ -14,6 +14,7 @@
     "rtl/engine/bc_extend.sv",
     "rtl/engine/bc_frac_mul.sv",
     "rtl/engine/bc_frac_recode.sv",
+  "rtl/engine/bc_lag_signal.sv",
     "rtl/engine/bc_metric.sv",
     "rtl/engine/bc_path_queue.sv",
     "rtl/engine/bc_phasing_narrow.sv",

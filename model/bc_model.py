@@ -100,11 +100,40 @@ def extend(a, bases, fill, h, nuc, prev_nuc, pe, cf):
     return new_a, child_bases, new_fill, pred
 
 
-def child_calls(o):
-    """The four calls of a pop at observed signal o, in child order."""
-    low = min(max((o >> 11) - 1, 0), MAX_CALL - 3)
-    calls = range(low, low + 4)
-    return sorted(calls, key=lambda h: (abs(o - (h << 11)), -h))
+LAG_SPAN = 20
+
+
+def lag_signal(a, bases, fill, nuc, prev_nuc, next_nuc, pe, cf):
+    """Signal at the next flow of the templates behind a parent's frontier, after this flow, to 16 units.
+
+    The fractions are those that every child of the parent shares (positions below fill after this
+    flow), and the recursion runs one position at a time over the LAG_SPAN positions below fill.
+    """
+    shared = extend(a, bases, fill, 0, nuc, prev_nuc, pe, cf)[0]
+    carry = 0
+    total = 0
+    for i in range(max(0, fill - LAG_SPAN), fill):
+        if bases[i] == next_nuc:
+            transfer = pe
+        elif bases[i] == nuc:
+            transfer = cf
+        else:
+            transfer = 0
+        carry = mul(carry + shared[i], transfer)
+        total += carry
+    return (total >> 8) << 4
+
+
+def inphase_step(a, fill):
+    """Estimated signal of each further base: the fraction of templates in phase, in signal units to 16."""
+    return (a[fill] >> 8) << 4
+
+
+def child_calls(o, base, step):
+    """The four calls of a pop, nearest the observed signal o by the estimate base + h * step, in child order."""
+    distance = [abs(o - (base + h * step)) for h in range(MAX_CALL + 1)]
+    ranked = sorted(range(MAX_CALL + 1), key=lambda h: (distance[h], -h))
+    return ranked[:CHILDREN]
 
 
 def metric_step(m, o, pred, bias):
@@ -199,9 +228,10 @@ class Params:
 # Paths and the queue
 
 class Path:
-    __slots__ = ("metric", "frontier", "bank", "slot", "fill", "a", "bases", "tail_call", "tail_pred", "name")
+    __slots__ = ("metric", "frontier", "bank", "slot", "fill", "a", "bases", "tail_call", "tail_pred", "name",
+                 "estimate")
 
-    def __init__(self, metric, frontier, bank, slot, fill, a, bases, tail_call, tail_pred, name):
+    def __init__(self, metric, frontier, bank, slot, fill, a, bases, tail_call, tail_pred, name, estimate=None):
         self.metric = metric
         self.frontier = frontier
         self.bank = bank
@@ -212,6 +242,7 @@ class Path:
         self.tail_call = tail_call
         self.tail_pred = tail_pred
         self.name = name
+        self.estimate = estimate
 
     @property
     def location(self):
@@ -397,7 +428,8 @@ def search_well(signals, params, lanes=4, trace=None):
     result.lanes = lanes
 
     queue = PathQueue()
-    root = Path(0, 0, 0, 0, 0, [ONE] + [0] * (WINDOW - 1), [0] * WINDOW, [0] * COMMIT_DEPTH, [0] * COMMIT_DEPTH, "root")
+    root = Path(0, 0, 0, 0, 0, [ONE] + [0] * (WINDOW - 1), [0] * WINDOW, [0] * COMMIT_DEPTH, [0] * COMMIT_DEPTH, "root",
+                (0, ONE >> 4))
     queue.hold(0, 0)
     queue.insert(root)
 
@@ -486,14 +518,16 @@ def search_well(signals, params, lanes=4, trace=None):
         nuc = order[frontier % 32]
         prev_nuc = order[(frontier - 1) % 32] if frontier else None
         children = []
-        for k, h in enumerate(child_calls(observed)):
+        lag = lag_signal(current.a, current.bases, current.fill, nuc, prev_nuc, order[(frontier + 1) % 32], pe, cf)
+        for k, h in enumerate(child_calls(observed, *current.estimate)):
             a, bases, fill, pred = extend(current.a, current.bases, current.fill, h, nuc, prev_nuc, pe, cf)
+            estimate = (lag, inphase_step(a, fill))
             tail_call = list(current.tail_call)
             tail_pred = list(current.tail_pred)
             tail_call[frontier % COMMIT_DEPTH] = h
             tail_pred[frontier % COMMIT_DEPTH] = pred
             children.append(Path(metric_step(current.metric, observed, pred, bias), frontier + 1, bank, slots[k],
-                                 fill, a, bases, tail_call, tail_pred, "%d.%d" % (pop_number, k)))
+                                 fill, a, bases, tail_call, tail_pred, "%d.%d" % (pop_number, k), estimate))
 
         # previous parent's late children, then this parent's early ones
         for child in in_flight:

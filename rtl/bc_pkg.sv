@@ -19,6 +19,9 @@ package bc_pkg;
   localparam int SWEEP_CYCLES = STATE_WORDS * WORD_CYCLES;
   localparam int METRIC_LATENCY = 10;
 
+  // Positions below the parent's fill that the lag signal of a pop covers
+  localparam int LAG_SPAN = 20;
+
   // Read request of parent word j to the write of child word j: even at four lanes, so reads
   // and writes of a sweep fall in different macros, and odd at two, so writes fill the cycles
   // without a read. Two lanes need 13 because a shifted child word comes from the parent word

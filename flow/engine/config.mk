@@ -39,7 +39,8 @@ export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
-export PLACE_DENSITY = 0.64
+# About 59% of the free core is taken by the synthesized cells, and 69% after the tree and repair
+export PLACE_DENSITY = 0.74
 
 # Scan
 export SCAN_CHAINS = 4

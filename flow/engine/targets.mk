@@ -1,6 +1,6 @@
 # bc_engine: targets held by scripts/check_floorplan.tcl
 
-export CHECK_UTILIZATION = 56
+export CHECK_UTILIZATION = 69
 export CHECK_UTILIZATION_BAND = 5
 export CHECK_ORIENT = west MY east R0
 export CHECK_PIN_SIDES = * bottom

@@ -139,11 +139,13 @@ module bc_engine
 
   // Search controller
   logic         sweep_start;
+  logic         sweep_first;
   logic [3:0]   sweep_call;
   logic [4:0]   sweep_fill;
   logic [63:0]  sweep_bases;
   logic [1:0]   sweep_nuc;
   logic [1:0]   sweep_prev_nuc;
+  logic [1:0]   sweep_next_nuc;
   logic         sweep_prev_valid;
   logic [15:0]  sweep_pe;
   logic [15:0]  sweep_cf;
@@ -162,6 +164,10 @@ module bc_engine
   logic [15:0]  child_pred;
   logic [63:0]  child_bases;
   logic [4:0]   child_fill;
+  logic [7:0]   child_inphase;
+  logic         lag_valid;
+  logic [11:0]  lag_signal;
+  logic [2:0]   lag_tag;
   logic [2:0]   child_tag;
   logic [2:0]   queue_op;
   path_entry_t  queue_entry;
@@ -206,11 +212,13 @@ module bc_engine
     .sp_wr_addr       (sp_wr_addr),
     .sp_wr_data       (sp_wr_data),
     .sweep_start      (sweep_start),
+    .sweep_first      (sweep_first),
     .sweep_call       (sweep_call),
     .sweep_fill       (sweep_fill),
     .sweep_bases      (sweep_bases),
     .sweep_nuc        (sweep_nuc),
     .sweep_prev_nuc   (sweep_prev_nuc),
+    .sweep_next_nuc   (sweep_next_nuc),
     .sweep_prev_valid (sweep_prev_valid),
     .sweep_pe         (sweep_pe),
     .sweep_cf         (sweep_cf),
@@ -229,7 +237,11 @@ module bc_engine
     .child_pred       (child_pred),
     .child_bases      (child_bases),
     .child_fill       (child_fill),
+    .child_inphase    (child_inphase),
     .child_tag        (child_tag),
+    .lag_valid        (lag_valid),
+    .lag_signal       (lag_signal),
+    .lag_tag          (lag_tag),
     .queue_op         (queue_op),
     .queue_entry      (queue_entry),
     .commit_flow      (commit_flow),
@@ -254,11 +266,13 @@ module bc_engine
     .clk              (clk),
     .rst_n            (reset_n),
     .sweep_start      (sweep_start),
+    .sweep_first      (sweep_first),
     .sweep_call       (sweep_call),
     .sweep_fill       (sweep_fill),
     .sweep_bases      (sweep_bases),
     .sweep_nuc        (sweep_nuc),
     .sweep_prev_nuc   (sweep_prev_nuc),
+    .sweep_next_nuc   (sweep_next_nuc),
     .sweep_prev_valid (sweep_prev_valid),
     .sweep_pe         (sweep_pe),
     .sweep_cf         (sweep_cf),
@@ -277,7 +291,11 @@ module bc_engine
     .child_pred       (child_pred),
     .child_bases      (child_bases),
     .child_fill       (child_fill),
-    .child_tag        (child_tag)
+    .child_inphase    (child_inphase),
+    .child_tag        (child_tag),
+    .lag_valid        (lag_valid),
+    .lag_signal       (lag_signal),
+    .lag_tag          (lag_tag)
   );
 
   // Path queue

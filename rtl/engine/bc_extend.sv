@@ -3,7 +3,8 @@
 // transfers on arrival and passes through the look-ahead recursion, whose new words are held
 // until the window shift is applied and then written back at a fixed latency. The word sums
 // feed the predicted signal and the child's metric, which leave exactly METRIC_LATENCY cycles
-// after the last read request.
+// after the last read request, with the child's fraction in phase. The first sweep of a pop also
+// feeds its new words to the lag signal of the pop's children.
 module bc_extend
   import bc_pkg::*;
 #(
@@ -12,11 +13,13 @@ module bc_extend
   input  logic             clk,
   input  logic             rst_n,
   input  logic             sweep_start,
+  input  logic             sweep_first,
   input  logic [3:0]       sweep_call,
   input  logic [4:0]       sweep_fill,
   input  logic [63:0]      sweep_bases,
   input  logic [1:0]       sweep_nuc,
   input  logic [1:0]       sweep_prev_nuc,
+  input  logic [1:0]       sweep_next_nuc,
   input  logic             sweep_prev_valid,
   input  logic [15:0]      sweep_pe,
   input  logic [15:0]      sweep_cf,
@@ -35,7 +38,11 @@ module bc_extend
   output logic [15:0]      child_pred,
   output logic [63:0]      child_bases,
   output logic [4:0]       child_fill,
-  output logic [TAG_W-1:0] child_tag
+  output logic [7:0]       child_inphase,
+  output logic [TAG_W-1:0] child_tag,
+  output logic             lag_valid,
+  output logic [11:0]      lag_signal,
+  output logic [TAG_W-1:0] lag_tag
 );
 
   // Cycles counted from a word's arrival (one after its read request)
@@ -58,6 +65,8 @@ module bc_extend
   logic [63:0]      setup_bases;
   logic [1:0]       setup_nuc;
   logic [1:0]       setup_prev_nuc;
+  logic [1:0]       setup_next_nuc;
+  logic             setup_first;
   logic             setup_prev_valid;
   logic [15:0]      setup_pe;
   logic [15:0]      setup_cf;
@@ -73,6 +82,8 @@ module bc_extend
       setup_bases <= sweep_bases;
       setup_nuc <= sweep_nuc;
       setup_prev_nuc <= sweep_prev_nuc;
+      setup_next_nuc <= sweep_next_nuc;
+      setup_first <= sweep_first;
       setup_prev_valid <= sweep_prev_valid;
       setup_pe <= sweep_pe;
       setup_cf <= sweep_cf;
@@ -153,9 +164,12 @@ module bc_extend
     );
   end
 
-  // Word timing
+  // Word timing, with the word that holds the child's fill position and its lane
   logic [WRITE_STEP:1] step_valid;
   logic [2:0]          step_word [WRITE_STEP:1];
+  logic [WRITE_STEP:1] step_front;
+  logic [WRITE_STEP:1] step_first;
+  logic [1:0]          step_lane [WRITE_STEP:1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -167,8 +181,14 @@ module bc_extend
 
   always_ff @(posedge clk) begin
     step_word[1] <= word_index;
+    step_front[1] <= word_index == grown_fill[4:2];
+    step_first[1] <= setup_first;
+    step_lane[1] <= grown_fill[1:0];
     for (int n = 2; n <= WRITE_STEP; n++) begin
       step_word[n] <= step_word[n-1];
+      step_front[n] <= step_front[n-1];
+      step_first[n] <= step_first[n-1];
+      step_lane[n] <= step_lane[n-1];
     end
   end
 
@@ -235,6 +255,44 @@ module bc_extend
     wr_tag <= result_tag;
   end
 
+  // Fraction in phase: position grown_fill of the new words, which the shift moves to the child's fill
+  logic [15:0] front_fraction;
+  logic [15:0] inphase_q;
+  logic [15:0] result_inphase;
+
+  assign front_fraction = new_word[16*step_lane[OUT_STEP] +: 16];
+
+  always_ff @(posedge clk) begin
+    if (step_valid[OUT_STEP] && step_front[OUT_STEP]) begin
+      inphase_q <= front_fraction;
+    end
+    if (step_valid[OUT_STEP] && step_word[OUT_STEP] == 3'd7) begin
+      result_inphase <= step_front[OUT_STEP] ? front_fraction : inphase_q;
+    end
+  end
+
+  // Lag signal of the pop, from its first sweep
+  bc_lag_signal #(
+    .TAG_W (TAG_W)
+  ) u_lag (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (word_valid && word_index == 3'd0 && setup_first),
+    .fill       (setup_fill),
+    .bases      (setup_bases),
+    .nuc        (setup_nuc),
+    .next_nuc   (setup_next_nuc),
+    .pe         (setup_pe),
+    .cf         (setup_cf),
+    .tag        (setup_tag),
+    .word_valid (step_valid[OUT_STEP] && step_first[OUT_STEP]),
+    .word_index (step_word[OUT_STEP]),
+    .word       (new_word),
+    .lag_valid  (lag_valid),
+    .lag_signal (lag_signal),
+    .lag_tag    (lag_tag)
+  );
+
   // Predicted signal and metric
   logic last_metric;
 
@@ -263,6 +321,7 @@ module bc_extend
   always_ff @(posedge clk) begin
     child_bases <= result_bases;
     child_fill <= result_fill;
+    child_inphase <= result_inphase[15:8];
     child_tag <= result_tag;
   end
 

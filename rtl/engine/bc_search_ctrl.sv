@@ -36,11 +36,13 @@ module bc_search_ctrl
 
   // Extension datapath
   output logic                sweep_start,
+  output logic                sweep_first,
   output logic [3:0]          sweep_call,
   output logic [4:0]          sweep_fill,
   output logic [63:0]         sweep_bases,
   output logic [1:0]          sweep_nuc,
   output logic [1:0]          sweep_prev_nuc,
+  output logic [1:0]          sweep_next_nuc,
   output logic                sweep_prev_valid,
   output logic [15:0]         sweep_pe,
   output logic [15:0]         sweep_cf,
@@ -59,7 +61,11 @@ module bc_search_ctrl
   input  logic [15:0]         child_pred,
   input  logic [63:0]         child_bases,
   input  logic [4:0]          child_fill,
+  input  logic [7:0]          child_inphase,
   input  logic [2:0]          child_tag,
+  input  logic                lag_valid,
+  input  logic [11:0]         lag_signal,
+  input  logic [2:0]          lag_tag,
 
   // Path queue
   output logic [2:0]          queue_op,
@@ -115,6 +121,7 @@ module bc_search_ctrl
 
   // Parent being expanded and the children of the one before it
   path_entry_t  cur_q;
+  logic         cur_root_q;
   logic [15:0]  cur_calls_q;
   logic [15:0]  cur_slots_q;
   logic         cur_gen_q;
@@ -345,6 +352,7 @@ module bc_search_ctrl
 
   always_ff @(posedge parent_clk) begin
     cur_q <= popped;
+    cur_root_q <= root_pop;
     commit_call_q <= popped_tail_call[4 * commit_point_q[1:0] +: 4];
     prev_frontier_q <= cur_q.frontier;
     prev_bank_q <= !cur_q.bank;
@@ -354,16 +362,59 @@ module bc_search_ctrl
     prev_slots_q <= cur_slots_q;
   end
 
-  // Child calls, from the observed signal of the parent's frontier flow
+  // Estimate of every state location: the lag signal of the pop that made the path, written for
+  // all four children when the pop's first sweep has delivered it, and the path's step, written
+  // with its result. Both are in before any pop can take the path.
+  logic [11:0] lag_signal_q [32];
+  logic [7:0]  inphase_q [32];
+  logic        lag_prev;
+  logic        lag_bank;
+  logic [15:0] lag_slots;
+  logic [31:0] lag_mask;
+
+  assign lag_prev = lag_tag[2] != cur_gen_q;
+  assign lag_bank = lag_prev ? prev_bank_q : !cur_q.bank;
+  assign lag_slots = lag_prev ? prev_slots_q : cur_slots_q;
+
+  always_comb begin
+    lag_mask = 32'd0;
+    for (int child = 0; child < CHILDREN; child++) begin
+      lag_mask[{lag_bank, lag_slots[4*child +: 4]}] = lag_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int loc = 0; loc < 32; loc++) begin
+      if (lag_mask[loc]) begin
+        lag_signal_q[loc] <= lag_signal;
+      end
+    end
+    if (child_valid) begin
+      inphase_q[{child_bank, child_slot}] <= child_inphase;
+    end
+  end
+
+  // Child calls, from the observed signal of the parent's frontier flow and the parent's estimate.
+  // The distances are taken at step 4 and the calls at step 5, the cycle in which the first
+  // child's call is needed, so that call also goes straight to the sweep.
+  logic [15:0] order_base;
+  logic [15:0] order_step;
   logic [15:0] order_calls;
 
+  assign order_base = cur_root_q ? 16'd0 : {lag_signal_q[{cur_q.bank, cur_q.slot}], 4'd0};
+  assign order_step = cur_root_q ? 16'h0800 : {4'd0, inphase_q[{cur_q.bank, cur_q.slot}], 4'd0};
+
   bc_child_order u_child_order (
+    .clk      (clk),
+    .load     (step_q == 4'd4),
     .observed (observed_q),
+    .base     (order_base),
+    .step     (order_step),
     .calls    (order_calls)
   );
 
   always_ff @(posedge clk) begin
-    if (step_q == 4'd3) begin
+    if (step_q == 4'd5) begin
       cur_calls_q <= order_calls;
     end
   end
@@ -603,7 +654,7 @@ module bc_search_ctrl
     end
     if (read_next && (word_next == 3'd0)) begin
       sweep_child_q <= child_next;
-      sweep_call_q <= cur_calls_q[4 * child_next +: 4];
+      sweep_call_q <= (step_q == 4'd5) ? order_calls[3:0] : cur_calls_q[4 * child_next +: 4];
     end
   end
 
@@ -615,12 +666,14 @@ module bc_search_ctrl
   // Sweep set-up, stable from the pop until the last child of the parent has started
   logic [4:0]  frontier_low;
   logic [4:0]  previous_low;
+  logic [4:0]  next_low;
   logic [15:0] carry_fwd;
   logic [15:0] incomplete;
   logic [63:0] flow_order;
 
   assign frontier_low = cur_frontier[4:0];
   assign previous_low = frontier_low - 5'd1;
+  assign next_low = frontier_low + 5'd1;
   assign carry_fwd = (search_params.carry_fwd > 16'h8000) ? 16'h8000 : search_params.carry_fwd;
   assign incomplete = (search_params.incomplete > 16'h8000) ? 16'h8000 : search_params.incomplete;
 
@@ -631,6 +684,8 @@ module bc_search_ctrl
   assign flow_order = search_params.flow_order;
   assign sweep_nuc = flow_order[2 * frontier_low +: 2];
   assign sweep_prev_nuc = flow_order[2 * previous_low +: 2];
+  assign sweep_next_nuc = flow_order[2 * next_low +: 2];
+  assign sweep_first = sweep_child_q == 2'd0;
   assign sweep_prev_valid = cur_q.frontier != 10'd0;
   assign sweep_pe = 16'h8000 - incomplete;
   assign sweep_cf = carry_fwd;
@@ -771,6 +826,8 @@ module bc_search_ctrl
   logic                      last_read_q;
   logic [METRIC_LATENCY-1:0] last_read_history;
   logic [2:0]                op_requests;
+  logic [31:0]               lag_ready_q;
+  logic [31:0]               inphase_ready_q;
 
   assign op_requests = 3'(insert_now || (mode_q == MODE_ROOT && !root_step_q)) + 3'(pop_now && !root_pop)
                        + 3'(commit_now) + 3'(victim_now);
@@ -786,6 +843,17 @@ module bc_search_ctrl
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lag_ready_q <= 32'd0;
+      inphase_ready_q <= 32'd0;
+    end else begin
+      lag_ready_q <= (lag_ready_q & ~(picking ? reserve_mask : 32'd0)) | lag_mask;
+      inphase_ready_q <= (inphase_ready_q & ~(picking ? reserve_mask : 32'd0))
+                         | (child_valid ? (32'd1 << {child_bank, child_slot}) : 32'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (checks_on) begin
       assert (child_valid == last_read_history[METRIC_LATENCY-1])
         else $error("child result not %0d cycles after its last state read", METRIC_LATENCY);
@@ -795,6 +863,8 @@ module bc_search_ctrl
         else $error("two queue operations in one cycle");
       assert (!picking || pick_bits != 16'd0)
         else $error("fewer than four free slots at the reservation");
+      assert (step_q != 4'd4 || cur_root_q || (lag_ready_q[cur_loc] && inphase_ready_q[cur_loc]))
+        else $error("parent popped before its estimate was written");
     end
   end
 

@@ -1,4 +1,4 @@
-// Unit test of bc_extend against the reference model, and of bc_child_order over every signal
+// Unit test of bc_extend against the reference model, and of bc_child_order on random estimates
 module extend_tb;
   import bc_pkg::*;
 
@@ -15,8 +15,8 @@ module extend_tb;
   logic [247:0] setup [MAX_SWEEPS];
   logic [63:0]  parent [MAX_SWEEPS * 8];
   logic [63:0]  child [MAX_SWEEPS * 8];
-  logic [111:0] result [MAX_SWEEPS];
-  logic [15:0]  order [65536];
+  logic [140:0] result [MAX_SWEEPS];
+  logic [63:0]  order [65536];
   logic [31:0]  count [1];
   string        folder;
 
@@ -27,6 +27,7 @@ module extend_tb;
   logic [63:0]      sweep_bases;
   logic [1:0]       sweep_nuc;
   logic [1:0]       sweep_prev_nuc;
+  logic [1:0]       sweep_next_nuc;
   logic             sweep_prev_valid;
   logic [15:0]      sweep_pe;
   logic [15:0]      sweep_cf;
@@ -46,6 +47,11 @@ module extend_tb;
   logic [63:0]      child_bases;
   logic [4:0]       child_fill;
   logic [TAG_W-1:0] child_tag;
+  logic             sweep_first;
+  logic [7:0]       child_inphase;
+  logic             lag_valid;
+  logic [11:0]      lag_signal;
+  logic [TAG_W-1:0] lag_tag;
 
   bc_extend #(
     .TAG_W (TAG_W)
@@ -53,11 +59,13 @@ module extend_tb;
     .clk              (clk),
     .rst_n            (rst_n),
     .sweep_start      (sweep_start),
+    .sweep_first      (sweep_first),
     .sweep_call       (sweep_call),
     .sweep_fill       (sweep_fill),
     .sweep_bases      (sweep_bases),
     .sweep_nuc        (sweep_nuc),
     .sweep_prev_nuc   (sweep_prev_nuc),
+    .sweep_next_nuc   (sweep_next_nuc),
     .sweep_prev_valid (sweep_prev_valid),
     .sweep_pe         (sweep_pe),
     .sweep_cf         (sweep_cf),
@@ -76,16 +84,29 @@ module extend_tb;
     .child_pred       (child_pred),
     .child_bases      (child_bases),
     .child_fill       (child_fill),
-    .child_tag        (child_tag)
+    .child_inphase    (child_inphase),
+    .child_tag        (child_tag),
+    .lag_valid        (lag_valid),
+    .lag_signal       (lag_signal),
+    .lag_tag          (lag_tag)
   );
 
-  logic [15:0] order_observed;
+  logic [63:0] order_vector;
   logic [15:0] order_calls;
+  int          order_loaded = -1;
 
   bc_child_order u_order (
-    .observed (order_observed),
+    .clk      (clk),
+    .load     (1'b1),
+    .observed (order_vector[63:48]),
+    .base     (order_vector[47:32]),
+    .step     (order_vector[31:16]),
     .calls    (order_calls)
   );
+
+  // A lag signal must leave by this cycle of its sweep, so that the pop that may take the first
+  // two children (four lanes) or three (two lanes) finds it
+  localparam int LAG_DEADLINE = (WINDOW_LANES == 4) ? 29 : 61;
 
   // Schedule, indexed by cycle after the first reset: who starts, which word arrives, what is written
   int start_at [MAX_CYCLES];
@@ -102,6 +123,9 @@ module extend_tb;
   int results_expected = 0;
   int writes_seen = 0;
   int results_seen = 0;
+  int lags_expected = 0;
+  int lags_seen = 0;
+  int lag_pending = -1;
   int resets = 0;
 
   task automatic fail(input string text);
@@ -141,10 +165,10 @@ module extend_tb;
     // short every sweep still running; nothing of it may appear after the reset's first cycle.
     start = 0;
     for (int n = 0; n < sweeps; n++) begin
-      start += int'(setup[n][211:204]);
+      start += int'(setup[n][214:207]);
       sweep_start_cycle[n] = start;
-      if (setup[n][198]) begin
-        reset_cycle[n] = start + int'(setup[n][203:199]);
+      if (setup[n][200]) begin
+        reset_cycle[n] = start + int'(setup[n][205:201]);
         reset_at[reset_cycle[n]] = 1'b1;
         reset_at[reset_cycle[n] + 1] = 1'b1;
         resets++;
@@ -176,7 +200,10 @@ module extend_tb;
         result_at[start + 7 * WORD_CYCLES + METRIC_LATENCY] = n;
         results_expected++;
       end
-      last_cycle = start + 7 * WORD_CYCLES + METRIC_LATENCY;
+      if (setup[n][206]) begin
+        lags_expected++;
+      end
+      last_cycle = start + LAG_DEADLINE;
     end
     if (last_cycle + 20 >= 65536) begin
       $fatal(1, "sweeps run past the child order sweep");
@@ -212,23 +239,45 @@ module extend_tb;
       end else if (n >= 0) begin
         results_seen++;
         if (child_metric !== result[n][108:85] || child_pred !== result[n][84:69] || child_bases !== result[n][68:5]
-            || child_fill !== result[n][4:0] || child_tag !== setup[n][31:0]) begin
+            || child_fill !== result[n][4:0] || child_tag !== setup[n][31:0]
+            || {child_inphase, 4'd0} !== result[n][120:109]) begin
           fail($sformatf("sweep %0d: metric %06x pred %04x bases %016x fill %0d, expected %06x %04x %016x %0d",
                          n, child_metric, child_pred, child_bases, child_fill,
                          result[n][108:85], result[n][84:69], result[n][68:5], result[n][4:0]));
         end
       end
-      if (order_calls !== order[order_observed]) begin
-        fail($sformatf("child order of %04x: %04x, expected %04x", order_observed, order_calls, order[order_observed]));
+      // The lag signal of a first sweep leaves once, by its deadline
+      if (lag_pending >= 0 && cycle - 1 > sweep_start_cycle[lag_pending] + LAG_DEADLINE) begin
+        fail($sformatf("sweep %0d: no lag signal by cycle %0d", lag_pending, cycle - 1));
+        lag_pending = -1;
+      end
+      if (lag_valid === 1'b1) begin
+        if (lag_pending < 0) begin
+          fail($sformatf("cycle %0d: lag signal with no first sweep", cycle - 1));
+        end else begin
+          lags_seen++;
+          if ({lag_signal, 4'd0} !== result[lag_pending][140:125] || lag_tag !== setup[lag_pending][31:0]) begin
+            fail($sformatf("sweep %0d: lag signal %04x tag %08x, expected %04x %08x", lag_pending, {lag_signal, 4'd0},
+                           lag_tag, result[lag_pending][140:125], setup[lag_pending][31:0]));
+          end
+          lag_pending = -1;
+        end
+      end else if (lag_valid !== 1'b0) begin
+        fail($sformatf("cycle %0d: lag_valid unknown", cycle - 1));
+      end
+      if (order_loaded >= 0 && order_calls !== order[order_loaded][15:0]) begin
+        fail($sformatf("child order of %016x: %04x", order[order_loaded], order_calls));
       end
     end
 
     // Inputs of this cycle; the set-up and the data carry junk outside their valid cycles
     sweep_start <= 1'b0;
+    sweep_first <= 1'(cycle);
     word_valid <= 1'b0;
     {sweep_call, sweep_fill, sweep_bases, sweep_nuc, sweep_prev_nuc, sweep_prev_valid, sweep_pe, sweep_cf,
-     sweep_observed, sweep_metric, sweep_bias, sweep_tag} <= {$urandom, $urandom, $urandom, $urandom, $urandom,
-                                                              $urandom, $urandom};
+     sweep_observed, sweep_metric, sweep_bias, sweep_tag, sweep_next_nuc} <= {$urandom, $urandom, $urandom,
+                                                                              $urandom, $urandom, $urandom,
+                                                                              $urandom};
     word_data <= {$urandom, $urandom};
     if (cycle >= 0) begin
       rst_n <= !reset_at[cycle];
@@ -237,8 +286,12 @@ module extend_tb;
       n = start_at[cycle];
       if (n >= 0) begin
         sweep_start <= 1'b1;
-        {sweep_call, sweep_fill, sweep_bases, sweep_nuc, sweep_prev_nuc, sweep_prev_valid, sweep_pe, sweep_cf,
-         sweep_observed, sweep_metric, sweep_bias, sweep_tag} <= setup[n][197:0];
+        sweep_first <= setup[n][206];
+        if (setup[n][206]) begin
+          lag_pending = n;
+        end
+        {sweep_call, sweep_fill, sweep_bases, sweep_nuc, sweep_prev_nuc, sweep_next_nuc, sweep_prev_valid, sweep_pe,
+         sweep_cf, sweep_observed, sweep_metric, sweep_bias, sweep_tag} <= setup[n][199:0];
       end
       w = word_at[cycle];
       if (w >= 0) begin
@@ -246,7 +299,10 @@ module extend_tb;
         word_data <= parent[w];
       end
     end
-    order_observed <= 16'(cycle);
+    if (cycle >= 0 && cycle < 65536) begin
+      order_vector <= order[cycle];
+    end
+    order_loaded <= (cycle >= 1 && cycle <= 65536) ? cycle - 1 : -1;
   end
 
   initial begin
@@ -255,12 +311,12 @@ module extend_tb;
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     wait (cycle == 65536 + 1);
-    if (writes_seen != writes_expected || results_seen != results_expected) begin
-      fail($sformatf("%0d writes and %0d results, expected %0d and %0d", writes_seen, results_seen,
-                     writes_expected, results_expected));
+    if (writes_seen != writes_expected || results_seen != results_expected || lags_seen != lags_expected) begin
+      fail($sformatf("%0d writes, %0d results and %0d lag signals, expected %0d, %0d and %0d", writes_seen,
+                     results_seen, lags_seen, writes_expected, results_expected, lags_expected));
     end
-    $display("lanes %0d, write latency %0d: %0d sweeps, %0d resets, %0d writes, %0d results, %0d child orders",
-             WINDOW_LANES, STATE_WRITE_LATENCY, sweeps, resets, writes_seen, results_seen, 65536);
+    $display("lanes %0d, write latency %0d: %0d sweeps, %0d resets, %0d writes, %0d results, %0d lag signals, %0d child orders",
+             WINDOW_LANES, STATE_WRITE_LATENCY, sweeps, resets, writes_seen, results_seen, lags_seen, 65536);
     if (errors == 0) begin
       $display("PASS");
     end else begin

@@ -13,6 +13,7 @@ import bc_model  # noqa: E402
 
 ONE = bc_model.ONE
 TAG_BITS = 32
+ORDERS = 65536
 
 
 def random_fractions(rng, fill):
@@ -44,6 +45,7 @@ def random_sweep(rng):
     nuc = rng.randrange(4)
     prev_valid = rng.random() < 0.85
     prev_nuc = rng.choice([nuc, rng.randrange(4)]) if prev_valid else rng.randrange(4)
+    next_nuc = rng.choice([nuc, prev_nuc, rng.randrange(4)])
     if prev_valid and rng.random() < 0.4:
         # every base incorporates or carries forward, so templates move across many words
         bases = [rng.choice([nuc, prev_nuc]) for _ in range(fill)] + [0] * (32 - fill)
@@ -57,8 +59,8 @@ def random_sweep(rng):
     cf = random_fraction(rng)
     metric = rng.choice([0, 0xFFFFFF, rng.randrange(0x1000000), rng.randrange(0x100)])
     bias = rng.choice([0, 0xFFFF, rng.randrange(0x10000), rng.randrange(0x10)])
-    return dict(fill=fill, call=call, nuc=nuc, prev_nuc=prev_nuc, prev_valid=prev_valid, bases=bases, a=a,
-                pe=pe, cf=cf, metric=metric, bias=bias, tag=rng.getrandbits(TAG_BITS))
+    return dict(fill=fill, call=call, nuc=nuc, prev_nuc=prev_nuc, next_nuc=next_nuc, prev_valid=prev_valid,
+                bases=bases, a=a, pe=pe, cf=cf, metric=metric, bias=bias, tag=rng.getrandbits(TAG_BITS))
 
 
 def gap(rng, lanes, after_reset):
@@ -85,8 +87,9 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     tally = dict.fromkeys(["shift0", "shift1", "shift2", "flow0", "same_nuc", "metric_zero", "metric_max",
-                           "pe_one", "cf_one", "bases_past_fill", "resets", "long_carry"], 0)
+                           "pe_one", "cf_one", "bases_past_fill", "resets", "long_carry", "lags"], 0)
     reset_offset = None
+    since_first = 4
     setup_lines = []
     parent_lines = []
     child_lines = []
@@ -99,6 +102,11 @@ def main():
         # the observed signal is often near the prediction, so that small residuals occur too
         observed = rng.choice([0, 0xFFFF, rng.randrange(0x10000), min(0xFFFF, max(0, pred + rng.randrange(-64, 64)))])
         metric = bc_model.metric_step(sweep["metric"], observed, pred, sweep["bias"])
+
+        inphase = bc_model.inphase_step(a_child, fill_child)
+        lag = bc_model.lag_signal(sweep["a"], sweep["bases"], sweep["fill"], sweep["nuc"],
+                                  sweep["prev_nuc"] if sweep["prev_valid"] else None, sweep["next_nuc"],
+                                  sweep["pe"], sweep["cf"])
 
         grown = sweep["fill"] + sweep["call"]
         tally["shift%d" % ((grown >> 2) - 5 if grown >= 24 else 0)] += 1
@@ -113,26 +121,42 @@ def main():
             base in (sweep["nuc"], sweep["prev_nuc"]) for base in sweep["bases"][:sweep["fill"]])
 
         setup = gap(rng, args.lanes, reset_offset)
+        # a first sweep of a pop starts a lag signal, which needs the sweeps after it free of resets
+        first = since_first >= 4 and rng.random() < 0.5
+        since_first = 0 if first else since_first + 1
+        tally["lags"] += first
+        setup = (setup << 1) | int(first)
         # a few sweeps are cut short by a reset this many cycles after their start
-        reset_offset = rng.choice([rng.randrange(1, 26), rng.randrange(1, 6)]) if rng.random() < 0.04 else None
+        reset_offset = None
+        if since_first >= 4 and rng.random() < 0.04:
+            reset_offset = rng.choice([rng.randrange(1, 26), rng.randrange(1, 6)])
         tally["resets"] += reset_offset is not None
         setup = (setup << 5) | (reset_offset or 0)
         setup = (setup << 1) | (reset_offset is not None)
         for value, width in ((sweep["call"], 4), (sweep["fill"], 5), (bc_model.pack_bases(sweep["bases"]), 64),
-                             (sweep["nuc"], 2), (sweep["prev_nuc"], 2), (int(sweep["prev_valid"]), 1),
+                             (sweep["nuc"], 2), (sweep["prev_nuc"], 2), (sweep["next_nuc"], 2),
+                             (int(sweep["prev_valid"]), 1),
                              (sweep["pe"], 16), (sweep["cf"], 16), (observed, 16), (sweep["metric"], 24),
                              (sweep["bias"], 16), (sweep["tag"], TAG_BITS)):
             setup = (setup << width) | value
         setup_lines.append("%062x" % setup)
         parent_lines.extend("%016x" % word for word in bc_model.pack_state(sweep["a"]))
         child_lines.extend("%016x" % word for word in bc_model.pack_state(a_child))
-        result = (metric << 85) | (pred << 69) | (bc_model.pack_bases(bases_child) << 5) | fill_child
-        result_lines.append("%028x" % result)
+        result = (lag << 125) | (inphase << 109) | (metric << 85) | (pred << 69)
+        result |= (bc_model.pack_bases(bases_child) << 5) | fill_child
+        result_lines.append("%036x" % result)
 
+    # Child orders: observed signal, lag signal and step, and the four calls
     order_lines = []
-    for observed in range(0x10000):
-        calls = bc_model.child_calls(observed)
-        order_lines.append("%04x" % sum(h << (4 * k) for k, h in enumerate(calls)))
+    for _ in range(ORDERS):
+        observed = rng.choice([rng.randrange(0x10000), rng.randrange(0x4000), 0, 0xFFFF])
+        base = rng.choice([0, 0xFFFF, rng.randrange(0x10000), rng.randrange(0x1000)])
+        step = min(0xFFFF - base, rng.choice([0, 1, rng.randrange(0x900), rng.randrange(0x10000)]))
+        if rng.random() < 0.3:
+            # near the middle between two lengths, where the order turns
+            observed = max(0, min(0xFFFF, base + (2 * rng.randrange(9) + 1) * step // 2 + rng.randrange(-2, 3)))
+        calls = bc_model.child_calls(observed, base, step)
+        order_lines.append("%04x%04x%04x%04x" % (observed, base, step, sum(h << (4 * k) for k, h in enumerate(calls))))
 
     for name, lines in (("setup", setup_lines), ("parent", parent_lines), ("child", child_lines),
                         ("result", result_lines), ("order", order_lines)):

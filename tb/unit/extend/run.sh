@@ -21,6 +21,7 @@ sources=(
   rtl/engine/bc_phasing_narrow.sv
   rtl/engine/bc_metric.sv
   rtl/engine/bc_child_order.sv
+  rtl/engine/bc_lag_signal.sv
   rtl/engine/bc_extend.sv
   tb/unit/extend/extend_tb.sv
 )
