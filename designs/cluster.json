@@ -14,7 +14,7 @@
     "rtl/engine/bc_extend.sv",
     "rtl/engine/bc_frac_mul.sv",
     "rtl/engine/bc_frac_recode.sv",
-  "rtl/engine/bc_lag_signal.sv",
+    "rtl/engine/bc_lag_signal.sv",
     "rtl/engine/bc_metric.sv",
     "rtl/engine/bc_path_queue.sv",
     "rtl/engine/bc_phasing_narrow.sv",
@@ -77,7 +77,8 @@
       "+test=corners +seed=8",
       "+test=backpressure +seed=6",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+21",
-      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+22"
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+22",
+      "+test=sustained"
     ]
   },
   "spec": "doc/plan.rst",

@@ -14,7 +14,7 @@
     "rtl/engine/bc_extend.sv",
     "rtl/engine/bc_frac_mul.sv",
     "rtl/engine/bc_frac_recode.sv",
-  "rtl/engine/bc_lag_signal.sv",
+    "rtl/engine/bc_lag_signal.sv",
     "rtl/engine/bc_metric.sv",
     "rtl/engine/bc_path_queue.sv",
     "rtl/engine/bc_phasing_narrow.sv",
@@ -56,7 +56,8 @@
       "+test=short +seed=7",
       "+test=backpressure +seed=3",
       "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=noise_free"
     ]
   },
   "spec": "doc/plan.rst",

@@ -12,6 +12,8 @@ package bc_tb_pkg;
   localparam int MAX_WELL_LINES = 8192;
   localparam int MAX_ENGINE_LINES = MAX_WELLS * ENGINE_BEATS;
   localparam int MAX_RECORD_LINES = MAX_WELLS * RECORD_BEATS;
+  localparam int TRUTH_BEATS = FLOWS / 8;
+  localparam int MAX_TRUTH_LINES = MAX_WELLS * TRUTH_BEATS;
 
   localparam logic [15:0] ONE_FRACTION = 16'h8000;
 
@@ -48,6 +50,8 @@ package bc_tb_pkg;
   logic [63:0] index_lines [MAX_WELLS + 1];
   logic [63:0] record_lines [MAX_RECORD_LINES];
   logic [63:0] param_lines [2 * MAX_SETS];
+  logic [63:0] truth_lines [MAX_TRUTH_LINES];
+  bit truth_loaded;
   int load_errors;
 
   // Random numbers
@@ -108,6 +112,7 @@ package bc_tb_pkg;
     case_name = name;
     case_folder = {"tests/cases/", name};
     load_errors = 0;
+    truth_loaded = 1'b0;
 
     path = {case_folder, "/index.hex"};
     lines = count_data_lines(path);
@@ -176,6 +181,47 @@ package bc_tb_pkg;
       end
     end
     $display("case %s: %0d wells, %0d parameter sets", case_name, well_count, set_count);
+  endfunction
+
+  // True calls, eight a line as in the record's call beats, for a case whose wells all follow a base sequence
+  function automatic void load_truth();
+    string path;
+    int lines;
+    path = {case_folder, "/truth.hex"};
+    lines = count_data_lines(path);
+    if (lines != well_count * TRUTH_BEATS) begin
+      $display("BENCH FAIL: %s has %0d lines for %0d wells", path, lines, well_count);
+      load_errors++;
+      return;
+    end
+    $readmemh(path, truth_lines, 0, lines - 1);
+    truth_loaded = 1'b1;
+  endfunction
+
+  function automatic logic [3:0] true_call(int well, int flow);
+    return truth_lines[well * TRUTH_BEATS + flow / 8][8 * (flow % 8) +: 4];
+  endfunction
+
+  // Calls of a record against the true calls of its well. Returns the number of wrong calls and
+  // describes the first.
+  function automatic int compare_truth(record_t record, int well, output string message);
+    int wrong;
+    logic [7:0] call_byte;
+    message = "";
+    wrong = 0;
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      call_byte = record_call(record, flow);
+      if (call_byte[3:0] !== true_call(well, flow)) begin
+        if (wrong == 0) begin
+          $sformat(message, "flow %0d calls %0d, true call %0d", flow, call_byte[3:0], true_call(well, flow));
+          if (call_byte[7]) begin
+            message = {message, " (filled flow)"};
+          end
+        end
+        wrong++;
+      end
+    end
+    return wrong;
   endfunction
 
   // Index fields

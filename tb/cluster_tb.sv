@@ -186,9 +186,11 @@ module cluster_tb;
   int engine_wells [ENGINES][$];
   longint last_record_end = -1000;
   longint engine_last_header [ENGINES];
+  longint engine_first_header [ENGINES];
+  int engine_intervals [ENGINES];
   longint largest_interval = 0;
-  int interval_count = 0;
   int engine_records [ENGINES];
+  int truth_checks = 0;
 
   // STATUS.BUSY as the ports show it: a packet between its header and its TLAST, or a well whose
   // record has not left
@@ -426,6 +428,8 @@ module cluster_tb;
       room[engine] = ENGINE_ROOM;
       engine_wells[engine].delete();
       engine_last_header[engine] = -1;
+      engine_first_header[engine] = -1;
+      engine_intervals[engine] = 0;
     end
   endfunction
 
@@ -437,6 +441,7 @@ module cluster_tb;
     int beat;
     int second_beat;
     int chosen;
+    int wrong;
     signals_t signals;
     params_t expected;
     logic [63:0] saved;
@@ -471,6 +476,14 @@ module cluster_tb;
       record_buffer[0] = saved;
       if (beat >= 0) begin
         fail($sformatf("case %s well %0d (id %04h) record mismatch at %s", case_name, well.well, well.id, message));
+      end
+      if (truth_loaded) begin
+        wrong = compare_truth(record_buffer, well.well, message);
+        if (wrong != 0) begin
+          fail($sformatf("case %s well %0d (id %04h) has %0d wrong calls, first at %s", case_name, well.well, well.id,
+                         wrong, message));
+        end
+        truth_checks++;
       end
     end
   endfunction
@@ -552,10 +565,14 @@ module cluster_tb;
             fail($sformatf("record of well id %04h out of order for engine %0d under the dispatch rule",
                            sent[record_entry].id, engine));
           end
-          if (measure_intervals && engine_last_header[engine] >= 0) begin
-            interval_count++;
-            if (cycle - engine_last_header[engine] > largest_interval) begin
-              largest_interval = cycle - engine_last_header[engine];
+          if (measure_intervals) begin
+            if (engine_first_header[engine] < 0) begin
+              engine_first_header[engine] = cycle;
+            end else begin
+              engine_intervals[engine]++;
+              if (cycle - engine_last_header[engine] > largest_interval) begin
+                largest_interval = cycle - engine_last_header[engine];
+              end
             end
           end
           engine_last_header[engine] = cycle;
@@ -1254,9 +1271,43 @@ module cluster_tb;
     check_counts_exact();
   endtask
 
+  // Record headers of one engine at m_axis_call. A record can wait at the call bus behind records
+  // of other engines, so a single interval, and even one engine's mean over a few wells, also holds
+  // that wait. The figure is the mean over every engine's intervals from its first record to its
+  // last. The bus serves whole records and is never idle while one waits, so the order in which it
+  // serves the engines moves the waits between them without changing their sum much.
+  task automatic report_intervals(bit figure);
+    string means;
+    longint span;
+    longint spans;
+    int intervals;
+    spans = 0;
+    intervals = 0;
+    means = "";
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (engine_intervals[engine] == 0) begin
+        fail($sformatf("engine %0d gave %0d records, too few for an interval", engine, engine_records[engine]));
+        means = {means, " -"};
+      end else begin
+        span = engine_last_header[engine] - engine_first_header[engine];
+        spans += span;
+        intervals += engine_intervals[engine];
+        means = {means, $sformatf(" %0d", span / engine_intervals[engine])};
+      end
+    end
+    $display("records per engine: %0d %0d %0d %0d %0d %0d %0d %0d", engine_records[0], engine_records[1],
+             engine_records[2], engine_records[3], engine_records[4], engine_records[5], engine_records[6],
+             engine_records[7]);
+    $display("mean interval per engine:%s", means);
+    $display("largest interval between records of one engine: %0d", largest_interval);
+    if (figure && intervals > 0) begin
+      $display("FIGURE well_cycles %0d", spans / intervals);
+    end
+  endtask
+
   // The case uses the default set, which the wells get from ENABLE alone after an AXI4-Lite reset
-  // that follows a different set. The source leaves a few cycles empty, as a DMA does; the loads are
-  // hidden behind the searches, so the figure does not move.
+  // that follows a different set. The source leaves a few cycles empty, as a DMA does, and the loads
+  // are hidden behind the searches.
   task automatic test_workload();
     start_case("cluster_workload");
     apply_set(trial_set(case_params(0), 0));
@@ -1271,13 +1322,36 @@ module cluster_tb;
     wait_drained();
     wait_cycles(200);
     check_counts_exact();
-    $display("records per engine: %0d %0d %0d %0d %0d %0d %0d %0d", engine_records[0], engine_records[1],
-             engine_records[2], engine_records[3], engine_records[4], engine_records[5], engine_records[6],
-             engine_records[7]);
-    if (interval_count == 0) begin
-      fail("workload gave no interval between records of one engine");
-    end else begin
-      $display("FIGURE well_cycles %0d", largest_interval);
+    report_intervals(1'b0);
+  endtask
+
+  // Wells that use the whole budget go out back to back with the call port always ready, so every
+  // engine holds a well waiting behind the one it searches
+  task automatic test_sustained();
+    start_case("cluster_sustained");
+    measure_intervals = 1'b1;
+    source_enable = 1'b1;
+    send_case_wells();
+    wait_drained();
+    wait_cycles(200);
+    check_counts_exact();
+    report_intervals(1'b1);
+  endtask
+
+  // Noise-free wells, whose records must carry the true calls as well as the model's
+  task automatic test_noise_free();
+    start_case("noise_free");
+    load_truth();
+    if (load_errors != 0) begin
+      finish_run();
+    end
+    source_enable = 1'b1;
+    send_case_wells();
+    wait_drained();
+    wait_cycles(200);
+    check_counts_exact();
+    if (truth_checks != well_count) begin
+      fail($sformatf("%0d of %0d records checked against the true calls", truth_checks, well_count));
     end
   endtask
 
@@ -2026,6 +2100,8 @@ module cluster_tb;
     for (int engine = 0; engine < ENGINES; engine++) begin
       room[engine] = ENGINE_ROOM;
       engine_last_header[engine] = -1;
+      engine_first_header[engine] = -1;
+      engine_intervals[engine] = 0;
       engine_records[engine] = 0;
     end
     for (int trial = 0; trial < MAX_TRIALS; trial++) begin
@@ -2051,6 +2127,8 @@ module cluster_tb;
       "corners": watchdog_cycles = 80000;
       "backpressure": watchdog_cycles = 80000;
       "resets": watchdog_cycles = 100000;
+      "sustained": watchdog_cycles = 160000;
+      "noise_free": watchdog_cycles = 200000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2071,6 +2149,8 @@ module cluster_tb;
       "corners": test_corners();
       "backpressure": test_backpressure();
       "resets": test_resets();
+      "sustained": test_sustained();
+      "noise_free": test_noise_free();
       default: ;
     endcase
     finish_run();

@@ -64,6 +64,7 @@ module engine_tb;
   // rising edges, so the two never race.
   string test_name = "smoke";
   int seed = 1;
+  int lanes = 4;
   longint watchdog_cycles = 200000;
   bit source_enable = 1'b0;
   int gap_percent = 0;
@@ -91,6 +92,7 @@ module engine_tb;
   longint last_header_cycle = -1;
   longint largest_interval = 0;
   int interval_count = 0;
+  int truth_checks = 0;
 
   // Reset windows
   int reset_left = RESET_CYCLES;
@@ -171,6 +173,7 @@ module engine_tb;
   function automatic void check_record(int well);
     string message;
     int beat;
+    int wrong;
     logic [63:0] trailer;
     trailer = engine_beat(well, ENGINE_BEATS - 1)[63:0];
     beat = compare_record(record_buffer, well, message);
@@ -182,6 +185,14 @@ module engine_tb;
     if (beat >= 0) begin
       fail($sformatf("case %s well %0d (id %04h) replay fails at beat %0d: %s", case_name, well, trailer[15:0],
                      beat, message));
+    end
+    if (truth_loaded) begin
+      wrong = compare_truth(record_buffer, well, message);
+      if (wrong != 0) begin
+        fail($sformatf("case %s well %0d (id %04h) has %0d wrong calls, first at %s", case_name, well,
+                       trailer[15:0], wrong, message));
+      end
+      truth_checks++;
     end
   endfunction
 
@@ -413,8 +424,9 @@ module engine_tb;
     end
   endtask
 
+  // A two-lane build runs the cases made under the two-lane pop rule
   task automatic start_case(string name);
-    load_case(name);
+    load_case((lanes == 2) ? {name, "_lanes2"} : name);
     if (load_errors != 0) begin
       finish_run();
     end
@@ -439,6 +451,21 @@ module engine_tb;
       fail("workload gave no interval between records");
     end else begin
       $display("FIGURE well_cycles %0d", largest_interval);
+    end
+  endtask
+
+  // Noise-free wells, whose records must carry the true calls as well as the model's
+  task automatic test_noise_free();
+    start_case("noise_free");
+    load_truth();
+    if (load_errors != 0) begin
+      finish_run();
+    end
+    send_case();
+    source_enable = 1'b1;
+    drain();
+    if (truth_checks != well_count) begin
+      fail($sformatf("%0d of %0d records checked against the true calls", truth_checks, well_count));
     end
   endtask
 
@@ -581,7 +608,12 @@ module engine_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lanes=%d", lanes));
     seed_random(seed);
+    if (lanes != 2 && lanes != 4) begin
+      fail($sformatf("lanes %0d: only 2 and 4 are built", lanes));
+      finish_run();
+    end
     case (test_name)
       "smoke": watchdog_cycles = 60000;
       "workload": watchdog_cycles = 200000;
@@ -591,6 +623,7 @@ module engine_tb;
       "short": watchdog_cycles = 60000;
       "backpressure": watchdog_cycles = 120000;
       "reset": watchdog_cycles = 120000;
+      "noise_free": watchdog_cycles = 700000 * (4 / lanes);
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -605,6 +638,7 @@ module engine_tb;
       "short": test_short();
       "backpressure": test_backpressure();
       "reset": test_reset();
+      "noise_free": test_noise_free();
       default: ;
     endcase
     finish_run();

@@ -19,6 +19,8 @@ case $level in
       "+test=backpressure +seed=3"
       "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+11"
       "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=noise_free"
+      "+test=noise_free +lanes=2"
     )
     ;;
   cluster)
@@ -35,6 +37,8 @@ case $level in
       "+test=backpressure +seed=6"
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+21"
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+22"
+      "+test=sustained"
+      "+test=noise_free"
     )
     ;;
   *)
@@ -57,16 +61,34 @@ done
 # BENCH_BUILD moves the build folder and BENCH_THREADS sets the build jobs.
 build=${BENCH_BUILD:-build/bench/$level}
 threads=${BENCH_THREADS:-3}
-mkdir -p "$build"
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-  --top-module "$top" -o bench --Mdir "$build/obj" --build-jobs $threads \
-  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-  "${rtl[@]}" rtl/macros/*.v tb/models/*.v tb/bc_tb_pkg.sv "tb/$top.sv" > "$build/build.log" 2>&1
-if [ $? -ne 0 ] || [ ! -x "$build/obj/bench" ]; then
-  grep -m 5 "%Error" "$build/build.log" >&2
-  echo "$level bench does not build; see $build/build.log" >&2
-  exit 1
+
+build_bench() {
+  local folder=$1
+  shift
+  mkdir -p "$folder"
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+    --top-module "$top" -o bench --Mdir "$folder/obj" --build-jobs $threads \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    "$@" rtl/macros/*.v tb/models/*.v tb/bc_tb_pkg.sv "tb/$top.sv" > "$folder/build.log" 2>&1
+  if [ $? -ne 0 ] || [ ! -x "$folder/obj/bench" ]; then
+    grep -m 5 "%Error" "$folder/build.log" >&2
+    echo "$level bench does not build; see $folder/build.log" >&2
+    exit 1
+  fi
+}
+
+build_bench "$build" "${rtl[@]}"
+
+# Runs with +lanes=2 use a second build, whose copy of the package has only WINDOW_LANES changed
+if printf '%s\n' "${runs[@]}" | grep -q -e '+lanes=2'; then
+  mkdir -p "$build/lanes2"
+  sed -E 's/(localparam int WINDOW_LANES = )[0-9]+;/\12;/' rtl/bc_pkg.sv > "$build/lanes2/bc_pkg.sv"
+  if ! grep -q "WINDOW_LANES = 2;" "$build/lanes2/bc_pkg.sv"; then
+    echo "WINDOW_LANES not found in rtl/bc_pkg.sv" >&2
+    exit 1
+  fi
+  build_bench "$build/lanes2" "$build/lanes2/bc_pkg.sv" "${rtl[@]:1}"
 fi
 
 # Runs, with the clock period added last as the sign-off check adds it
@@ -76,8 +98,12 @@ for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$build/run.$(echo "$name" | tr ',=+' '___').log"
   start=$(date +%s.%N)
+  bench=$build/obj/bench
+  if [[ " $run " == *" +lanes=2 "* ]]; then
+    bench=$build/lanes2/obj/bench
+  fi
   # shellcheck disable=SC2086
-  "$build/obj/bench" +verilator+seed+1 $run +period_ns=1.176 > "$log" 2>&1
+  "$bench" +verilator+seed+1 $run +period_ns=1.176 > "$log" 2>&1
   code=$?
   seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { printf "%.1f", end - start }')
   cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -1)
