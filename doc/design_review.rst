@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for one
 kind of failure: ordinary operation, limits and mode changes, and budgets. A second review of the plan added DR12 to
-DR15. Each row gives the failing case, its severity, the fix now in the specification and the test or run that covers it.
+DR15. DR16 was found after the design, on noise-free wells, and changed the child rule. Each row gives the failing case, its severity, the fix now in the specification and the test or run that covers it.
 Bench runs are named as in ``designs/engine.json`` and ``designs/cluster.json``, and layout runs as in the runs table
 (``runs/README.rst``).
 
@@ -154,3 +154,16 @@ Bench runs are named as in ``designs/engine.json`` and ``designs/cluster.json``,
        and 99.9 ps) on c31, both on nets across engine 2 that the final rounds' BUFx12f drivers did not keep, and
        its ECO took them to 0 with 8 cells (runs/2026-12-26-run-w7.rst). Each rebuild reports its count; none is
        bound to leave 0.
+   * - DR16
+     - The four children were the lengths nearest ``O(F) >> 11``. Once the templates dephase, a homopolymer's signal
+       falls well below ``h * 0x800``: a noise-free well with one base a flow and five at flow 140 reads
+       ``O = 0x1762`` (2.9 bases) there, gets the children 3, 2, 4 and 1, and loses the true call for good.
+       13 to 15 of 16 random noise-free wells came back with wrong calls.
+     - high
+     - The children are the lengths nearest ``O(F)`` by the estimate ``L + h * G`` (the path's lag signal and
+       in-phase fraction), worked out in the sweeps that make the path (specification, "The four children").
+     - Engine run ``noise_free`` and cluster run ``noise_free`` (16 random noise-free wells and the well above,
+       every call right), which fail on the old rule. ``tb/run.sh engine`` also runs ``noise_free`` at two lanes,
+       where the well above keeps one wrong call (flow 462) in the tail that the budget's end commits: a 2-base
+       child predicts within the bias of the 1-base one so late in the well, and the search spends its budget on
+       paths of equal metric. That run fails and is listed in the README.

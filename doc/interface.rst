@@ -50,13 +50,13 @@ Well packet
 
 A well is one packet of 129 beats on ``s_axis_well``, with TLAST on the last beat only.
 
-=======  ===================================================================================
-beat     contents
-=======  ===================================================================================
-0        header: bits 15 to 0 the well identifier; bits 63 to 16 are ignored
-1 to 128 flow signals, four a beat in flow order: beat ``1 + k`` holds flow ``4k + m`` in bits
-         ``[16m + 15 : 16m]``; unsigned Q5.11, ``0x0800`` is one base
-=======  ===================================================================================
+========  ===================================================================================
+beat      contents
+========  ===================================================================================
+0         header: bits 15 to 0 the well identifier; bits 63 to 16 are ignored
+1 to 128  flow signals, four a beat in flow order: beat ``1 + k`` holds flow ``4k + m`` in bits
+          ``[16m + 15 : 16m]``; unsigned Q5.11, ``0x0800`` is one base
+========  ===================================================================================
 
 A packet whose TLAST comes before beat 128 is short: the flows it did not carry are taken as zero. A packet without TLAST
 on beat 128 is long: the cluster takes its first 129 beats as the well and drops the beats that follow, up to and
@@ -73,7 +73,7 @@ unknown until the first beat.
 beat         contents
 ===========  =====================================================================================
 0            header: well identifier (15 to 0), flags (23 to 16), final path metric (47 to 24),
-             extensions used (63 to 48)
+             extensions used modulo 2^16 (63 to 48)
 1 to 64      calls, eight a beat: beat ``1 + b`` holds flow ``8b + m``'s call byte in bits
              ``[8m + 7 : 8m]``
 65 to 320    predicted signal and residual, two flows a beat: beat ``65 + b`` holds flow ``2b``'s
@@ -94,8 +94,8 @@ flag   meaning
 7-3    zero
 =====  ======================================================================
 
-Records leave in the order the engines finish them. The order is free across engines, and a record is matched to its well
-by the identifier only.
+Records of one engine leave in the order its wells arrived, and the order across engines is free. A record is matched to
+its well by the identifier only.
 
 Register map
 ------------
@@ -108,8 +108,9 @@ address   name               access  reset         contents
 ========  =================  ======  ============  ===================================================================
 0x00      ``CTRL``           RW      0x00000000    bit 0 ``ENABLE``: accept new wells; bit 1 ``APPLY``: write 1 to copy
                                                    the shadow parameters to the active set (reads as 0)
-0x04      ``STATUS``         RO      0x00000000    bit 0 ``ENABLE`` as set; bit 1 ``BUSY``: a well is being received or
-                                                   an engine holds a well
+0x04      ``STATUS``         RO      0x00000000    bit 0 ``ENABLE`` as set; bit 1 ``BUSY``: a packet is being received
+                                                   or the record of an accepted well has not fully left
+                                                   ``m_axis_call``
 0x08      ``FLOW_ORDER_LO``  RW      0x93939393    nucleotides of flows 0 to 15, flow ``i`` in bits ``2i + 1`` to ``2i``
 0x0C      ``FLOW_ORDER_HI``  RW      0x93939393    flows 16 to 31
 0x10      ``CARRY_FWD``      RW      0x00000148    carry-forward fraction CF, Q1.15, bits 15 to 0
@@ -125,32 +126,41 @@ address   name               access  reset         contents
 The default flow order is TACG repeated (T = 3, A = 0, C = 1, G = 2). Registers 0x08 to 0x1C are shadow registers: reads
 return the shadow value, and the dispatcher uses only the active set. Bits above a field's width read as zero. CF and IE
 are clamped to ``0x8000`` where they are used. ``BUSY`` counts a packet as being received from its header to its TLAST,
-including the dropped tail of a long packet, so it can stay set after that well's record has left.
+including the dropped tail of a long packet, so it can stay set after that well's record has left. It reads set from the
+second ``clk`` edge after a header's handshake. It reads clear from the seventh ``clk`` edge after the handshake of the
+last beat of the last record, or later while a packet is still being received.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
-The slave accepts a write when it has both the address and the data, and it raises ``s_axil_awready`` and
-``s_axil_wready`` together for one cycle, in the cycle after it first sees both valid. In the same way it raises
-``s_axil_arready`` for one cycle in the cycle after it first sees ``s_axil_arvalid``, and ``s_axil_rvalid`` follows in the
+The slave accepts a write when it has both the address and the data. It raises ``s_axil_awready`` and ``s_axil_wready``
+together for one cycle, in the cycle after a cycle in which both valids are high, the two readies are low and either no
+write response waits or the waiting one is taken. ``s_axil_bvalid`` rises in the cycle after the write handshake. In the
+same way it raises ``s_axil_arready`` for one cycle in the cycle after a cycle in which ``s_axil_arvalid`` is high,
+``s_axil_arready`` is low and either no read data waits or the waiting data is taken, and ``s_axil_rvalid`` rises in the
 cycle after the read handshake. A write takes effect at the edge of its handshake, and a read returns the values from just
-before the edge of its handshake. The slave takes no new write while a write response waits, and no new read while read
-data waits. One read and one write can complete in the same cycle.
+before the edge of its handshake. One read and one write can complete in the same cycle.
 
 Port timing
 -----------
 
 Every beat of ``s_axis_well`` lands on a two-entry register slice at the port, and ``s_axis_well_tready`` is a register of
 that slice, so a beat offered while it is high is never lost. The beat after a beat with TLAST is a header, and so is the
-first beat after a core reset. The slice lets a header in only when every earlier beat has left it, ``ENABLE`` is set, some
-engine has room and no apply is due (below). Signal beats are taken at one a cycle, and ``s_axis_well_tready`` is low in at
-least the cycle after each beat with TLAST. The dispatcher takes the header from the slice one cycle after its handshake,
-and the well gets the parameter set that was active at the handshake.
+first beat after a core reset. The slice lets a header in only when every earlier beat has left it, the dispatcher has
+sent the two parameter beats of the well before it, ``ENABLE`` is set, some engine has room and no apply is due (below).
+Signal beats can be held off within a packet, for example while the flows missing from a short packet before it are sent
+as zeros, and ``s_axis_well_tready`` is low in at least the cycle after each beat with TLAST. The dispatcher takes the
+header from the slice one cycle after its handshake, and the well gets the parameter set that was active at the handshake.
 
-An apply is due from the ``axil_clk`` edge that raises ``s_axil_awready`` until the edge of its write handshake. No header
-is taken on the ``clk`` edge of that handshake or on the one after it, so a header taken before the apply's handshake gets
-the old set and one taken after it gets the new set. For example, with the apply's handshake on ``clk`` edge 100, a header
-can still be taken on edge 99, with the old set, and the next one on edge 102 at the earliest, with the new set.
+Each engine has room for two wells. A well's room comes back when the last beat of its record leaves ``m_axis_call``, and a
+header that waits for that room is taken on the seventh ``clk`` edge after that beat's handshake at the earliest.
+
+An apply is due from the ``axil_clk`` edge that raises ``s_axil_awready`` until the edge of its write handshake. Because
+``s_axis_well_tready`` is a register, it falls one ``clk`` edge after the apply becomes due, so the slice still takes a header on the ``clk``
+edge before the apply's handshake when the other conditions hold, and that header gets the old set. No header is taken on
+the edge of the handshake or on the one after it, and a header taken later gets the new set. For example, with the
+apply's handshake on ``clk`` edge 100, a header can still be taken on edge 99, with the old set, and the next one on edge
+102 at the earliest, with the new set.
 
 The counters see their events some cycles after the ports do. An edge *t* below is the ``clk`` edge of the handshake.
 
@@ -158,8 +168,8 @@ The counters see their events some cycles after the ports do. An edge *t* below 
 event                                            first read of the counter that includes it
 ===============================================  ===================================================================
 header on ``s_axis_well`` at *t*                 ``WELLS_IN`` read with its handshake on *t* + 3 or later
-beat that makes a packet short or long, at *t*   ``ERRORS`` on *t* + 3 or later, later still while the dispatcher's
-                                                 buffer is full
+beat that makes a packet short or long, at *t*   ``ERRORS`` on *t* + 3 at the earliest and on *h* + 1 at the latest,
+                                                 where *h* is the edge of the next header's handshake
 last beat of a record on ``m_axis_call`` at *t*  ``WELLS_OUT`` on *t* + 2 or later
 ===============================================  ===================================================================
 
@@ -171,7 +181,7 @@ Where requests meet
 =================================================  ============================================================
 case                                               outcome
 =================================================  ============================================================
-records of several engines ready at once          each slice takes whole records round robin; order is free
+records of several engines ready at once           each slice takes whole records round robin; order is free
 header offered in the ``clk`` cycle of an apply    taken after the apply, with the new active set
 shadow write, no apply yet                         wells keep getting the active set
 read and write of one register in one cycle        the read returns the value before the write
@@ -190,9 +200,10 @@ falls and the stream ports on the fifth ``clk`` rising edge. A transfer that com
 reset like any other in flight.
 
 * During a core reset and until every engine has left it, ``s_axis_well_tready`` and ``m_axis_call_tvalid`` are low.
-  Wells in the cluster are lost, and no record of them is sent. The register file keeps its contents. The well source must
-  abandon a packet that it was sending and start again with a header, and the result DMA must discard a record that it was
-  receiving, because the cluster takes the first beat after the reset as a header and never finishes a record it cut.
+  Wells in the cluster are lost, and no record of them is sent. The register file keeps its contents, and the counters and
+  ``STATUS.BUSY`` read zero from the fifth ``clk`` edge after ``rst_n`` falls. The well source must abandon a packet that
+  it was sending and start again with a header, and the result DMA must discard a record that it was receiving, because
+  the cluster takes the first beat after the reset as a header and never finishes a record it cut.
 * During an AXI4-Lite reset ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready`` and
   ``s_axil_rvalid`` are low, and a pending response is lost. ``CTRL`` clears first, so no header is accepted from the
   second ``clk`` cycle after the internal reset begins, and the parameters return to their defaults one ``axil_clk`` cycle later. Wells

@@ -101,10 +101,28 @@ metric is 1/256 of a squared base.
 The four children
 ~~~~~~~~~~~~~~~~~
 
-A popped parent at frontier ``F`` gets the four lengths ``h`` in 0 to 8 nearest ``O(F)``, ordered by the distance
-``|O(F) - 0x800 * h|``; a tie goes to the longer length. With ``k = O(F) >> 11`` the four are ``lo`` to ``lo + 3`` where
-``lo = min(max(k - 1, 0), 5)``. For example ``O = 0x0A00`` (1.25 bases) gives 1, 2, 0, 3, and ``O = 0x0C00`` (1.5) gives
-2, 1, 3, 0.
+A popped parent at frontier ``F`` gets the four lengths ``h`` in 0 to 8 whose expected signal lies nearest ``O(F)``. The
+expected signal is the linear estimate ``E(h) = L + h * G``, and the children are ordered by ``|O(F) - E(h)|``, with a tie
+going to the longer length. Because ``E`` grows with ``h``, the four are always consecutive lengths. Every path keeps its
+own ``L`` and ``G`` for this, set when the path is made:
+
+* ``G`` is the fraction of the path's templates in phase, ``(a[fill] >> 8) << 4``, which is the signal that each further
+  base adds.
+* ``L`` is the lag signal, the signal at the path's frontier flow of the templates behind it. A pop at frontier ``F`` works
+  it out once for its four children, from the new fractions ``a'`` below the parent's fill, which every child shares (step 3
+  of "One extension" gives them, and they do not depend on the call). With ``s = max(0, fill - 20)``, ``c(s) = 0`` and,
+  for ``i`` from ``s`` to ``fill - 1``, ``c(i + 1) = mul(c(i) + a'[i], t[i])``, where ``t[i]`` is ``PE`` if ``base[i] =
+  n(F + 1)``, else ``CF`` if ``base[i] = n(F)``, else 0. Then ``L = ((c(s + 1) + ... + c(fill)) >> 8) << 4``.
+
+The root has ``L = 0`` and ``G = 0x0800``.
+
+We cannot take the lengths nearest ``O(F) / 0x800``, because the templates dephase. Incomplete extension leaves templates
+behind, so at the default IE only about half are in phase after 150 bases. The signal of a homopolymer of ``h`` bases then
+falls well below ``h * 0x800``, while the templates behind add a signal of their own. For example, in a well that calls one
+base at every flow but five at flow 140, ``L = 0x03D0`` and ``G = 0x03F0`` at that flow and ``O = 0x1762``. The estimate
+gives the children 5, 4, 6 and 3, where the signal alone (2.9 bases) would give 3, 2, 4 and 1 and lose the true call. The
+lag signal leaves out templates more than 20 bases behind, which the window drops anyway, and it takes ``a'`` as if every
+child kept the whole window. In the model, 16 positions left wrong calls in noise-free wells where 20 did not.
 
 Queue
 ~~~~~
@@ -213,15 +231,31 @@ two children at four lanes and the first three at two) is exact. The root's stat
 root itself is taken as the first parent without passing through the queue. An assertion in the controller fails if any
 insertion comes at another latency.
 
+A child's ``G`` reaches the controller with its metric. The pop's ``L`` is worked out one position a cycle from the first
+child's new words, as they leave the recursion, and with four lanes it reaches the controller by cycle 29. The child order
+of a parent is worked out in two steps after its pop, the distances at cycle 30 and the order at cycle 31, which is when
+the first child's call is needed. So ``L`` is in just in time when the pop takes one of the first two children. With two
+lanes ``L`` is in by cycle 31 and the order is worked out at 62 and 63. The controller keeps ``L`` (12 bits) and ``G``
+(8 bits) for every state location, and an assertion fails if a parent's pair has not been written since its location was
+reserved.
+
 Cycle budget
 ~~~~~~~~~~~~
 
 With four lanes, 4,096 extensions of eight cycles take 32,768 cycles. Parity bubbles add at most 1,024 (one a pop), the
 handover about 50 (the root's state is written while the next well is already in its buffer half), and filling the flows
 that the search never reached, four a cycle, at most 128 at the end. That gives at most 33,970 cycles against the 36,000
-that the requirements allow. With two lanes the figure is about 65,600, which is why four lanes is planned. The bench prints
-``FIGURE well_cycles N``, the largest interval between two consecutive records of one engine under sustained load,
-which is the search time of the later well plus the handover.
+that the requirements allow. With two lanes an extension takes 16 cycles and there is no bubble, so the bound is 65,536 +
+50 + 128 = 65,714 cycles, which is why four lanes is planned.
+
+Both benches print ``FIGURE well_cycles N``. The engine bench gives the largest interval between the header beats of two
+consecutive records on the engine's call port under sustained load, which is the search time of the later well plus the
+handover. At the cluster's port a record can also wait on the call bus behind other engines' records, each of which takes
+about 750 cycles to leave, without holding up its engine's next search. So the cluster bench sends 24 wells that use the
+whole budget back to back, with ``m_axis_call_tready`` held high, and gives the mean interval between consecutive records
+of one engine on ``m_axis_call``, pooled over the eight engines: the sum over engines of the cycles from the first record to
+the last, divided by the sum of their records less one. The bus is never idle while a record waits, so the waits move
+between engines but hardly change that sum.
 
 Buffering of wells
 ~~~~~~~~~~~~~~~~~~
@@ -244,10 +278,12 @@ Dispatcher
 ~~~~~~~~~~
 
 The dispatcher takes a header only while ``CTRL.ENABLE`` is set and some engine has room, and gives the well to the
-lowest-numbered engine with the most room. Each engine has room for two wells, and a well's room comes back when the last
-beat of its record leaves ``m_axis_call``. The well stream lands on a two-entry register slice at the port, and
-``s_axis_well_tready`` is one of its registers. A header enters the slice only when the slice is empty, ``CTRL.ENABLE`` is
-set, an engine has room and no apply is due. The dispatcher takes the header one cycle after its handshake, captures the
+lowest-numbered engine with the most room. Each engine has room for two wells. A well's room comes back when the last beat
+of its record leaves ``m_axis_call``, and the credit for it then passes back west through one register in the merger and
+one in each link slice. The well stream lands on a two-entry register slice at the port, and ``s_axis_well_tready`` is
+one of its registers. The dispatcher holds one captured header at a time, so a header enters the slice only when the
+slice is empty, the two parameter beats of the previous well have been sent, ``CTRL.ENABLE`` is set, an engine has room
+and no apply is due. The dispatcher takes the header one cycle after its handshake, captures the
 active parameter set in that cycle, and sends the engine a 131-beat packet: two parameter beats, the 128 signal beats and a trailer beat with the well identifier
 and the packet flags. The header becomes a trailer because the packet's flags are known only at its end.
 
@@ -261,8 +297,11 @@ Call bus and merger
 ~~~~~~~~~~~~~~~~~~~
 
 The call bus runs west to east. Each slice arbitrates whole records round robin among the stream from the west and its two
-engines, so a record waits behind at most seven others. The merger forwards records on ``m_axis_call`` in the order they
-arrive, so the output order is free across engines and each record names its well.
+engines, so every record leaves, but the stream from the west gets one turn in three at each slice. While the bus is busy,
+a record of engine 0 or 4 can therefore wait behind many more records than one of engine 3 or 7 (13 when every engine
+holds two finished records behind a stalled ``m_axis_call``). Every stage of the bus passes beats in order, so the records
+of one engine leave in the order its wells arrived. The merger forwards records on ``m_axis_call`` as they arrive, so the
+order across engines is free and each record names its well.
 
 Register file and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -276,13 +315,13 @@ between them. Both directions are timed over one ``clk`` period.
 Clocks, resets and modes
 ------------------------
 
-===========  ==========  ==========  =====================================================================
-clock        port        period      notes
-===========  ==========  ==========  =====================================================================
-``clk``      ``clk``     1,176 ps    engines and spine
-``axil_clk`` ``axil_clk`` 2,352 ps   register file and AXI4-Lite; rising edges aligned with every second
-                                     ``clk`` edge
-===========  ==========  ==========  =====================================================================
+============  ============  ========  =====================================================================
+clock         port          period    notes
+============  ============  ========  =====================================================================
+``clk``       ``clk``       1,176 ps  engines and spine
+``axil_clk``  ``axil_clk``  2,352 ps  register file and AXI4-Lite; rising edges aligned with every second
+                                      ``clk`` edge
+============  ============  ========  =====================================================================
 
 In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` is high. Setup uncertainty is 35 ps and hold uncertainty 5 ps
 at SS and FF, and every cell and net carries 5% OCV (10% on the SRAMs, which have only a typical view).
@@ -328,14 +367,14 @@ columns flush with the west and east edges, with their pins (all on the macro's 
 the west column is mirrored. The west column holds the flow-vector buffer at the south end, near the well pins, and the
 state pair above it. The east column holds the 256x128 at the south end, near the call pins, and the 256x32 above it.
 
-=====================================  ==============
-engine area item                       um2
-=====================================  ==============
-core, 90 x 130                         11,700
-macros (702 + 2 x 361 + 1,404 + 351)   3,180
-left for standard cells                8,520
-planned cells after scan, tree, repair 4,800 (56%)
-=====================================  ==============
+=======================================  ==============
+engine area item                         um2
+=======================================  ==============
+core, 90 x 130                           11,700
+macros (702 + 2 x 361 + 1,404 + 351)     3,180
+left for standard cells                  8,520
+planned cells after scan, tree, repair   4,800 (56%)
+=======================================  ==============
 
 Utilization is standard-cell area over the core less the macros. The width moves by about 1.2 um for every 100 um2 of
 cells, and trial synthesis sets it.
@@ -378,6 +417,12 @@ The cluster's RTL changed after the freeze for the misses of run c6:
   stage, ``send_short`` with ``send_padding``, the merger's ``credit_valid`` with the counters' record event) and removed
   the call-bus stages' constant column bits. Each is now written once in the RTL, so every RTL register has exactly one
   partner.
+
+The engine's child rule changed after the freeze (DR16), because noise-free wells were called wrongly once the
+templates dephase. Each path now keeps its lag signal and in-phase fraction, which a lag recursion
+(``bc_lag_signal``), the controller's table of 32 pairs and a two-step child order provide. Synthesis gives 6,664 um2
+of standard cells against 5,431 um2 before (+22.7%). The outline stays locked, so the engine's utilization rises from
+the planned 56% to about 69% (measured figures in the README).
 
 The engine is 110 um wide in the flow. Its first routed run (r3) has 6,471.5 um2 of standard cells, which is 58.7% of
 the core less the macros. At the 56% of the requirements the outlines become:

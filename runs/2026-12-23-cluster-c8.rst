@@ -1,5 +1,5 @@
 Cluster global-routing overflow: cause and fix (c8)
-=================================================
+===================================================
 
 Run c7 stopped in global routing with about 12,700 congested gcells that did not fall, against none in c6
 (`c7 record <2026-12-23-cluster-c7.rst>`_). Three suspects were named there: the grid's new stripes over the engines,

@@ -44,24 +44,24 @@ In r3 detailed routing finished clean::
 Results
 -------
 
-===============================  ============  ============  ======================================
-figure                           r2            r3            source
-===============================  ============  ============  ======================================
-hold buffers after the tree      4,658         804           4_1_cts.log
-global-route overflow            0             0             5_1_grt.log
-router markers                   10 (stuck)    0             5_2_route.log
-setup WNS, SS                                  +8.1 ps       sign-off, func
-hold WNS, FF                                   +4.7 ps       sign-off, func and shift
-placed cells                                   43,139        sign-off placement
-cell area                                      6,471 um2     sign-off placement
-utilization, cells over core                                 58.7% (6,471 / (14,200 - 3,180))
+===============================  ============  =============  ======================================
+figure                           r2            r3             source
+===============================  ============  =============  ======================================
+hold buffers after the tree      4,658         804            4_1_cts.log
+global-route overflow            0             0              5_1_grt.log
+router markers                   10 (stuck)    0              5_2_route.log
+setup WNS, SS                                  +8.1 ps        sign-off, func
+hold WNS, FF                                   +4.7 ps        sign-off, func and shift
+placed cells                                   43,139         sign-off placement
+cell area                                      6,471 um2      sign-off placement
+utilization, cells over core                                  58.7% (6,471 / (14,200 - 3,180))
 less macros
-SLVT share of cells                            12.4%         ``make -C flow engine-report``
-clock latency and skew, SS                     248 ps, 34 ps sign-off clocks
-power, workload                                21.2 mW       sign-off power (12.1 mW in the SRAMs)
-IR drop                                        0.50%         sign-off ir, against 1%
-DRC                                            0             sign-off drc (12,588 stock markers)
-===============================  ============  ============  ======================================
+SLVT share of cells                            12.4%          ``make -C flow engine-report``
+clock latency and skew, SS                     248 ps, 34 ps  sign-off clocks
+power, workload                                21.2 mW        sign-off power (12.1 mW in the SRAMs)
+IR drop                                        0.50%          sign-off ir, against 1%
+DRC                                            0              sign-off drc (12,588 stock markers)
+===============================  ============  =============  ======================================
 
 ``signoff run signoff/engine.toml`` on r3 (flow scripts of 01e67e4) gave FAIL with three checks failing. lock, design,
 bench, coverage, mutants, gatesim, equiv, lvs, crossings, slack, clocks, sdc, routing, drc, power and ir passed.

@@ -36,31 +36,31 @@ ps slew) against 1,007.0 ps required (+488.9 ps), and ``m_axis_call_tdata[10]`` 
 Stages
 ------
 
-=============================  ==========  ===========================================================================
-stage                          time        result
-=============================  ==========  ===========================================================================
-placement                      5 min       3,137 buffers from ``repair_design``; detail placement moved cells up to 76.3 um
-tree                           5 min 53 s  late-leaf feeds as in c17; 792 hold buffers at the tree
-global routing                 9 min 37 s  no overflow (9.13% of the resources), worst setup slack +10.03 ps
-detailed routing               35 min 48 s 0 markers
-post-route repair, one round   68 min 43 s full reroute of 27,024 nets, 0 markers (table below)
-finish                         2 min       GDS
-=============================  ==========  ===========================================================================
+=============================  ===========  ===========================================================================
+stage                          time         result
+=============================  ===========  ===========================================================================
+placement                      5 min        3,137 buffers from ``repair_design``; detail placement moved cells up to 76.3 um
+tree                           5 min 53 s   late-leaf feeds as in c17; 792 hold buffers at the tree
+global routing                 9 min 37 s   no overflow (9.13% of the resources), worst setup slack +10.03 ps
+detailed routing               35 min 48 s  0 markers
+post-route repair, one round   68 min 43 s  full reroute of 27,024 nets, 0 markers (table below)
+finish                         2 min        GDS
+=============================  ===========  ===========================================================================
 
-======================================================  ==========  ==========
-c18 post-route repair (``5_route_repair.rpt``)           before      after
-======================================================  ==========  ==========
-data pins over 90 ps, SS                                1,711       47
-data nets over 90 ps, SS                                389         24
-worst data transition, SS                               166.0 ps    112.6 ps
-data pins over 90 ps, FF                                76          0
-clock pins over 90 ps, SS                               6           9
-worst hold slack, SS                                    +10.7 ps    +27.3 ps
-worst hold slack, FF                                    -6.8 ps     +4.8 ps
-setup WNS, SS (flow constraints)                        +3.1 ps     -23.5 ps
-setup TNS, SS (flow constraints)                        0.0 ps      -35.4 ps
-instances disturbed                                     1,556 (4.89% of 31,794)
-======================================================  ==========  ==========
+======================================================  ============  ==========
+c18 post-route repair (``5_route_repair.rpt``)          before        after
+======================================================  ============  ==========
+data pins over 90 ps, SS                                1,711         47
+data nets over 90 ps, SS                                389           24
+worst data transition, SS                               166.0 ps      112.6 ps
+data pins over 90 ps, FF                                76            0
+clock pins over 90 ps, SS                               6             9
+worst hold slack, SS                                    +10.7 ps      +27.3 ps
+worst hold slack, FF                                    -6.8 ps       +4.8 ps
+setup WNS, SS (flow constraints)                        +3.1 ps       -23.5 ps
+setup TNS, SS (flow constraints)                        0.0 ps        -35.4 ps
+instances disturbed                                     1,556 (4.89%  of 31,794)
+======================================================  ============  ==========
 
 The repair's own setup figure is taken with ``scan_en`` free (``free_scan_enable.tcl``), so it also times the shift
 paths at the core period; sign-off and flat timing, with ``scan_en`` held in each mode, find setup met (below). Hold at
@@ -115,17 +115,17 @@ procedures (``route_repair_clock_over``, ``route_repair_clock_split``, ``route_r
 ``route_repair_touched_nets``, ``route_repair_route``); a whole rebuild runs the same split inside the base's
 post-route repair round, before its full reroute, which no run has done yet.
 
-==============================================  ==========  ==========
-c18f clock split (``6_0_split.rpt``)            before      after
-==============================================  ==========  ==========
-clock pins over 120 ps, SS                      2           0
-clock pins over 120 ps, FF                      1           0
-setup WNS, SS (func, ``scan_en`` at 0)          +3.9 ps     +5.5 ps
-worst hold slack, FF                            +10.9 ps    +11.0 ps
-worst hold slack, SS                            +27.3 ps    +27.3 ps
-router markers                                  0           0
-instances added                                 2 (0.01% of 33,208)
-==============================================  ==========  ==========
+==============================================  ===========  ==========
+c18f clock split (``6_0_split.rpt``)            before       after
+==============================================  ===========  ==========
+clock pins over 120 ps, SS                      2            0
+clock pins over 120 ps, FF                      1            0
+setup WNS, SS (func, ``scan_en`` at 0)          +3.9 ps      +5.5 ps
+worst hold slack, FF                            +10.9 ps     +11.0 ps
+worst hold slack, SS                            +27.3 ps     +27.3 ps
+router markers                                  0            0
+instances added                                 2 (0.01% of  33,208)
+==============================================  ===========  ==========
 
 Sign-off of c18f
 ----------------

@@ -9,14 +9,14 @@ STA_THREADS=2``. Three faults of the flow's own scripts stopped parts of it, eac
 folder, where make redid only the stale stages:
 
 =============================================  ===========================================================  ==========
-stop                                            cause                                                        fix
+stop                                           cause                                                        fix
 =============================================  ===========================================================  ==========
-engine, first post-route repair round           ``route_repair_clock_split`` read ``CTS_BUF_LIST``, which    a2324a2
-                                                the engine does not set, even with no clock pin to split
-stepping, at the start                          make found no rule for a base's ``6_final.odb``, which the   18c84d8
-                                                top Makefile's ``LEVEL-gds`` builds
-engine stepping, GDS                            under ``-j2`` the flow's ``do-6_report`` and ``do-gds`` ran  bc467eb
-                                                side by side and the merge found no ``6_final.def``
+engine, first post-route repair round          ``route_repair_clock_split`` read ``CTS_BUF_LIST``, which    a2324a2
+                                               the engine does not set, even with no clock pin to split
+stepping, at the start                         make found no rule for a base's ``6_final.odb``, which the   18c84d8
+                                               top Makefile's ``LEVEL-gds`` builds
+engine stepping, GDS                           under ``-j2`` the flow's ``do-6_report`` and ``do-gds`` ran  bc467eb
+                                               side by side and the merge found no ``6_final.def``
 =============================================  ===========================================================  ==========
 
 The cluster's configuration also got ``ROUTE_REPAIR_ROUNDS = 1`` (c627f3a) before its stage started, as c18 had on the
@@ -26,7 +26,7 @@ The engine (run e9) went from synthesis to detailed routing in 43 minutes on 12 
 (one round, full reroute of 43,160 nets in 39 min 43 s, 19.7 GB at its peak, 2,365 s in all) read:
 
 =======================================  ==========  ==========
-e9 ``5_route_repair.rpt``                 before      after
+e9 ``5_route_repair.rpt``                before      after
 =======================================  ==========  ==========
 data pins over 90 ps, SS                 120         0
 data pins over 90 ps, FF                 29          0
@@ -54,20 +54,20 @@ Engine (e10) and its stepping (s3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =====================================  ============  =================================================================
-stage                                   time          result
+stage                                  time          result
 =====================================  ============  =================================================================
-synthesis and floorplan                 3 min         39,288 cells synthesized
-placement, tree, global routing         13 min
-detailed routing                        15 min 45 s   0 markers, 17.9 GB at its peak
-post-route repair, one round            34 min        full reroute, 0 markers (table below), 20.5 GB at its peak
-finish, views                           5 min         GDS; LEF and Liberty at SS, FF and TT, one corner a session
-sign-off                                8 min         SIGNOFF PASS on ``signoff/engine.toml``, 28 checks
-stepping ECO                            28 s          nothing to repair, 0 instances disturbed
-stepping sign-off                       14 min        SIGNOFF PASS on ``signoff/engine_stepping.toml``, 29 checks
+synthesis and floorplan                3 min         39,288 cells synthesized
+placement, tree, global routing        13 min
+detailed routing                       15 min 45 s   0 markers, 17.9 GB at its peak
+post-route repair, one round           34 min        full reroute, 0 markers (table below), 20.5 GB at its peak
+finish, views                          5 min         GDS; LEF and Liberty at SS, FF and TT, one corner a session
+sign-off                               8 min         SIGNOFF PASS on ``signoff/engine.toml``, 28 checks
+stepping ECO                           28 s          nothing to repair, 0 instances disturbed
+stepping sign-off                      14 min        SIGNOFF PASS on ``signoff/engine_stepping.toml``, 29 checks
 =====================================  ============  =================================================================
 
 =======================================  ==========  ==========
-e10 ``5_route_repair.rpt``                before      after
+e10 ``5_route_repair.rpt``               before      after
 =======================================  ==========  ==========
 data pins over 90 ps, SS                 117         0
 worst data transition, SS                140.1 ps    within 90 ps
@@ -90,18 +90,18 @@ Cluster (c19)
 ~~~~~~~~~~~~~
 
 =====================================  ============  =================================================================
-stage                                   time          result
+stage                                  time          result
 =====================================  ============  =================================================================
-synthesis to placement                  5 min
-tree                                    3 min 52 s
-global routing                          10 min 33 s
-detailed routing                        30 min 53 s   0 markers, 12.6 GB at its peak
-post-route repair, one round            43 min 32 s   full reroute of 27,402 nets, 0 markers (table below)
-finish                                  2 min         GDS
+synthesis to placement                 5 min
+tree                                   3 min 52 s
+global routing                         10 min 33 s
+detailed routing                       30 min 53 s   0 markers, 12.6 GB at its peak
+post-route repair, one round           43 min 32 s   full reroute of 27,402 nets, 0 markers (table below)
+finish                                 2 min         GDS
 =====================================  ============  =================================================================
 
 =======================================  ==========  ==========
-c19 ``5_route_repair.rpt``                before      after
+c19 ``5_route_repair.rpt``               before      after
 =======================================  ==========  ==========
 data pins over 90 ps, SS                 1,678       40
 data nets over 90 ps, SS                 387         18

@@ -32,16 +32,16 @@ Trials at 30 and 40 um
 Both ran from synthesis to the tree with the flow (e10's engine views, 4 threads each, beside the engine's repair) and
 then global routing without repair, as above.
 
-=====================================  ===============  ===============  ===============  ===============
+======================================  ===============  ===============  ===============  ===============
 figure                                  c19 (60 um)      pins40           pins30           pins20
-=====================================  ===============  ===============  ===============  ===============
+======================================  ===============  ===============  ===============  ===============
 largest west input net span, placement  62.2 um          43.0 um          31.7 um          25.7 um
 mean west input net span, placement     36.3 um          24.6 um          18.9 um          13.1 um
 global routing overflow                 0                0                0                0
 hold at FF on estimates after the tree                   +6.8 ps          +8.4 ps          +5.7 ps
 hold at FF at global routing            -35.3 ps (1)     -82.5 ps         -37.7 ps         -103.0 ps
 hold TNS at FF at global routing        -935.7 ps (1)    -6,557.0 ps      -907.6 ps        -15,774.4 ps
-=====================================  ===============  ===============  ===============  ===============
+======================================  ===============  ===============  ===============  ===============
 
 (1) c19's figures are where its repair after global routing started (5_1_grt.log), after repair_design.
 

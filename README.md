@@ -102,7 +102,7 @@ macro's `macro_mw` to its own Liberty power. Liberty gives the five engine SRAMs
 than the specification's 6.8 mW (2.0 mW for the 256x128 and 1.2 mW for each other one), so no `macro_mw` is set and the
 drop is on the high side.
 
-`WINDOW_LANES` is 4. Two lanes gives 34,480 cells against 38,962, nearer the planned 26,000, but about 65,600 cycles a
+`WINDOW_LANES` is 4. Two lanes gives 34,480 cells against 38,962, nearer the planned 26,000, but up to 65,714 cycles a
 well against the goal of 36,000 (runs/2026-12-22-engine-trial-synthesis.rst).
 
 ## Required tools
