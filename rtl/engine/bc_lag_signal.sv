@@ -85,11 +85,11 @@ module bc_lag_signal
   logic [19:0] total_q;
   logic        finished;
 
-  bc_frac_mul u_step (
-    .multiplicand (carry_q + fraction_q),
-    .digits       (digits_q),
-    .addend       (16'd0),
-    .product      (carry_next)
+  bc_frac_mul_pair u_step (
+    .first   (carry_q),
+    .second  (fraction_q),
+    .digits  (digits_q),
+    .product (carry_next)
   );
 
   always_ff @(posedge clk) begin
