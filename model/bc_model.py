@@ -103,8 +103,8 @@ def extend(a, bases, fill, h, nuc, prev_nuc, pe, cf):
 LAG_SPAN = 20
 
 
-def lag_signal(a, bases, fill, nuc, prev_nuc, next_nuc, pe, cf):
-    """Signal at the next flow of the templates behind a parent's frontier, after this flow, to 16 units.
+def lag_total(a, bases, fill, nuc, prev_nuc, next_nuc, pe, cf):
+    """Sum of the carries at the next flow of the templates behind a parent's frontier, after this flow.
 
     The fractions are those that every child of the parent shares (positions below fill after this
     flow), and the recursion runs one position at a time over the LAG_SPAN positions below fill.
@@ -121,7 +121,12 @@ def lag_signal(a, bases, fill, nuc, prev_nuc, next_nuc, pe, cf):
             transfer = 0
         carry = mul(carry + shared[i], transfer)
         total += carry
-    return (total >> 8) << 4
+    return total
+
+
+def lag_signal(a, bases, fill, nuc, prev_nuc, next_nuc, pe, cf):
+    """The lag signal in signal units, kept to 16 units."""
+    return (lag_total(a, bases, fill, nuc, prev_nuc, next_nuc, pe, cf) >> 8) << 4
 
 
 def inphase_step(a, fill):

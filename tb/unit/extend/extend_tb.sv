@@ -15,7 +15,7 @@ module extend_tb;
   logic [247:0] setup [MAX_SWEEPS];
   logic [63:0]  parent [MAX_SWEEPS * 8];
   logic [63:0]  child [MAX_SWEEPS * 8];
-  logic [140:0] result [MAX_SWEEPS];
+  logic [147:0] result [MAX_SWEEPS];
   logic [63:0]  order [65536];
   logic [31:0]  count [1];
   string        folder;
@@ -256,9 +256,12 @@ module extend_tb;
           fail($sformatf("cycle %0d: lag signal with no first sweep", cycle - 1));
         end else begin
           lags_seen++;
-          if ({lag_signal, 4'd0} !== result[lag_pending][140:125] || lag_tag !== setup[lag_pending][31:0]) begin
-            fail($sformatf("sweep %0d: lag signal %04x tag %08x, expected %04x %08x", lag_pending, {lag_signal, 4'd0},
-                           lag_tag, result[lag_pending][140:125], setup[lag_pending][31:0]));
+          // The whole sum is checked, not only the bits that leave, so that no low bit goes unseen
+          if (dut.u_lag.total_q !== result[lag_pending][144:125] || lag_signal !== result[lag_pending][144:133]
+              || lag_tag !== setup[lag_pending][31:0]) begin
+            fail($sformatf("sweep %0d: lag sum %05x signal %03x tag %08x, expected %05x %08x", lag_pending,
+                           dut.u_lag.total_q, lag_signal, lag_tag, result[lag_pending][144:125],
+                           setup[lag_pending][31:0]));
           end
           lag_pending = -1;
         end

@@ -104,9 +104,10 @@ def main():
         metric = bc_model.metric_step(sweep["metric"], observed, pred, sweep["bias"])
 
         inphase = bc_model.inphase_step(a_child, fill_child)
-        lag = bc_model.lag_signal(sweep["a"], sweep["bases"], sweep["fill"], sweep["nuc"],
-                                  sweep["prev_nuc"] if sweep["prev_valid"] else None, sweep["next_nuc"],
-                                  sweep["pe"], sweep["cf"])
+        # the raw sum of the carries, of which the datapath keeps bits 19 to 8
+        lag = bc_model.lag_total(sweep["a"], sweep["bases"], sweep["fill"], sweep["nuc"],
+                                 sweep["prev_nuc"] if sweep["prev_valid"] else None, sweep["next_nuc"],
+                                 sweep["pe"], sweep["cf"])
 
         grown = sweep["fill"] + sweep["call"]
         tally["shift%d" % ((grown >> 2) - 5 if grown >= 24 else 0)] += 1
@@ -144,7 +145,7 @@ def main():
         child_lines.extend("%016x" % word for word in bc_model.pack_state(a_child))
         result = (lag << 125) | (inphase << 109) | (metric << 85) | (pred << 69)
         result |= (bc_model.pack_bases(bases_child) << 5) | fill_child
-        result_lines.append("%036x" % result)
+        result_lines.append("%037x" % result)
 
     # Child orders: observed signal, lag signal and step, and the four calls
     order_lines = []
