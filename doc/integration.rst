@@ -7,6 +7,9 @@ with its own views. Two revisions ship. The base and the second stepping have th
 clock tree, and differ only in buffers and delay cells that the stepping ECO added or resized. Packet formats and
 registers are in the interface specification.
 
+The views and figures below are those of release 1.0 (run w7), whose engines have the earlier child rule, unless a
+figure names another run. No layout of the current RTL has been finished yet.
+
 Views
 -----
 
@@ -169,7 +172,8 @@ Scan
 
 Every flop but the reset synchronizers is on one of 18 chains, ``scan_in[k]`` to ``scan_out[k]``. Chain ``4c + k``
 runs through chain ``k`` of column ``c``'s north engine, then chain ``k`` of its south engine, and ends on a tail of
-``clk`` spine flops that the flow sizes so that every ``clk`` chain holds the same number of flops. The tail runs west
+``clk`` spine flops that the flow sizes so that every ``clk`` chain holds about the same number of flops. A chain
+whose two engine chains alone exceed the share takes only its end flop from the spine. The tail runs west
 from the column, and its last flop is the free spine flop nearest ``scan_out[4c + k]``, so that the func-mode path to
 the pin is short. Chain 16 holds the
 rest of the spine's ``clk`` flops and chain 17 its ``axil_clk`` flops. Each engine has four chains of its own.
@@ -177,15 +181,16 @@ rest of the spine's ``clk`` flops and chain 17 its ``axil_clk`` flops. Each engi
 =======  ============  ============================================  ===========
 chain    clock         flops                                         run
 =======  ============  ============================================  ===========
-0 to 15  ``clk``       3,315 or 3,316 (3,272 to 3,274 in the         c31 with e16
-                       engines, 41 to 44 spine flops in the tail)
-16       ``clk``       3,315                                         c31
+0 to 15  ``clk``       3,989 to 3,991 (3,988 to 3,990 in the         trial cw, placement
+                       engines, 1 spine flop in the tail)
+16       ``clk``       3,969                                         trial cw, placement
 17       ``axil_clk``  321                                           c31
 =======  ============  ============================================  ===========
 
 The long wires of the chains, from each ``scan_in`` pin to its north engine and from each tail to its end flop by the
-``scan_out`` pins, carry BUFx12f repeaters at most 60 um apart. ``make scan-shift`` shifts all 18 chains of the routed
-c31 with e16 intact (13,520 shift cycles; run w7), as it did c19's, c20's, c23's, c27's and c28's.
+``scan_out`` pins, carry BUFx12f repeaters at most 60 um apart. ``make scan-shift`` shifted all 18 chains of the routed
+c31 with e16 intact (13,520 shift cycles; run w7), whose engines have the earlier child rule. No cluster of the new rule
+has been routed, so its chains have not been shifted.
 
 To shift, hold ``scan_en`` high, keep both resets released, run both clocks at 10 ns in phase and present one bit a
 chain on each rising edge. The scan flops (``SDFH``) have only an inverting output, so a chain's output is its input

@@ -857,3 +857,36 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - 0
      - 2 data pins over 90 ps to 0 with 5 buffers and 3 delay cells; 9 instances disturbed (0.03%); cluster_stepping SIGNOFF FAIL in the make (29 passed): record only (cell area, wire against c25's rows); every own stepping check passes; --record, then --release SIGNOFF PASS (30)
      - `run w7 <2026-12-26-run-w7.rst>`_
+   * - e17
+     - e15d85e (w8)
+     - engine
+     - whole make -k signoff from an empty folder (w8), stopped before the cluster finished
+     - -2.8 (repair, round 2)
+     - -2.8
+     -
+     - 0
+     - 0 (before the repair)
+     - 6,664 um2 synthesized (+22.7%); 70.1% after the tree
+     - `runs w8, w9 and cw <2026-12-27-run-w8.rst>`_
+   * - w9 engine
+     - 521a2d2
+     - engine
+     - global routing (4 threads), stopped in detailed routing
+     - -106.1
+     - -1,078.7
+     -
+     - 0
+     -
+     -
+     - `runs w8, w9 and cw <2026-12-27-run-w8.rst>`_
+   * - cw
+     - b177e83's scan chains on w9's placed engine
+     - cluster
+     - global routing, stopped while removing overflow
+     -
+     -
+     -
+     - not cleared after 29 extra iterations
+     -
+     -
+     - `runs w8, w9 and cw <2026-12-27-run-w8.rst>`_

@@ -6,71 +6,63 @@ path queue in flops and five SRAMs. A thin spine of top logic (`bc_cluster`) han
 collects their result records and holds the AXI4-Lite register file. The specification is `doc/plan.rst`, the ports and
 registers are in `doc/interface.rst`, and the review findings and their covers are in `doc/design_review.rst`.
 
+**Status: not signed off.** The engine's child rule changed at e15d85e (DR16 in `doc/design_review.rst`), because the
+earlier rule called noise-free wells wrongly once the templates dephase. Each path now keeps an estimate of the signal
+that its next call will give, which adds a lag recursion and a table of 32 estimates to every engine: 22.7% more
+standard-cell area in synthesis, in the locked outline. No layout of the RTL at the head of main has been signed off
+yet, and `signoff/pending` lists what is open. The requirements call the design signed off only when one `make -k
+signoff` from a clean checkout gives SIGNOFF PASS at every level and the project's own checks pass; no such make has
+been run at the head of main.
+
+- **Function.** Model and RTL agree on every case. Both benches require every call of 16 random noise-free wells and
+  of the well with five bases at flow 140 to be right (`noise_free`), and pass at four lanes; on e2acda3's rule 12 of
+  the 16 random wells and the fixed well came back wrong. `tb/run.sh engine` also runs it at two lanes, where the fixed
+  well keeps one wrong call in the tail that the budget's end commits, as the model does (a listed miss below).
+  `signoff run --only lock,design,bench,coverage,mutants` passes on both levels at 407ea61.
+- **Run w8** (e15d85e, the whole make from an empty folder, `make -k -j2 signoff NUM_CORES=10 SIGNOFF_CORES=6
+  ECO_THREADS=8 STA_THREADS=2`, started 01:45 UTC; runs/2026-12-27-run-w8.rst): the
+  engine e17 placed at 66.7% utilization and 70.1% after the tree, against 56%. Global routing's repair left WNS
+  -37.7 ps (TNS -204.8 ps) at SS, worst on the lag recursion's loop, and the detailed route ended with 0 markers. The
+  post-route repair's first round took 13 endpoints from -27.1 ps to -5.8 ps and its second round to -2.8 ps, still
+  on that loop, whose adder 521a2d2 takes out. The second round's reroute was still running when the session's time
+  ran short, so e17 was never judged by the sign-off command, and w8's cluster, steppings and own checks did not run.
+- **Run w9** (521a2d2, the engine alone at 4 threads): global routing's repair left WNS -106.1 ps (TNS -1,078.7 ps),
+  worst in the recursion's prefix stage (`s1_prefix2`), a path that passed in every earlier engine. It was stopped in
+  detailed routing to free its cores for trial cw, which put the cluster on w9's placed engine. cw found the scan
+  chains' fault that b177e83 mends, and was stopped in global routing, still removing overflow, when the session's
+  time ran short.
+
+**Release 1.0** is run w7's databases of both levels in both revisions, built at 61fdfff by one `make -k -j2 signoff`
+from an empty folder and signed off with `signoff run --release` on all four configurations (runs/2026-12-26-run-w7.rst;
+the make itself failed `record` on both cluster configurations, whose rows then came from `--record` runs). Its engines
+use the earlier child rule, so release 1.0 does not stand for the RTL in this tree. Its figures are in the table below.
+
 ![Routed engine e16](runs/pictures/engine_routed.png)
 
-The routed engine e16 (114.144 um by 130 um, the outline fixed at RTL freeze), drawn from its GDS with M4 to M9 shown
-(`scripts/layout_render.py`). The routed cluster c31, with the engines drawn as outlines, is in
-`runs/pictures/cluster_routed.png`. Both come from run w7.
+The routed engine e16 of run w7 (114.144 um by 130 um, the outline fixed at RTL freeze), drawn from its GDS with M4 to
+M9 shown (`scripts/layout_render.py`). The routed cluster c31 of the same run, with the engines drawn as outlines, is in
+`runs/pictures/cluster_routed.png`.
 
-**Status: both revisions of both levels are signed off on run w7's databases, built at 61fdfff by one
-`make -k -j2 signoff` from an empty folder (runs/2026-12-26-run-w7.rst).**
-
-- In the make, `signoff/engine.toml` and `signoff/engine_stepping.toml` gave SIGNOFF PASS. `signoff/cluster.toml` and
-  `signoff/cluster_stepping.toml` passed every check but `record`, whose cluster rows were written on older flows
-  (c23 and c25) and moved by more than its 2% with this flow: setup, cell area and wire length. Every own check of
-  both revisions passed.
-- As the command's help asks after a change that moves the figures, each cluster configuration then had a `--record`
-  run of its own on the same databases, and `runs/signoff.csv` holds the new rows.
-- `signoff run --release` then passed on all four configurations, each with an `--out` of its own, and its release
-  bars were met: engine (28 checks) at 12:48 UTC, engine_stepping (29) at 13:07, cluster (29, `record` and `levels`
-  passing) at 13:40 and cluster_stepping (30, `record` passing) at 13:58.
-- **Release 1.0** is w7's databases of both levels in both revisions. Since 61fdfff only the unit tests' shared
-  code, the records and `runs/signoff.csv` have changed, so a clean checkout of this commit rebuilds both levels with
-  the same flow, though not always byte for byte (see the open items).
-- `signoff/pending` is empty.
-
-What is open is listed under "Open items" below. The main ones: the record's rows follow run-to-run variation of the
-cluster, whose setup slack read between +8.45 ps and +47.52 ps over the last five runs; the stage results of the
-cluster do not repeat exactly; and the post-route repair's final rounds can be undone by the transition repair of the
-same round on nets across an engine.
-
-- **Run w7** (61fdfff, empty folder, `make -k -j2 signoff NUM_CORES=10 SIGNOFF_CORES=6 ECO_THREADS=8
-  STA_THREADS=2`, 07:49 to 13:14 UTC, 5 hours 24 minutes; base verdicts after 4 hours 21 minutes):
-  - engine e16: SIGNOFF PASS, 28 checks; setup +9.26 ps at SS, hold +11.76 ps at FF, IR drop 0.58%. Its final DEF
-    is byte for byte w6's e15.
-  - engine stepping s10: SIGNOFF PASS, 29 checks; 0 instances disturbed, hold +6.76 ps at FF with 10 ps of
-    uncertainty.
-  - cluster c31 with e16's views: 28 checks passed, `record` failed; setup +9.60 ps, hold +13.12 ps at FF,
-    port registers 19.0 ps from the mean (limit 58.8 ps), clock-pin slew 40.7 ps at TT, worst pin 102.4 ps at SS,
-    IR drop 0.52%, 0 DRC.
-    - The 40 um late-branch hop (c94dfb1) kept the port registers within 20.0 ps already on the unrepaired routing.
-    - The repair's two final rounds (72895f1, d623d40) put in 12 repeaters and 7 BUFx12f drivers and left 2 data pins
-      over 90 ps (102.4 ps and 99.9 ps), within the base's 120 ps.
-  - cluster stepping on c31 with s10's views: 29 checks passed, `record` failed; the ECO mended both pins in one
-    round with 8 cells (5 buffers, 3 delay cells); 9 instances disturbed (0.03%), hold +8.12 ps at FF with 10 ps of
-    uncertainty, setup +19.70 ps, worst data pin 86.6 ps at SS, tree and logic frozen.
-  - own checks of both revisions: four-state runs, floorplan checks, scan shift through all 18 chains, flat timing in
-    func and shift at SS and FF (stepping: hold +5.4 ps at FF), clock reports, SLVT shares, and the stepping's
-    disturbed, buffer, hold-buffer and 90 ps checks.
-  - `make views REVISION=base` and `REVISION=stepping` built every view of both revisions in w7's folder (2 minutes
-    29 seconds and 2 minutes 9 seconds).
-- **Earlier runs.** Run w6 (runs/2026-12-26-run-w6.rst) failed the cluster's base on `clocks` (port registers 81.0
-  ps from the mean after a late feed of the spine's west end), `electrical` (2 detoured data nets at 366.7 ps and
-  258.6 ps at SS) and `record`; w7 carries the three changes that answer those misses. Run w4 missed the cluster's
-  stepping on 2 data nets that the ECO could not mend, which 3df3836's repeaters answer. Run w5 (20caf49;
-  runs/2026-12-25-run-w5.rst) passed all four configurations and the release bars, but started from run w3's base
-  results rather than from an empty folder. Their figures are in the runs table (`runs/README.rst`).
-
-The RTL was frozen at 21498f3 and changed since only where a sign-off report showed a fault that no script can mend:
-the queue's order bits and the cluster's ports, scan joins and merged registers (doc/plan.rst, "RTL freeze and
-outlines").
+The RTL was frozen at 21498f3 and changed since only where a sign-off report showed a fault that no script can mend, and
+for the child rule (doc/plan.rst, "RTL freeze and outlines").
 
 ## Targets and measured results
 
 Timing at SS rests on the SRAMs' typical view with the constraints' 10% SRAM derate, in every run. Figures are the
-sign-off command's unless a row says otherwise, all from run w7 at 61fdfff: the engine e16, its stepping s10, the
-cluster c31 judged with e16's views and its stepping judged with s10's views (runs/2026-12-26-run-w7.rst). Earlier
-runs' figures are in the runs table (`runs/README.rst`).
+sign-off command's unless a row says otherwise, all from run w7 at 61fdfff, release 1.0, whose engines have the earlier
+child rule: the engine e16, its stepping s10, the cluster c31 judged with e16's views and its stepping judged with
+s10's views (runs/2026-12-26-run-w7.rst). Earlier runs' figures are in the runs table (`runs/README.rst`). The RTL at
+the head of main has these figures so far:
+
+| target | required | RTL at the head of main |
+|---|---|---|
+| core clock at SS | 1,176 ps | not met: engine e17 (e15d85e) -2.8 ps after the post-route repair's second round, on the lag loop that 521a2d2 changes; w9 (521a2d2) -106.1 ps after global routing; no sign-off run |
+| engine utilization | 56% | missed: 66.7% after global placement and 70.1% after the tree (w8, floorplan check), in the locked outline |
+| cells | engine about 26,000 | engine 49,307 synthesized (e15d85e; e16's RTL: 39,293) |
+| cycles a well (`bench_well_cycles`) | at most 36,000 | engine 33,309 (largest interval at its call port); cluster 33,304 (mean interval of one engine's records, wells that use the whole budget) |
+| coverage | 90% of lines and branches | 100% and 100% at both levels (407ea61) |
+| mutants | 85% of 30, 70% of 20 in control | engine 28 of 30 (2 equivalent) and 20 of 20; cluster 26 of 30 and 19 of 20 (407ea61) |
+| noise-free wells | every call right | 16 random wells and the fixed well at both levels; at two lanes the fixed well keeps one wrong call |
 
 | target | required (stepping) | base, measured (w7, 61fdfff) | stepping, measured (w7, 61fdfff) |
 |---|---|---|---|
@@ -90,7 +82,7 @@ runs' figures are in the runs table (`runs/README.rst`).
 | DRC and LVS | no class beyond a stock block's | 0 DRC and LVS passing at both levels; `levels` passes on c31 with e16 | 0 DRC and LVS passing at both levels |
 | instances disturbed by the ECO | at most 3% a level | | engine 0 of 43,743; cluster 9 of 28,240 (0.03%), buffers and delay cells only (`make eco-disturbed`) |
 | hold buffers after the ECO | under 8% of cell area | engine 1.87%; cluster 3.28% (`make eco-hold-buffers ECO_VARIANT=base`, w7's folder) | engine 1.87%; cluster 3.29% (3 delay cells and 1,777 hold buffers) |
-| cycles a well (`bench_well_cycles`) | at most 36,000 | engine 33,370; cluster 26,299 | same RTL |
+| cycles a well (`bench_well_cycles`) | at most 36,000 | engine 33,370; cluster 26,299 (the old figure, on `cluster_workload`) | same RTL |
 | flat timing across the hierarchy | met in every mode and corner | c31 with e16 passes in func and shift at SS and FF: func setup +9.3 ps at SS, hold +10.4 ps at FF | c31's stepping with s10 passes: func setup +9.3 ps at SS, hold +5.4 ps at FF with 10 ps of uncertainty |
 | die areas | engine 14,839 um2, cluster 131,376 um2 | engine 14,838.7 um2; cluster 486.576 x 270 um = 131,375.5 um2 | unchanged (frozen) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | same RTL |
@@ -110,7 +102,7 @@ well against the goal of 36,000 (runs/2026-12-22-engine-trial-synthesis.rst).
 - `signoff`, the installed sign-off command (`signoff help`). It judges every level; only `SIGNOFF PASS` is signed off.
   Its configurations are `signoff/engine.toml` and `signoff/cluster.toml`, with `signoff/engine_stepping.toml` and
   `signoff/cluster_stepping.toml` for the second stepping, with the locked limits beside them; open items would stand
-  in `signoff/pending`, which is empty.
+  in `signoff/pending`.
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3 and
   tclsh (Debian's `tcl`, which `.ci/run` installs if missing), as installed on the machine. The only process kit used is ASAP7 from the flow's platform folder.
 
@@ -128,7 +120,7 @@ lock,design,bench,coverage,mutants` on both levels, takes the engine through glo
 (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and the floorplan check
 (`scripts/check_floorplan.tcl`), and runs `signoff run --early` on the placed engine and on the synthesized cluster.
 `make bench` runs both testbenches alone
-(`tb/run.sh engine|cluster`).
+(`tb/run.sh engine|cluster`), the engine's `noise_free` run also at two lanes, which fails (see the open items).
 
 A clean clone at 4a9779a passed `.ci/run` with an empty HOME in 15 minutes 2 seconds on an otherwise idle machine
 (8cd773d: 17 minutes 2 seconds beside the cluster's flow; 7a9d433: 46 minutes 24 seconds at the lowest priority beside
@@ -207,12 +199,27 @@ stepping).
 
 ## Open items
 
-- **The make itself did not give SIGNOFF PASS on the cluster's two configurations.** Its `record` check failed on
-  rows written on older flows (c23 and c25); the sign-off of w7's databases passed only after `--record` runs wrote
-  their figures. A make from an empty folder at the head of main compares with w7's rows, and passes `record` only
-  where the cluster's figures fall within 2% again. The cluster's setup slack has read +38.76 ps (c27), +24.74 ps
-  (c28), +47.52 ps (c29), +8.45 ps (c30) and +9.60 ps (c31), so `record` can fail on variation alone, with no change
-  to the design or the flow.
+- **No layout of the RTL at the head of main is signed off.** Run w8 built the engine at e15d85e, ahead of the lag
+  recursion's carry-save change, and was stopped before its cluster finished; the steppings and the release have not
+  been run on the new RTL. `signoff/pending` lists the misses with their figures.
+- **The engine's utilization misses the requirement of 56%.** The child rule's logic takes the standard cells from
+  5,431 um2 to 6,664 um2 in synthesis, and the outline is locked (the die area is a locked goal), so the placed engine
+  stands at 66.7% after global placement and 70.1% after the clock tree in w8, against 56%. The floorplan check now
+  holds it to 69% +- 5 (`flow/engine/targets.mk`), and the placement density is 0.74. Meeting 56% needs a larger engine
+  outline, which the locked die area rules out, or less logic.
+- **The engine's timing at that density is not closed.** In w8 the lag recursion's loop was the worst path after
+  global routing (-37.7 ps at SS), which 521a2d2 answers with a carry-save sum. Run w9 (521a2d2, 4 threads) then
+  read -106.1 ps after global routing in the recursion's prefix stage, a path that passed in every earlier engine, so
+  the result depends on the placement more than before.
+- **The two-lane noise-free run fails.** In `tb/run.sh engine "+test=noise_free +lanes=2"` the well with five bases
+  at flow 140 keeps one wrong call at flow 462, in the tail that the budget's end commits, as the model does and as
+  the exact linear estimate did too. So late in a well a 2-base child predicts within the metric's bias of the 1-base
+  one, and the search spends its budget on paths of equal metric. Four lanes pass because the fill happens to give 1.
+- Sign-off's mutants leave `u_lag.fraction_q[1]` stuck at 0 alive: the 12 kept bits of the lag sum hide the low bits
+  in every bench run. The extend unit test checks the whole sum and fails on that mutant.
+- `rtl/engine/bc_frac_mul_pair.sv` repeats the row generation of `bc_frac_mul.sv` for a second multiplicand.
+- The cluster's scan chains come out within 22 flops of each other rather than one (trial cw): two chains through the
+  engines exceed the clk domain's share by a flop, so they take only their end flop (b177e83).
 - The cluster's worst setup path at SS runs from `u_reset_tree.spine_rst_n` to the enable of the dispatcher's capture
   clock gate: +38.76 ps on c27, +24.74 ps on c28, +8.45 ps on c30 and +9.60 ps on c31. w6's record matched the drop
   with a late west end of the tree; c31 disproves that match, since its port registers lie within 19.0 ps of the
@@ -250,5 +257,4 @@ stepping).
   slices have no reset on the data path (doc/interface.rst).
 - Other unpacked register arrays in the engine's extension unit (`held`, `entry_digits`, `s1_*`, `step_word`) are still
   inferred as memories by synthesis, the naming hazard that broke the queue's register match. They pass today.
-- No bench runs the engine at two lanes.
 - The cells exceed the plan at both levels (see the table).
