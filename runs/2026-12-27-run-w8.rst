@@ -31,8 +31,31 @@ post-route repair. 521a2d2 takes the adder out of the loop: the sum's two multip
 carry-save tree as two sets of rows, which gives the same product.
 
 The second round repaired 25 endpoints to WNS -2.8 ps (TNS -2.8 ps), again on ``u_lag.carry_q[15]``, and routed
-1,679 nets again. That reroute was still running at 05:35, with 3,489 markers at 40% of an iteration, when the
-session's time ran short, so e17 was never finished or judged by the sign-off command.
+1,679 nets again. The engine reached GDS at about 05:50, and ``signoff/engine.toml`` ended at 06:12:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 275 s
+         fail setup/func/SS: -0.002592 ns (at least 0), u_extend.u_lag.fraction_q[3]$_DFF_P_/QN to
+         u_extend.u_lag.carry_q[15]$_SDFFCE_PP0P_/D; 1 of 16369 endpoints miss, by 0.002592 ns in all
+   FAIL  record       10 of 15 items passed, 0 s
+   SIGNOFF FAIL engine (not signed off): 26 passed; failed: slack, record
+
+=====================  ============  ==============
+figure                 e16 (w7)      e17 (w8)
+=====================  ============  ==============
+setup at SS            +9.26 ps      -2.59 ps
+hold at FF             +11.76 ps     +12.99 ps
+cell area              6,559.5 um2   8,163.4 um2
+synthesized cells      39,288        49,302
+wire                   222,830 um    266,659 um
+power                  21.4 mW       24.1 mW
+IR drop                0.58%         0.58%
+DRC                    0             0
+=====================  ============  ==============
+
+The only failing endpoint is the loop that 521a2d2 changes. Every other check passed, DRC, LVS, equivalence, the
+gate-level runs and mutants among them.
 
 Engine (w9)
 -----------

@@ -861,12 +861,12 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - e15d85e (w8)
      - engine
      - whole make -k signoff from an empty folder (w8), stopped before the cluster finished
-     - -2.8 (repair, round 2)
-     - -2.8
-     -
+     - -2.59
+     - -2.59
+     - +12.99 (FF)
      - 0
-     - 0 (before the repair)
-     - 6,664 um2 synthesized (+22.7%); 70.1% after the tree
+     - 0
+     - 8,163 um2 of cells (e16: 6,559); SIGNOFF FAIL (26 passed): slack (1 endpoint, the lag loop), record
      - `runs w8, w9 and cw <2026-12-27-run-w8.rst>`_
    * - w9 engine
      - 521a2d2

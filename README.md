@@ -23,9 +23,11 @@ been run at the head of main.
   ECO_THREADS=8 STA_THREADS=2`, started 01:45 UTC; runs/2026-12-27-run-w8.rst): the
   engine e17 placed at 66.7% utilization and 70.1% after the tree, against 56%. Global routing's repair left WNS
   -37.7 ps (TNS -204.8 ps) at SS, worst on the lag recursion's loop, and the detailed route ended with 0 markers. The
-  post-route repair's first round took 13 endpoints from -27.1 ps to -5.8 ps and its second round to -2.8 ps, still
-  on that loop, whose adder 521a2d2 takes out. The second round's reroute was still running when the session's time
-  ran short, so e17 was never judged by the sign-off command, and w8's cluster, steppings and own checks did not run.
+  post-route repair's two rounds took it to -2.8 ps, still on that loop, whose adder 521a2d2 takes out.
+  `signoff/engine.toml` at 06:12: **SIGNOFF FAIL engine: 26 passed; failed: slack, record**. Setup -2.6 ps at SS on
+  that loop alone (1 of 16,369 endpoints), hold +12.99 ps at FF, IR drop 0.58%, 0 DRC, 8,163 um2 of cells, 24.1 mW;
+  `record` fails on cell area, power, cells, endpoints and wire. w8's cluster was still being built at the stop, and
+  its steppings and own checks of the routed levels did not run.
 - **Run w9** (521a2d2, the engine alone at 4 threads): global routing's repair left WNS -106.1 ps (TNS -1,078.7 ps),
   worst in the recursion's prefix stage (`s1_prefix2`), a path that passed in every earlier engine. It was stopped in
   detailed routing to free its cores for trial cw, which put the cluster on w9's placed engine. cw found the scan
@@ -56,7 +58,9 @@ the head of main has these figures so far:
 
 | target | required | RTL at the head of main |
 |---|---|---|
-| core clock at SS | 1,176 ps | not met: engine e17 (e15d85e) -2.8 ps after the post-route repair's second round, on the lag loop that 521a2d2 changes; w9 (521a2d2) -106.1 ps after global routing; no sign-off run |
+| core clock at SS | 1,176 ps | not met: engine e17 (e15d85e) -2.6 ps at sign-off, 1 endpoint on the lag loop that 521a2d2 changes; w9 (521a2d2) -106.1 ps after global routing |
+| hold at FF | 5 ps uncertainty | engine e17 +12.99 ps |
+| static IR drop, DRC | 1%, no class beyond a stock block's | engine e17 0.58% (4.05 mV), 0 DRC, LVS passes |
 | engine utilization | 56% | missed: 66.7% after global placement and 70.1% after the tree (w8, floorplan check), in the locked outline |
 | cells | engine about 26,000 | engine 49,307 synthesized (e15d85e; e16's RTL: 39,293) |
 | cycles a well (`bench_well_cycles`) | at most 36,000 | engine 33,309 (largest interval at its call port); cluster 33,304 (mean interval of one engine's records, wells that use the whole budget) |
