@@ -171,6 +171,11 @@ The best path's remaining tail, flows ``cp`` to ``F - 1``, is committed in order
 the signal alone: call ``min(8, (O + 0x400) >> 11)`` with bit 7 of the call byte set, predicted signal ``call << 11``.
 The record's metric is the best path's, and its flags say whether the budget ended the search.
 
+A call whose residual keeps ``(r * r) >> 14`` at or below ``BIAS`` costs nothing. So once one more base adds less than
+``128 * sqrt(BIAS + 1)`` (0x100 at the default bias, when fewer than about 12% of the templates are in phase), paths that
+differ there score alike. The search can then end by the budget and commit either call. At the default parameters this
+happens in reads of more than about 410 bases.
+
 Committed values
 ~~~~~~~~~~~~~~~~
 

@@ -66,7 +66,7 @@ the head of main has these figures so far:
 | cycles a well (`bench_well_cycles`) | at most 36,000 | engine 33,309 (largest interval at its call port); cluster 33,304 (mean interval of one engine's records, wells that use the whole budget) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (407ea61) |
 | mutants | 85% of 30, 70% of 20 in control | engine 28 of 30 (2 equivalent) and 20 of 20; cluster 26 of 30 and 19 of 20 (407ea61) |
-| noise-free wells | every call right | 16 random wells and the fixed well at both levels; at two lanes the fixed well keeps one wrong call |
+| noise-free wells | every call right up to the metric's limit (specification, "End of search"; about 410 bases at the default parameters) | 16 random wells and the fixed well at both levels; at two lanes the fixed well keeps one wrong call at flow 462, beyond that limit |
 
 | target | required (stepping) | base, measured (w7, 61fdfff) | stepping, measured (w7, 61fdfff) |
 |---|---|---|---|
@@ -216,12 +216,14 @@ stepping).
   read -106.1 ps after global routing in the recursion's prefix stage, a path that passed in every earlier engine, so
   the result depends on the placement more than before.
 - **The two-lane noise-free run fails.** In `tb/run.sh engine "+test=noise_free +lanes=2"` the well with five bases
-  at flow 140 keeps one wrong call at flow 462, in the tail that the budget's end commits, as the model does and as
-  the exact linear estimate did too. So late in a well a 2-base child predicts within the metric's bias of the 1-base
-  one, and the search spends its budget on paths of equal metric. Four lanes pass because the fill happens to give 1.
+  at flow 140 keeps one wrong call at flow 462, in the tail that the budget's end commits, as the model does. Only
+  9.4% of the templates are in phase there, so a 2-base child's residual costs nothing under the bias, and the search
+  spends its budget on paths of equal metric: the limit that the specification states under "End of search". The run
+  requires every call right and stays in as a listed miss. Four lanes pass because the fill happens to give 1.
 - Sign-off's mutants leave `u_lag.fraction_q[1]` stuck at 0 alive: the 12 kept bits of the lag sum hide the low bits
   in every bench run. The extend unit test checks the whole sum and fails on that mutant.
-- `rtl/engine/bc_frac_mul_pair.sv` repeats the row generation of `bc_frac_mul.sv` for a second multiplicand.
+- `rtl/engine/bc_frac_mul_add.sv` repeats the row generation of `bc_frac_mul.sv`, with an addend of 31 bits in place
+  of 16 at bit 15.
 - The cluster's scan chains come out within 22 flops of each other rather than one (trial cw): two chains through the
   engines exceed the clk domain's share by a flop, so they take only their end flop (b177e83).
 - The cluster's worst setup path at SS runs from `u_reset_tree.spine_rst_n` to the enable of the dispatcher's capture
