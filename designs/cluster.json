@@ -13,7 +13,7 @@
     "rtl/engine/bc_engine.sv",
     "rtl/engine/bc_extend.sv",
     "rtl/engine/bc_frac_mul.sv",
-    "rtl/engine/bc_frac_mul_pair.sv",
+    "rtl/engine/bc_frac_mul_add.sv",
     "rtl/engine/bc_frac_recode.sv",
     "rtl/engine/bc_lag_signal.sv",
     "rtl/engine/bc_metric.sv",

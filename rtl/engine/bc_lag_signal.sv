@@ -75,21 +75,34 @@ module bc_lag_signal
   assign issue = busy_q && position_q != end_q && available;
   assign source = from_word ? word : words_q[position_word];
 
-  // Recursion stages: the selected fraction and transfer, then one multiply-add a cycle
+  // Recursion stages: the selected fraction and transfer; the fraction's product a'[i] * t[i], which
+  // needs no carry; then c(i + 1) = (c(i) * t[i] + a'[i] * t[i]) >> 15, one a cycle. This equals
+  // mul(c(i) + a'[i], t[i]) and keeps every carry chain but the tree's last adder out of the loop.
   logic        selected_q;
   logic [15:0] fraction_q;
   logic [23:0] digits_q;
+  logic        multiplied_q;
+  logic [30:0] fraction_product;
+  logic [30:0] fraction_product_q;
+  logic [23:0] step_digits_q;
   logic        stepped_q;
   logic [15:0] carry_q;
-  logic [15:0] carry_next;
+  logic [30:0] carry_total;
   logic [19:0] total_q;
   logic        finished;
 
-  bc_frac_mul_pair u_step (
-    .first   (carry_q),
-    .second  (fraction_q),
-    .digits  (digits_q),
-    .product (carry_next)
+  bc_frac_mul_add u_fraction (
+    .multiplicand (fraction_q),
+    .digits       (digits_q),
+    .addend       (31'd0),
+    .total        (fraction_product)
+  );
+
+  bc_frac_mul_add u_step (
+    .multiplicand (carry_q),
+    .digits       (step_digits_q),
+    .addend       (fraction_product_q),
+    .total        (carry_total)
   );
 
   always_ff @(posedge clk) begin
@@ -105,6 +118,8 @@ module bc_lag_signal
     end
     fraction_q <= source[16*position_lane +: 16];
     digits_q <= incorporates_q[position_q] ? pe_digits_q : (carries_q[position_q] ? cf_digits_q : 24'd0);
+    fraction_product_q <= fraction_product;
+    step_digits_q <= digits_q;
   end
 
   always_ff @(posedge clk) begin
@@ -113,6 +128,7 @@ module bc_lag_signal
       collecting_q <= 1'b0;
       captured_q <= '0;
       selected_q <= 1'b0;
+      multiplied_q <= 1'b0;
       stepped_q <= 1'b0;
     end else begin
       if (start) begin
@@ -137,25 +153,30 @@ module bc_lag_signal
         if (stepped_q) begin
           total_q <= total_q + 20'(carry_q);
         end
-        if (selected_q) begin
-          carry_q <= carry_next;
+        if (multiplied_q) begin
+          carry_q <= carry_total[30:15];
         end
       end
       selected_q <= issue && !start;
-      stepped_q <= selected_q && !start;
+      multiplied_q <= selected_q && !start;
+      stepped_q <= multiplied_q && !start;
       if (finished) begin
         busy_q <= 1'b0;
       end
     end
   end
 
-  // The result leaves in the cycle after the last step is summed, and only once the sweep's last
-  // word has left, by which time the pop has reserved the children's locations
-  assign finished = busy_q && !start && position_q == end_q && !selected_q && !stepped_q && !collecting_q;
+  // The result leaves in the cycle that holds the last carry, which is added to the sum on the way
+  // out, and only once the sweep's last word has left, by which time the pop has reserved the
+  // children's locations
+  logic [19:0] lag_total;
+
+  assign finished = busy_q && !start && position_q == end_q && !selected_q && !multiplied_q && !collecting_q;
   assign lag_valid = finished;
+  assign lag_total = total_q + (stepped_q ? 20'(carry_q) : 20'd0);
 
   // The sum of the carries in signal units (>> 4), kept to 16 units
-  assign lag_signal = total_q[19:8];
+  assign lag_signal = lag_total[19:8];
   assign lag_tag = tag_q;
 
 endmodule

@@ -257,10 +257,10 @@ module extend_tb;
         end else begin
           lags_seen++;
           // The whole sum is checked, not only the bits that leave, so that no low bit goes unseen
-          if (dut.u_lag.total_q !== result[lag_pending][144:125] || lag_signal !== result[lag_pending][144:133]
+          if (dut.u_lag.lag_total !== result[lag_pending][144:125] || lag_signal !== result[lag_pending][144:133]
               || lag_tag !== setup[lag_pending][31:0]) begin
             fail($sformatf("sweep %0d: lag sum %05x signal %03x tag %08x, expected %05x %08x", lag_pending,
-                           dut.u_lag.total_q, lag_signal, lag_tag, result[lag_pending][144:125],
+                           dut.u_lag.lag_total, lag_signal, lag_tag, result[lag_pending][144:125],
                            setup[lag_pending][31:0]));
           end
           lag_pending = -1;

@@ -17,7 +17,7 @@ threads=${THREADS:-2}
 sources=(
   rtl/engine/bc_frac_recode.sv
   rtl/engine/bc_frac_mul.sv
-  rtl/engine/bc_frac_mul_pair.sv
+  rtl/engine/bc_frac_mul_add.sv
   rtl/engine/bc_phasing_wide.sv
   rtl/engine/bc_phasing_narrow.sv
   rtl/engine/bc_metric.sv
