@@ -42,6 +42,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 # About 59% of the free core is taken by the synthesized cells, and 69% after the tree and repair
 export PLACE_DENSITY = 0.74
 
+# Repair after detailed routing
+# Up to two rounds follow the two full ones while a target is missed, each
+# rerouting only what it touched: run w8's second round left setup at -2.6 ps
+# on one endpoint, and a round of that kind took about half an hour there.
+export ROUTE_REPAIR_FINAL_ROUNDS = 2
+
 # Scan
 export SCAN_CHAINS = 4
 export SCAN_EXCLUDE =

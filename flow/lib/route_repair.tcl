@@ -165,14 +165,16 @@ proc route_repair_figures {} {
 }
 
 # Met when no data pin is over its transition limit, no pin over its
-# capacitance limit, hold has its margin in every corner and setup is no worse
-# than zero or than it was before
+# capacitance limit, hold has its margin in every corner and setup is met
 # Setup must end at least the setup guard above zero, or where it started if
-# that was lower: the full reroute after the first round took setup from +10.1
-# to +0.4 ps on the engine (run e6), and another round then repairs it.
+# that was lower but not negative: the full reroute after the first round took
+# setup from +10.1 to +0.4 ps on the engine (run e6), and another round then
+# repairs it. A negative start is repaired to zero: run w8's engine started at
+# -14.3 ps and ended its two rounds at -2.6 ps, which counted as met, so no
+# final round could have followed.
 proc route_repair_met {figures before hold_margin} {
   set setup_scene [lindex [sta::scenes] 0]
-  set setup_floor [expr {min($::route_repair_setup_guard, [dict get $before $setup_scene setup])}]
+  set setup_floor [expr {min($::route_repair_setup_guard, max(0.0, [dict get $before $setup_scene setup]))}]
   foreach scene [sta::scenes] {
     if {[dict get $figures $scene data_pins] || [dict get $figures $scene cap_pins]} {
       return 0
