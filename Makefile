@@ -9,7 +9,7 @@ SIGNOFF_CORES ?= 6
 OUT = build/signoff
 
 .PHONY: ci cases-check unit bench signoff-function flow-ci fourstate scan-shift flat-timing clock-report \
-  vt-share
+  vt-share crossing-report
 
 ci: cases-check unit fourstate signoff-function flow-ci
 
@@ -78,6 +78,22 @@ clock-report:
 	if [ $$status -ne 0 ]; then echo "FAIL: clock report of $(LEVEL)"; exit 1; fi; \
 	echo "PASS: clock report of $(LEVEL)"
 
+# Skew allowed between the cluster's clk and axil_clk pins, each way, from the crossing paths'
+# worst setup and hold slack, one corner a session; the allowance is the smaller of the two corners'
+crossing-report:
+	@status=0; mkdir -p $(OUT); \
+	for corner in slow fast; do \
+	  CROSSING_CORNER=$$corner CROSSING_RESULTS=$(CLUSTER_RESULTS) ENGINE_VIEWS=$(ENGINE_RESULTS) \
+	    openroad -no_init -exit -threads $(STA_THREADS) scripts/crossing_report.tcl > $(OUT)/crossings_$$corner.txt 2>&1 \
+	    || status=1; \
+	  cat $(OUT)/crossings_$$corner.txt; \
+	done; \
+	cat $(OUT)/crossings_slow.txt $(OUT)/crossings_fast.txt | grep '^allowed ' > $(OUT)/crossings.txt; \
+	if [ $$status -ne 0 ] || [ $$(wc -l < $(OUT)/crossings.txt) -ne 2 ]; then echo "FAIL: crossing report"; exit 1; fi; \
+	awk 'NR == 1 || $$4 < late { late = $$4 } NR == 1 || $$6 < early { early = $$6 } \
+	  END { printf "PASS: axil_clk may arrive up to %.1f ps after clk and %.1f ps before it at SS and FF\n", late, early }' \
+	  $(OUT)/crossings.txt
+
 vt-share:
 	@VT_ODB=$(LEVEL_RESULTS)/6_final.odb openroad -no_init -exit -threads $(STA_THREADS) scripts/vt_share.tcl \
 	  || { echo "FAIL: threshold share of $(LEVEL)"; exit 1; }
@@ -115,6 +131,7 @@ scan-shift-final: cluster-gds
 
 level-checks: cluster-gds
 	$(MAKE) flat-timing
+	$(MAKE) crossing-report
 	$(MAKE) clock-report vt-share LEVEL=engine
 	$(MAKE) clock-report vt-share LEVEL=cluster
 

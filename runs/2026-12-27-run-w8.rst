@@ -61,9 +61,10 @@ Engine (w9)
 -----------
 
 At 4 threads the placement differs from w8's. Global routing's repair ended at WNS -106.1 ps and TNS -1,078.7 ps, with
-the worst path in the recursion's prefix stage (``u_extend.g_wide.u_phasing.s1_prefix2``), which passed in every
-earlier engine. The lag loop was no longer among the worst paths. w9 was stopped in detailed routing at 04:15 to
-give its cores to trial cw.
+the worst path still the lag recursion's loop, ``u_extend.u_lag.fraction_q[3]`` to ``carry_q[15]``
+(``5_global_route.rpt``; 24 endpoints left). On placement estimates of the same database the loop read -57.2 ps and
+the phasing recursion's ``loop_expansion`` and ``s1_prefix2`` registers -27.4 ps and -14.1 ps. So the carry-save sum
+of 521a2d2 did not shorten the loop. w9 was stopped in detailed routing at 04:15 to give its cores to trial cw.
 
 Cluster trial cw
 ----------------
