@@ -890,3 +890,25 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      -
      -
      - `runs w8, w9 and cw <2026-12-27-run-w8.rst>`_
+   * - e18
+     - 2a502d3 with 8cf9ce4's post-route repair (w10)
+     - engine
+     - whole make -k signoff from an empty folder (w10), stopped after the engine's GDS; engine judged alone
+     - -0.72
+     - -1.63
+     - +12.94 (FF)
+     - 0
+     - 0
+     - 8,301 um2 of cells; SIGNOFF OPEN (26 passed): slack (3 endpoints into the queue's entries), record
+     - `run w10 and trial cy <2026-12-27-run-w10.rst>`_
+   * - cy
+     - 2a502d3's cluster on w10's engine after the tree
+     - cluster
+     - detailed routing (4 threads); post-route repair not finished
+     - +12.5 (global routing)
+     - 0
+     - -2.6 (FF, before the post-route repair)
+     - 0
+     -
+     -
+     - `run w10 and trial cy <2026-12-27-run-w10.rst>`_

@@ -18,21 +18,18 @@ been run at the head of main.
   of the well with five bases at flow 140 to be right (`noise_free`), and pass at four lanes; on e2acda3's rule 12 of
   the 16 random wells and the fixed well came back wrong. `tb/run.sh engine` also runs it at two lanes, where the fixed
   well keeps one wrong call in the tail that the budget's end commits, as the model does (a listed miss below).
-  `signoff run --only lock,design,bench,coverage,mutants` passes on both levels at 407ea61.
-- **Run w8** (e15d85e, the whole make from an empty folder, `make -k -j2 signoff NUM_CORES=10 SIGNOFF_CORES=6
-  ECO_THREADS=8 STA_THREADS=2`, started 01:45 UTC; runs/2026-12-27-run-w8.rst): the
-  engine e17 placed at 66.7% utilization and 70.1% after the tree, against 56%. Global routing's repair left WNS
-  -37.7 ps (TNS -204.8 ps) at SS, worst on the lag recursion's loop, and the detailed route ended with 0 markers. The
-  post-route repair's two rounds took it to -2.8 ps, still on that loop, whose adder 521a2d2 takes out.
-  `signoff/engine.toml` at 06:12: **SIGNOFF FAIL engine: 26 passed; failed: slack, record**. Setup -2.6 ps at SS on
-  that loop alone (1 of 16,369 endpoints), hold +12.99 ps at FF, IR drop 0.58%, 0 DRC, 8,163 um2 of cells, 24.1 mW;
-  `record` fails on cell area, power, cells, endpoints and wire. w8's cluster was still being built at the stop, and
-  its steppings and own checks of the routed levels did not run.
-- **Run w9** (521a2d2, the engine alone at 4 threads): global routing's repair left WNS -106.1 ps (TNS -1,078.7 ps),
-  worst in the recursion's prefix stage (`s1_prefix2`), a path that passed in every earlier engine. It was stopped in
-  detailed routing to free its cores for trial cw, which put the cluster on w9's placed engine. cw found the scan
-  chains' fault that b177e83 mends, and was stopped in global routing, still removing overflow, when the session's
-  time ran short.
+  `signoff run --only lock,design,bench,coverage,mutants` passes on the engine at 2a502d3 and on the cluster at
+  407ea61.
+- **Run w8** (e15d85e, the whole make from an empty folder; runs/2026-12-27-run-w8.rst): the engine e17 gave
+  **SIGNOFF FAIL engine: 26 passed; failed: slack, record**, with setup -2.6 ps at SS on the lag recursion's loop alone
+  (1 of 16,369 endpoints), hold +12.99 ps at FF, IR drop 0.58%, 0 DRC and 8,163 um2 of cells. Its cluster did not
+  finish. Run w9 (521a2d2) read -106.1 ps after global routing, again on the lag loop, and was stopped.
+- **Run w10** (2a502d3 with 8cf9ce4's post-route repair, the whole make from an empty folder;
+  runs/2026-12-27-run-w10.rst): the engine e18 gave **SIGNOFF OPEN engine: 26 passed; open: slack, record**. Setup
+  misses by 0.72 ps at SS on 3 of 16,479 endpoints (1.63 ps in all), from `u_metric.metric[1]` to the queue's
+  entries; hold +12.94 ps at FF, IR drop 0.46%, 0 DRC, LVS, equivalence, gate-level runs and mutants pass; 8,301 um2
+  of cells, 24.3 mW. The post-route repair took four rounds (2 hours 41 minutes) from -8.2 ps. The make was stopped
+  after the engine's GDS, since its cluster could not finish in the session, and the engine was judged alone.
 
 **Release 1.0** is run w7's databases of both levels in both revisions, built at 61fdfff by one `make -k -j2 signoff`
 from an empty folder and signed off with `signoff run --release` on all four configurations (runs/2026-12-26-run-w7.rst;
@@ -58,11 +55,11 @@ the head of main has these figures so far:
 
 | target | required | RTL at the head of main |
 |---|---|---|
-| core clock at SS | 1,176 ps | not met: engine e17 (e15d85e) -2.6 ps at sign-off, 1 endpoint on the lag loop that 521a2d2 changes; w9 (521a2d2) -106.1 ps after global routing |
-| hold at FF | 5 ps uncertainty | engine e17 +12.99 ps |
-| static IR drop, DRC | 1%, no class beyond a stock block's | engine e17 0.58% (4.05 mV), 0 DRC, LVS passes |
-| engine utilization | 56% | missed: 66.7% after global placement and 70.1% after the tree (w8, floorplan check), in the locked outline |
-| cells | engine about 26,000 | engine 49,307 synthesized (e15d85e; e16's RTL: 39,293) |
+| core clock at SS | 1,176 ps | not met: engine e18 (w10, 2a502d3) -0.72 ps at sign-off, 3 endpoints into the queue's entries; e17 (w8) -2.6 ps on the lag loop |
+| hold at FF | 5 ps uncertainty | engine e18 +12.94 ps |
+| static IR drop, DRC | 1%, no class beyond a stock block's | engine e18 0.46% (3.21 mV), 0 DRC, LVS passes |
+| engine utilization | 56% | missed: 67.9% after global placement and 71.2% after the tree (w10, floorplan check), in the locked outline |
+| cells | engine about 26,000 | engine 50,246 synthesized (w10, 2a502d3; e16's RTL: 39,293) |
 | cycles a well (`bench_well_cycles`) | at most 36,000 | engine 33,309 (largest interval at its call port); cluster 33,304 (mean interval of one engine's records, wells that use the whole budget) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (407ea61) |
 | mutants | 85% of 30, 70% of 20 in control | engine 28 of 30 (2 equivalent) and 20 of 20; cluster 26 of 30 and 19 of 20 (407ea61) |
@@ -134,7 +131,8 @@ three flow runs). The cluster's mutant run is the longest step.
 runs the sign-off command on each level, and runs the project's own checks: the four-state runs, the floorplan check on
 the finished databases, the scan shift simulation through every chain (`make scan-shift`), flat timing of the cluster
 with the engines' netlists and parasitics (`make flat-timing`), and the clock and threshold reports of each level
-(`make clock-report vt-share LEVEL=engine|cluster`), then the second stepping (`make signoff-stepping`, below). It runs
+(`make clock-report vt-share LEVEL=engine|cluster`), the skew allowed between the cluster's clock pins (`make
+crossing-report`), then the second stepping (`make signoff-stepping`, below). It runs
 outside CI. Run from an empty clone of 61fdfff as `make -k -j2 signoff NUM_CORES=10 SIGNOFF_CORES=6 ECO_THREADS=8
 STA_THREADS=2` (run w7), it took 5 hours 24 minutes: the engine 1 hour 7 minutes to GDS (post-route repair 36
 minutes), the cluster 2 hours 38 minutes more to GDS (detailed routing 21 minutes, the post-route repair's two full and
@@ -211,10 +209,15 @@ stepping).
   stands at 66.7% after global placement and 70.1% after the clock tree in w8, against 56%. The floorplan check now
   holds it to 69% +- 5 (`flow/engine/targets.mk`), and the placement density is 0.74. Meeting 56% needs a larger engine
   outline, which the locked die area rules out, or less logic.
-- **The engine's timing at that density is not closed.** In w8 the lag recursion's loop was the worst path after
-  global routing (-37.7 ps at SS), which 521a2d2 answers with a carry-save sum. Run w9 (521a2d2, 4 threads) then
-  read -106.1 ps after global routing in the recursion's prefix stage, a path that passed in every earlier engine, so
-  the result depends on the placement more than before.
+- **The engine's timing at that density is not closed.** w10's engine e18 misses setup at SS by 0.72 ps on 3
+  endpoints after four post-route repair rounds. The flow's mapping leaves long paths close to the clock
+  before placement: the lag loop read 1,104.7 ps of 1,105.6 ps on w10's unplaced netlist, and the queue's metric
+  comparison is a ripple of 24 MAJ cells into the entries and their clock gates. A target delay for the mapping
+  (`ABC_CLOCK_PERIOD_IN_PS` at 1,000) changed nothing. What is left is a scripted setup ECO on the routed database,
+  or a shorter comparison and lag loop in the RTL; neither was tried.
+- The skew allowed between the cluster's clock pins is not in the integration notes yet: `make
+  crossing-report` needs a repaired cluster of this RTL (on trial cy's unrepaired routing it read -2.6 ps of hold at
+  FF, which the repair mends).
 - **The two-lane noise-free run fails.** In `tb/run.sh engine "+test=noise_free +lanes=2"` the well with five bases
   at flow 140 keeps one wrong call at flow 462, in the tail that the budget's end commits, as the model does. Only
   9.4% of the templates are in phase there, so a 2-base child's residual costs nothing under the bias, and the search
