@@ -41,6 +41,22 @@ route_with_retry = results=$(call results,$(1)); \
     echo "Repair of $(1) stopped on DRT-1231: routing again in a new session ($$attempt of 5)"; \
   done
 
+# The last setup repair, by ECO on the routed and filled database
+# (route_eco.tcl), in a session of its own after the filler step. Its result,
+# 5_4_eco.odb, replaces ORFS's copy of 5_3_fillcell.odb as 5_route.odb, which
+# the finishing steps read. The ECO runs again whenever the filler step has run
+# since (ORFS then copies 5_route.odb anew) or its script has changed.
+route_eco = results=$(call results,$(1)); \
+  if [ ! -e $$results/5_4_eco.odb ] || [ $$results/5_3_fillcell.odb -nt $$results/5_4_eco.odb ]; then \
+    rm -f $$results/route_repair_no_access.txt; \
+    for attempt in 1 2 3 4 5; do \
+      $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/lib/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco && break; \
+      grep -q 'FLW-0998' $(WORK_HOME)/logs/asap7/$(1)/$(FLOW_VARIANT)/5_4_eco.log && [ $$attempt -lt 5 ] || exit 1; \
+      echo "ECO of $(1) stopped on DRT-1231: again in a new session ($$attempt of 5)"; \
+    done; \
+  fi; \
+  cmp -s $$results/5_4_eco.odb $$results/5_route.odb || cp $$results/5_4_eco.odb $$results/5_route.odb
+
 .PHONY: engine-stale engine-synth engine-floorplan engine-global-place engine-place \
   engine-check engine-ci engine-ci-checks engine-report engine-abstract \
   engine-cts engine-route engine-final
@@ -60,6 +76,7 @@ engine-stale:
 	  $(FLOW_DIR)/lib/scan.tcl $(FLOW_DIR)/lib/parasitics.tcl
 	@$(call stale,engine,$(CTS_SETTINGS)) 4_1_cts.odb $(CTS_FILES) $(REPO_ROOT)/constraints/engine_func.sdc
 	@$(call stale,engine,$(ROUTE_SETTINGS)) 5_3_fillcell.odb $(ROUTE_FILES)
+	@$(call stale,engine) 5_4_eco.odb $(FLOW_DIR)/lib/route_eco.tcl
 
 engine-synth: engine-stale
 	$(call orfs,engine) synth
@@ -81,6 +98,7 @@ engine-route: engine-stale
 
 engine-final: engine-stale
 	@$(call route_with_retry,engine)
+	@$(call route_eco,engine)
 	$(call orfs,engine) finish
 
 # CI: the engine through global placement, then its checks
@@ -137,6 +155,7 @@ cluster-inputs:
 	@$(call stale,cluster,$(CTS_SETTINGS)) 4_1_cts.odb $(CTS_FILES) $(REPO_ROOT)/constraints/cluster_func.sdc \
 	  $(wildcard $(ENGINE_VIEWS))
 	@$(call stale,cluster,$(ROUTE_SETTINGS)) 5_3_fillcell.odb $(ROUTE_FILES)
+	@$(call stale,cluster) 5_4_eco.odb $(FLOW_DIR)/lib/route_eco.tcl
 
 cluster-synth: cluster-stale
 	$(call orfs,cluster) synth
@@ -158,6 +177,7 @@ cluster-route: cluster-stale
 
 cluster-final: cluster-stale
 	@$(call route_with_retry,cluster)
+	@$(call route_eco,cluster)
 	$(call orfs,cluster) finish
 
 cluster-ci-checks:
