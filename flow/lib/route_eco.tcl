@@ -7,21 +7,27 @@
 # after its reroute and extraction, on the queue's entry registers behind the
 # metric comparison. This stage reads 5_3_fillcell.odb, extracts its wires,
 # and, where setup, hold or a transition misses its target there, runs up to
-# ECO_ROUNDS more rounds of that repair with setup repaired to ECO_SETUP_GUARD
-# ps over zero instead, each rerouting only the nets that it touched. It
+# two more rounds of that repair with setup repaired to 10 ps over zero
+# instead, each rerouting only the nets that it touched. It
 # writes 5_4_eco.odb, which flow/Makefile copies to 5_route.odb for ORFS's
 # finishing steps. A level that meets every target after the filler step
 # passes through unchanged, apart from its fillers, which are placed again.
 #
-# The clock tree is left as the filler step left it: clock pins over
-# ROUTE_REPAIR_CLOCK_SLEW do not start a round here.
+# Clock pins over ROUTE_REPAIR_CLOCK_SLEW start a round too, and each gets a
+# tree buffer of its own (route_repair_clock_split), at 85 ps at SS where the
+# level sets no target, as the cluster sets: the stepping freezes the tree and
+# judges its pins at 90 ps, and e19's stepping (run w10, after 1477419's ECO)
+# failed on one leaf buffer's input, clkbuf_leaf_161_clk_regs/A, at 109.5 ps at
+# SS, which the engine's filler step, with no target, had left over 90 ps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_LIB)/route_repair.tcl
 
 set eco_rounds 2
 set ::route_repair_setup_guard 10
-unset -nocomplain ::env(ROUTE_REPAIR_CLOCK_SLEW) ::env(ROUTE_REPAIR_CLOCK_SINK_SLEW)
+if {![info exists ::env(ROUTE_REPAIR_CLOCK_SLEW)]} {
+  set ::env(ROUTE_REPAIR_CLOCK_SLEW) 85
+}
 
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
