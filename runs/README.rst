@@ -912,3 +912,69 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      -
      -
      - `run w10 and trial cy <2026-12-27-run-w10.rst>`_
+   * - e19
+     - 1477419's setup ECO on w10's filled engine e18
+     - engine
+     - ECO stage (one round), finish; the make's sign-off and a ``--record`` run
+     - +6.92
+     - 0
+     - +10.75 (FF)
+     - 0
+     - 0
+     - 8,302 um2 of cells; SIGNOFF PASS (27 passed, record written)
+     - `run w10 continued <2026-12-27-run-w10-eco.rst>`_
+   * - s11
+     - stepping of e19
+     - engine
+     - stepping ECO (no change), sign-off with ``--record``
+     - +6.92
+     - 0
+     - +5.75 (FF, 10 ps)
+     - 0
+     - 0
+     - SIGNOFF FAIL: electrical (clkbuf_leaf_161_clk_regs/A 109.5 ps at SS on the frozen tree), record (pending row)
+     - `run w10 continued <2026-12-27-run-w10-eco.rst>`_
+   * - ct
+     - e139716's ECO (clock target) on a copy of w10's filled engine e18
+     - engine
+     - ECO stage alone, 4 threads; not finished or judged
+     - +5.4 (repair's extraction)
+     - 0
+     - +12.8 (FF, repair's)
+     - 0
+     - 0
+     - 105 instances disturbed; clock pins over 90 ps from 1 to 0
+     - `run w10 continued <2026-12-27-run-w10-eco.rst>`_
+   * - c32
+     - 2a502d3's cluster on e19's views (w10)
+     - cluster
+     - post-route repair, stopped in its second round
+     - met (global routing)
+     - 0
+     -
+     - 0
+     - 0 (detailed routing)
+     -
+     - `run w10 continued <2026-12-27-run-w10-eco.rst>`_
+   * - e20
+     - e139716's ECO (clock target) on w10's filled engine e18
+     - engine
+     - ECO stage (two rounds), finish; sign-off with ``--record``
+     - +5.39
+     - 0
+     - +12.84 (FF)
+     - 0
+     - 0
+     - 8,309 um2 of cells; SIGNOFF PASS (27 passed, record written)
+     - `run w10 continued <2026-12-27-run-w10-eco.rst>`_
+   * - s12
+     - stepping of e20
+     - engine
+     - stepping ECO (no change), sign-off with ``--record``
+     - +5.39
+     - 0
+     - +7.84 (FF, 10 ps)
+     - 0
+     - 0
+     - SIGNOFF PASS (28 passed, record written)
+     - `run w10 continued <2026-12-27-run-w10-eco.rst>`_

@@ -9,10 +9,10 @@ registers are in `doc/interface.rst`, and the review findings and their covers a
 **Status: not signed off.** The engine's child rule changed at e15d85e (DR16 in `doc/design_review.rst`), because the
 earlier rule called noise-free wells wrongly once the templates dephase. Each path now keeps an estimate of the signal
 that its next call will give, which adds a lag recursion and a table of 32 estimates to every engine: 22.7% more
-standard-cell area in synthesis, in the locked outline. No layout of the RTL at the head of main has been signed off
-yet, and `signoff/pending` lists what is open. The requirements call the design signed off only when one `make -k
-signoff` from a clean checkout gives SIGNOFF PASS at every level and the project's own checks pass; no such make has
-been run at the head of main.
+standard-cell area in synthesis, in the locked outline. The engine of the RTL at the head of main, e20, gives SIGNOFF
+PASS in both revisions; its cluster has not been built, and `signoff/pending` lists what is open. The requirements
+call the design signed off only when one `make -k signoff` from a clean checkout gives SIGNOFF PASS at every level and
+the project's own checks pass; no such make has been run at the head of main.
 
 - **Function.** Model and RTL agree on every case. Both benches require every call of 16 random noise-free wells and
   of the well with five bases at flow 140 to be right (`noise_free`), and pass at four lanes; on e2acda3's rule 12 of
@@ -30,6 +30,15 @@ been run at the head of main.
   entries; hold +12.94 ps at FF, IR drop 0.46%, 0 DRC, LVS, equivalence, gate-level runs and mutants pass; 8,301 um2
   of cells, 24.3 mW. The post-route repair took four rounds (2 hours 41 minutes) from -8.2 ps. The make was stopped
   after the engine's GDS, since its cluster could not finish in the session, and the engine was judged alone.
+- **Run w10 continued** (runs/2026-12-27-run-w10-eco.rst): w10's folder taken on with the setup ECO stage
+  (`flow/lib/route_eco.tcl`). At 1477419 it took e18 to e19, **SIGNOFF PASS engine: 27 passed** (setup +6.92 ps), but
+  e19's stepping s11 failed `electrical` on one clock pin of the frozen tree, `clkbuf_leaf_161_clk_regs/A` at 109.5 ps
+  at SS against 90 ps. At e139716 the ECO also splits tree nets whose pins read over 85 ps, and `make engine-gds` took
+  e18 to **e20: SIGNOFF PASS engine: 27 passed**, setup +5.39 ps at SS, hold +12.84 ps at FF, IR drop 0.46%, 0 DRC,
+  8,309 um2 of cells, 24.3 mW; its stepping s12 changed no instance and gave **SIGNOFF PASS engine_stepping** (28
+  passed: setup +5.39 ps, hold +7.84 ps at FF with 10 ps of uncertainty, no pin over 90 ps). Both wrote their rows
+  with `--record`. The cluster c32, built on e19's views, was stopped in its post-route repair once s11 failed; no
+  cluster has been built on e20.
 
 **Release 1.0** is run w7's databases of both levels in both revisions, built at 61fdfff by one `make -k -j2 signoff`
 from an empty folder and signed off with `signoff run --release` on all four configurations (runs/2026-12-26-run-w7.rst;
@@ -55,9 +64,9 @@ the head of main has these figures so far:
 
 | target | required | RTL at the head of main |
 |---|---|---|
-| core clock at SS | 1,176 ps | not met: engine e18 (w10, 2a502d3) -0.72 ps at sign-off, 3 endpoints into the queue's entries; e17 (w8) -2.6 ps on the lag loop |
-| hold at FF | 5 ps uncertainty | engine e18 +12.94 ps |
-| static IR drop, DRC | 1%, no class beyond a stock block's | engine e18 0.46% (3.21 mV), 0 DRC, LVS passes |
+| core clock at SS | 1,176 ps | engine e20 (w10 continued, e139716's ECO) +5.39 ps at sign-off; cluster not built |
+| hold at FF | 5 ps uncertainty | engine e20 +12.84 ps; stepping s12 +7.84 ps with 10 ps |
+| static IR drop, DRC | 1%, no class beyond a stock block's | engine e20 0.46% (3.21 mV), 0 DRC, LVS passes |
 | engine utilization | 56% | missed: 67.9% after global placement and 71.2% after the tree (w10, floorplan check), in the locked outline |
 | cells | engine about 26,000 | engine 50,246 synthesized (w10, 2a502d3; e16's RTL: 39,293) |
 | cycles a well (`bench_well_cycles`) | at most 36,000 | engine 33,309 (largest interval at its call port); cluster 33,304 (mean interval of one engine's records, wells that use the whole budget) |
@@ -140,6 +149,14 @@ two final rounds 2 hours 1 minute), 35 minutes of the cluster's sign-off, most o
 steppings 1 hour 3 minutes after that. The cluster's ECO ran beside the cluster's sign-off, in one session; it has
 stopped with DRT-1231 in earlier runs (w3 twice, w5 once), and each new session costs about 10 minutes.
 
+Each level's routing ends in three steps: detailed routing, the post-route repair in the filler step
+(`flow/lib/route_repair.tcl`), and a setup ECO on the routed, filled database (`flow/lib/route_eco.tcl`, since
+1477419). The ECO extracts the wires and, only where setup, hold, a transition or a clock pin still misses its target,
+runs up to two more repair rounds with setup repaired to 10 ps on estimates, rerouting only the nets that it touched;
+a clock pin over `ROUTE_REPAIR_CLOCK_SLEW` (85 ps where the level sets none) gets a tree buffer of its own. Its result
+replaces `5_route.odb`, which the finishing steps read. On run w10's engine (e20) it took setup from -0.72 ps to
++5.39 ps at sign-off and the clock pins over 90 ps at SS from 1 to 0, with 105 instances disturbed.
+
 For the release, run `signoff run signoff/NAME.toml --release` on the four configurations after the make, the engine's
 base with `--out build/signoff/engine` and before the cluster's: the stepping stage calls `make engine-gds` and `make
 cluster-gds` again, and the flow's GDS merge (whose `check-klayout` prerequisite always runs) then writes both base GDS
@@ -201,20 +218,28 @@ stepping).
 
 ## Open items
 
-- **No layout of the RTL at the head of main is signed off.** Run w8 built the engine at e15d85e, ahead of the lag
-  recursion's carry-save change, and was stopped before its cluster finished; the steppings and the release have not
-  been run on the new RTL. `signoff/pending` lists the misses with their figures.
+- **The design at the head of main is not signed off.** The engine e20 and its stepping s12 pass sign-off (w10
+  continued), but no cluster has been built on e20, so the cluster, its stepping, the project's checks of the routed
+  levels (flat timing, `make crossing-report`, the clock and threshold reports, the scan shift run) and the release
+  have not been run on the new RTL. No `make -k signoff` from an empty folder has run at the head of main: e20 rests
+  on w10's stages up to the filler step (2a502d3 and 8cf9ce4, whose stage inputs are unchanged since), and the whole
+  make takes longer than one session here (w10's engine took 4 hours 48 minutes to GDS with two restarts and its ECO
+  58 minutes more; w7's cluster took 2 hours 38 minutes after the engine). `signoff/pending` lists the misses with
+  their figures.
 - **The engine's utilization misses the requirement of 56%.** The child rule's logic takes the standard cells from
   5,431 um2 to 6,664 um2 in synthesis, and the outline is locked (the die area is a locked goal), so the placed engine
   stands at 66.7% after global placement and 70.1% after the clock tree in w8, against 56%. The floorplan check now
   holds it to 69% +- 5 (`flow/engine/targets.mk`), and the placement density is 0.74. Meeting 56% needs a larger engine
   outline, which the locked die area rules out, or less logic.
-- **The engine's timing at that density is not closed.** w10's engine e18 misses setup at SS by 0.72 ps on 3
-  endpoints after four post-route repair rounds. The flow's mapping leaves long paths close to the clock
-  before placement: the lag loop read 1,104.7 ps of 1,105.6 ps on w10's unplaced netlist, and the queue's metric
-  comparison is a ripple of 24 MAJ cells into the entries and their clock gates. A target delay for the mapping
-  (`ABC_CLOCK_PERIOD_IN_PS` at 1,000) changed nothing. What is left is a scripted setup ECO on the routed database,
-  or a shorter comparison and lag loop in the RTL; neither was tried.
+- **The engine's timing closes only after the setup ECO, by a few ps.** The filler step's four repair rounds leave
+  e18 at -0.72 ps, and the ECO stage takes it to +5.39 ps (e20). The flow's mapping leaves long paths close to the
+  clock before placement: the lag loop read 1,104.7 ps of 1,105.6 ps on w10's unplaced netlist, and the queue's
+  metric comparison is a ripple of 24 MAJ cells into the entries and their clock gates. A target delay for the
+  mapping (`ABC_CLOCK_PERIOD_IN_PS` at 1,000) changed nothing. A shorter comparison and lag loop in the RTL were not
+  tried.
+- The engine's filler step has no clock target (`ROUTE_REPAIR_CLOCK_SLEW` is the cluster's alone, and the engine's
+  `config.mk` is an input of its floorplan stage), so its tree pins over 85 ps are split by the ECO stage, whose rounds
+  each cost a reroute (e20: two rounds, 58 minutes at 10 threads).
 - The skew allowed between the cluster's clock pins is not in the integration notes yet: `make
   crossing-report` needs a repaired cluster of this RTL (on trial cy's unrepaired routing it read -2.6 ps of hold at
   FF, which the repair mends).
