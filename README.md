@@ -10,7 +10,8 @@ registers are in `doc/interface.rst`, and the review findings and their covers a
 earlier rule called noise-free wells wrongly once the templates dephase. Each path now keeps an estimate of the signal
 that its next call will give, which adds a lag recursion and a table of 32 estimates to every engine: 22.7% more
 standard-cell area in synthesis, in the locked outline. The engine of the RTL at the head of main, e20, gives SIGNOFF
-PASS in both revisions; its cluster has not been built, and `signoff/pending` lists what is open. The requirements
+PASS in both revisions; its cluster c33 has been routed and repaired but not finished or judged, and `signoff/pending`
+lists what is open. The requirements
 call the design signed off only when one `make -k signoff` from a clean checkout gives SIGNOFF PASS at every level and
 the project's own checks pass; no such make has been run at the head of main.
 
@@ -37,8 +38,12 @@ the project's own checks pass; no such make has been run at the head of main.
   e18 to **e20: SIGNOFF PASS engine: 27 passed**, setup +5.39 ps at SS, hold +12.84 ps at FF, IR drop 0.46%, 0 DRC,
   8,309 um2 of cells, 24.3 mW; its stepping s12 changed no instance and gave **SIGNOFF PASS engine_stepping** (28
   passed: setup +5.39 ps, hold +7.84 ps at FF with 10 ps of uncertainty, no pin over 90 ps). Both wrote their rows
-  with `--record`. The cluster c32, built on e19's views, was stopped in its post-route repair once s11 failed; no
-  cluster has been built on e20.
+  with `--record`. The cluster c32, built on e19's views, was stopped in its post-route repair once s11 failed.
+- **Cluster c33 and run w11** (runs/2026-12-27-run-w10-cluster.rst): the cluster on e20's views, in w10's folder,
+  routed with 0 overflow and 0 markers; its post-route repair's four rounds ended at setup +5.6 ps and hold at FF
+  +12.9 ps on the repair's extraction, with five data pins over 90 ps at SS (worst 119.9 ps, the base's limit being
+  120 ps). Its setup ECO stage was in its second round at the end of the session, so c33 has not been finished or
+  judged. Run w11, the whole make from an empty clone of c3520b2, had reached the engine's setup ECO stage.
 
 **Release 1.0** is run w7's databases of both levels in both revisions, built at 61fdfff by one `make -k -j2 signoff`
 from an empty folder and signed off with `signoff run --release` on all four configurations (runs/2026-12-26-run-w7.rst;
@@ -64,7 +69,7 @@ the head of main has these figures so far:
 
 | target | required | RTL at the head of main |
 |---|---|---|
-| core clock at SS | 1,176 ps | engine e20 (w10 continued, e139716's ECO) +5.39 ps at sign-off; cluster not built |
+| core clock at SS | 1,176 ps | engine e20 (w10 continued, e139716's ECO) +5.39 ps at sign-off; cluster c33 +5.6 ps on its post-route repair's extraction, not judged |
 | hold at FF | 5 ps uncertainty | engine e20 +12.84 ps; stepping s12 +7.84 ps with 10 ps |
 | static IR drop, DRC | 1%, no class beyond a stock block's | engine e20 0.46% (3.21 mV), 0 DRC, LVS passes |
 | engine utilization | 56% | missed: 67.9% after global placement and 71.2% after the tree (w10, floorplan check), in the locked outline |
@@ -219,13 +224,12 @@ stepping).
 ## Open items
 
 - **The design at the head of main is not signed off.** The engine e20 and its stepping s12 pass sign-off (w10
-  continued), but no cluster has been built on e20, so the cluster, its stepping, the project's checks of the routed
-  levels (flat timing, `make crossing-report`, the clock and threshold reports, the scan shift run) and the release
-  have not been run on the new RTL. No `make -k signoff` from an empty folder has run at the head of main: e20 rests
-  on w10's stages up to the filler step (2a502d3 and 8cf9ce4, whose stage inputs are unchanged since), and the whole
-  make takes longer than one session here (w10's engine took 4 hours 48 minutes to GDS with two restarts and its ECO
-  58 minutes more; w7's cluster took 2 hours 38 minutes after the engine). `signoff/pending` lists the misses with
-  their figures.
+  continued). The cluster on e20, c33, was routed and repaired but not finished, so the cluster's sign-off, its
+  stepping, the project's checks of the routed levels (flat timing, `make crossing-report`, the clock and threshold
+  reports, the scan shift run) and the release have not been run on the new RTL. The whole `make -k signoff` from an
+  empty folder at the head of main's flow inputs (w11, c3520b2) is under way and takes longer than one session here:
+  its engine reached the setup ECO stage in 4 hours 7 minutes at the lowest priority, and c33 took 4 hours 31 minutes
+  from global routing to its ECO stage at 10 threads. `signoff/pending` lists the misses with their figures.
 - **The engine's utilization misses the requirement of 56%.** The child rule's logic takes the standard cells from
   5,431 um2 to 6,664 um2 in synthesis, and the outline is locked (the die area is a locked goal), so the placed engine
   stands at 66.7% after global placement and 70.1% after the clock tree in w8, against 56%. The floorplan check now
@@ -262,8 +266,9 @@ stepping).
 - The post-route repair's final rounds can be undone within the same round. On c31 two nets cross engine 2 (116 um)
   with no row near their half way point, so the final round made each driver a BUFx12f; the transition repair that
   follows in the round then put a new BUFx6f beside it, which drove the long wire again. Two data pins stayed over
-  90 ps (102.4 ps and 99.9 ps at SS), within the base's 120 ps; the stepping ECO mended them. Keeping the transition
-  repair off the nets that a final round has just mended is not done.
+  90 ps (102.4 ps and 99.9 ps at SS), within the base's 120 ps; the stepping ECO mended them. c33 repeats it on two
+  nets near (305, 60) um: five data pins stayed over 90 ps after four rounds, the worst at 119.9 ps at SS on the
+  repair's extraction. Keeping the transition repair off the nets that a final round has just mended is not done.
 - The cluster's post-route repair can leave nets in the spine west of the channel between engines 4 and 5 with long
   detours after its full reroute (c29: 2 nets up to 115.6 ps at SS; c30: 2 nets at 366.7 ps and 258.6 ps). The final
   rounds mend such nets after the fact; the crowding itself is not relieved.
