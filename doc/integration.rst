@@ -59,9 +59,11 @@ clock         period    notes
 
 The two clocks are timed together as synchronous clocks, and every path between them is timed over one ``clk`` period.
 The cluster is timed with both clock pins switching at the same instant, so the chip must deliver ``axil_clk`` in phase
-with ``clk``, and any skew between the two pins comes out of the slack of those paths. Inside the cluster the
-``axil_clk`` root is delayed by buffers at its port until its registers' mean arrival matches that of ``clk``, which
-is balanced against the engines' insertion delay. In the ``shift`` mode both clocks run at 10 ns.
+with ``clk``. The skew allowed between the two pins is 33 ps with ``axil_clk`` late and 39 ps with ``axil_clk``
+early: the crossing paths' worst hold slack at FF each way, on the routed cluster c33 (``make crossing-report``), while
+their setup slack at SS is 520 ps or more each way. Inside the cluster the ``axil_clk`` root is delayed by buffers at
+its port until its registers' mean arrival matches that of ``clk``, which is balanced against the engines' insertion
+delay. In the ``shift`` mode both clocks run at 10 ns.
 
 Resets
 ------

@@ -981,21 +981,21 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
    * - c33
      - 2a502d3's cluster on e20's views (w10)
      - cluster
-     - post-route repair (four rounds), setup ECO stage running at the session's end
-     - +5.6 (repair's extraction)
+     - post-route repair (four rounds), setup ECO stage (two rounds), finish; sign-off not ended in the session
+     - +14.6 (ECO's extraction)
      - 0
-     - +12.9 (FF, repair's)
+     - +13.3 (FF, ECO's)
      - 0
      - 0
-     - 5 data pins over 90 ps (worst 119.9 ps at SS); 1,677 instances disturbed (5.09%)
+     - 3 data pins over 90 ps (worst 119.9 ps at SS); crossing report and floorplan checks pass
      - `run w10, cluster c33 <2026-12-27-run-w10-cluster.rst>`_
    * - w11
      - c3520b2, whole make from an empty folder
      - engine
-     - setup ECO stage running at the session's end
-     - +2.9 (post-route repair's extraction)
+     - engine to GDS and views (5 h 30 min); engine sign-off and cluster begun at the session's end
+     - +8.0 (setup ECO's extraction)
      - 0
-     - +13.0 (FF, repair's)
+     - +4.2 (FF, ECO's)
      - 0
      - 0
      - detailed routing differs from w10's at the same thread count

@@ -10,8 +10,7 @@ registers are in `doc/interface.rst`, and the review findings and their covers a
 earlier rule called noise-free wells wrongly once the templates dephase. Each path now keeps an estimate of the signal
 that its next call will give, which adds a lag recursion and a table of 32 estimates to every engine: 22.7% more
 standard-cell area in synthesis, in the locked outline. The engine of the RTL at the head of main, e20, gives SIGNOFF
-PASS in both revisions; its cluster c33 has been routed and repaired but not finished or judged, and `signoff/pending`
-lists what is open. The requirements
+PASS in both revisions; its cluster c33 has been finished but not judged, and `signoff/pending` lists what is open. The requirements
 call the design signed off only when one `make -k signoff` from a clean checkout gives SIGNOFF PASS at every level and
 the project's own checks pass; no such make has been run at the head of main.
 
@@ -42,8 +41,10 @@ the project's own checks pass; no such make has been run at the head of main.
 - **Cluster c33 and run w11** (runs/2026-12-27-run-w10-cluster.rst): the cluster on e20's views, in w10's folder,
   routed with 0 overflow and 0 markers; its post-route repair's four rounds ended at setup +5.6 ps and hold at FF
   +12.9 ps on the repair's extraction, with five data pins over 90 ps at SS (worst 119.9 ps, the base's limit being
-  120 ps). Its setup ECO stage was in its second round at the end of the session, so c33 has not been finished or
-  judged. Run w11, the whole make from an empty clone of c3520b2, had reached the engine's setup ECO stage.
+  120 ps). Its setup ECO stage took setup to +14.6 ps and left three such pins (worst still 119.9 ps). On the
+  finished c33 `make crossing-report` and `make floorplan-checks` pass; its sign-off was running at the end of the
+  session, so c33 has not been judged. Run w11, the whole make from an empty clone of c3520b2, finished its engine
+  (GDS and views) in 5 hours 30 minutes at the lowest priority.
 
 **Release 1.0** is run w7's databases of both levels in both revisions, built at 61fdfff by one `make -k -j2 signoff`
 from an empty folder and signed off with `signoff run --release` on all four configurations (runs/2026-12-26-run-w7.rst;
@@ -69,7 +70,7 @@ the head of main has these figures so far:
 
 | target | required | RTL at the head of main |
 |---|---|---|
-| core clock at SS | 1,176 ps | engine e20 (w10 continued, e139716's ECO) +5.39 ps at sign-off; cluster c33 +5.6 ps on its post-route repair's extraction, not judged |
+| core clock at SS | 1,176 ps | engine e20 (w10 continued, e139716's ECO) +5.39 ps at sign-off; cluster c33 +14.6 ps on its setup ECO's extraction, not judged |
 | hold at FF | 5 ps uncertainty | engine e20 +12.84 ps; stepping s12 +7.84 ps with 10 ps |
 | static IR drop, DRC | 1%, no class beyond a stock block's | engine e20 0.46% (3.21 mV), 0 DRC, LVS passes |
 | engine utilization | 56% | missed: 67.9% after global placement and 71.2% after the tree (w10, floorplan check), in the locked outline |
@@ -224,12 +225,12 @@ stepping).
 ## Open items
 
 - **The design at the head of main is not signed off.** The engine e20 and its stepping s12 pass sign-off (w10
-  continued). The cluster on e20, c33, was routed and repaired but not finished, so the cluster's sign-off, its
-  stepping, the project's checks of the routed levels (flat timing, `make crossing-report`, the clock and threshold
-  reports, the scan shift run) and the release have not been run on the new RTL. The whole `make -k signoff` from an
-  empty folder at the head of main's flow inputs (w11, c3520b2) is under way and takes longer than one session here:
-  its engine reached the setup ECO stage in 4 hours 7 minutes at the lowest priority, and c33 took 4 hours 31 minutes
-  from global routing to its ECO stage at 10 threads. `signoff/pending` lists the misses with their figures.
+  continued). The cluster on e20, c33, was finished, and `make crossing-report` and `make floorplan-checks` pass on
+  it, but its sign-off, its stepping, the rest of the project's checks of the routed levels (flat timing, the clock
+  and threshold reports, the scan shift run) and the release have not been run to the end on the new RTL. The whole
+  `make -k signoff` from an empty folder at the head of main's flow inputs (w11, c3520b2) is under way and takes
+  longer than one session here: its engine took 5 hours 30 minutes to GDS at the lowest priority, and c33 took 5
+  hours 29 minutes from global routing to GDS at 10 threads. `signoff/pending` lists the misses with their figures.
 - **The engine's utilization misses the requirement of 56%.** The child rule's logic takes the standard cells from
   5,431 um2 to 6,664 um2 in synthesis, and the outline is locked (the die area is a locked goal), so the placed engine
   stands at 66.7% after global placement and 70.1% after the clock tree in w8, against 56%. The floorplan check now
@@ -244,9 +245,6 @@ stepping).
 - The engine's filler step has no clock target (`ROUTE_REPAIR_CLOCK_SLEW` is the cluster's alone, and the engine's
   `config.mk` is an input of its floorplan stage), so its tree pins over 85 ps are split by the ECO stage, whose rounds
   each cost a reroute (e20: two rounds, 58 minutes at 10 threads).
-- The skew allowed between the cluster's clock pins is not in the integration notes yet: `make
-  crossing-report` needs a repaired cluster of this RTL (on trial cy's unrepaired routing it read -2.6 ps of hold at
-  FF, which the repair mends).
 - **The two-lane noise-free run fails.** In `tb/run.sh engine "+test=noise_free +lanes=2"` the well with five bases
   at flow 140 keeps one wrong call at flow 462, in the tail that the budget's end commits, as the model does. Only
   9.4% of the templates are in phase there, so a 2-base child's residual costs nothing under the bias, and the search
