@@ -99,7 +99,12 @@ Checks of the finished levels
 
 The integration notes ("Clocks") give these figures, rounded down. ``make floorplan-checks`` passed on both finished
 levels (the engine's utilization 72.4% against 69% +- 5). ``make level-checks`` (flat timing, the crossing report
-again, the clock and threshold reports) and the cluster's sign-off were running at the end of the session.
+again, the clock and threshold reports) was running at the end of the session.
+
+The cluster's ``--record`` sign-off had passed 22 checks 19 minutes in (placement, size, grid, structure, design,
+macros, parasitics, electrical, slack, crossings, corners, equiv, lvs, exceptions, constrained, clocks, sdc, bench,
+power, rtl, ir, routing) when the session ended; drc, the gate-level runs, coverage, mutants, levels and record had
+not ended, so it gave no verdict and wrote no rows. Its report files were not read for figures.
 
 The routed cluster c33, with the engines drawn as outlines and M4 to M9 shown, is
 ``runs/pictures/cluster_routed_c33.png``.
@@ -121,5 +126,5 @@ What was not run
 ----------------
 
 The cluster's stepping, the scan shift run on the finished levels and the release runs; the cluster's sign-off and
-``make level-checks`` were stopped by the end of the session (above). The session's end stops both makes; their
+``make level-checks`` were stopped by the end of the session (above), since the session's work had to land. The session's end stops both makes; their
 finished stage files stay in their folders, and each make goes on from them.

@@ -42,8 +42,9 @@ the project's own checks pass; no such make has been run at the head of main.
   routed with 0 overflow and 0 markers; its post-route repair's four rounds ended at setup +5.6 ps and hold at FF
   +12.9 ps on the repair's extraction, with five data pins over 90 ps at SS (worst 119.9 ps, the base's limit being
   120 ps). Its setup ECO stage took setup to +14.6 ps and left three such pins (worst still 119.9 ps). On the
-  finished c33 `make crossing-report` and `make floorplan-checks` pass; its sign-off was running at the end of the
-  session, so c33 has not been judged. Run w11, the whole make from an empty clone of c3520b2, finished its engine
+  finished c33 `make crossing-report` and `make floorplan-checks` pass; its sign-off had passed 22 checks, `slack`,
+  `electrical`, `lvs`, `equiv` and `ir` among them, but drc, the gate-level runs, mutants and record had not ended
+  when the session's work had to land, so c33 has no verdict. Run w11, the whole make from an empty clone of c3520b2, finished its engine
   (GDS and views) in 5 hours 30 minutes at the lowest priority.
 
 **Release 1.0** is run w7's databases of both levels in both revisions, built at 61fdfff by one `make -k -j2 signoff`
