@@ -1000,3 +1000,14 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - 0
      - detailed routing differs from w10's at the same thread count
      - `run w10, cluster c33 <2026-12-27-run-w10-cluster.rst>`_
+   * - w12
+     - b3b48aa, whole make from an empty folder on a new machine
+     - engine
+     - engine to GDS and views (5 h 4 min), SIGNOFF PASS engine: 28 passed; cluster in placement at the session's end
+     - +2.00
+     - 0
+     - +4.52 (FF)
+     - 0
+     - 0
+     - post-route repair +1.2 ps, hold at FF +13.1 ps, 799 instances disturbed (1.37%); setup ECO 101 disturbed; 8,308.7 um2 of cells
+     - `run w12 <2026-12-28-run-w12.rst>`_

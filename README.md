@@ -9,10 +9,11 @@ registers are in `doc/interface.rst`, and the review findings and their covers a
 **Status: not signed off.** The engine's child rule changed at e15d85e (DR16 in `doc/design_review.rst`), because the
 earlier rule called noise-free wells wrongly once the templates dephase. Each path now keeps an estimate of the signal
 that its next call will give, which adds a lag recursion and a table of 32 estimates to every engine: 22.7% more
-standard-cell area in synthesis, in the locked outline. The engine of the RTL at the head of main, e20, gives SIGNOFF
-PASS in both revisions; its cluster c33 has been finished but not judged, and `signoff/pending` lists what is open. The requirements
-call the design signed off only when one `make -k signoff` from a clean checkout gives SIGNOFF PASS at every level and
-the project's own checks pass; no such make has been run at the head of main.
+standard-cell area in synthesis, in the locked outline. The engine of that RTL, e20, gave SIGNOFF PASS in both
+revisions (run w10 continued), and its cluster c33 was finished but not judged; their databases were lost with the
+machine they were built on, so no routed database of the RTL at the head of main is left. The requirements call the
+design signed off only when one `make -k signoff` from a clean checkout gives SIGNOFF PASS at every level and the
+project's own checks pass; that make (run w12) is under way, and `signoff/pending` lists what is open.
 
 - **Function.** Model and RTL agree on every case. Both benches require every call of 16 random noise-free wells and
   of the well with five bases at flow 140 to be right (`noise_free`), and pass at four lanes; on e2acda3's rule 12 of
@@ -44,8 +45,19 @@ the project's own checks pass; no such make has been run at the head of main.
   120 ps). Its setup ECO stage took setup to +14.6 ps and left three such pins (worst still 119.9 ps). On the
   finished c33 `make crossing-report` and `make floorplan-checks` pass; its sign-off had passed 22 checks, `slack`,
   `electrical`, `lvs`, `equiv` and `ir` among them, but drc, the gate-level runs, mutants and record had not ended
-  when the session's work had to land, so c33 has no verdict. Run w11, the whole make from an empty clone of c3520b2, finished its engine
-  (GDS and views) in 5 hours 30 minutes at the lowest priority.
+  by the session's end, so c33 has no verdict. Run w11, the whole make from an empty clone of c3520b2, finished its engine
+  (GDS and views) in 5 hours 30 minutes at the lowest priority. The folders of w10 and w11 were lost with the machine
+  before either went further.
+- **Run w12** (runs/2026-12-28-run-w12.rst): the whole make again, from an empty clone of b3b48aa (the same flow inputs
+  as w11) on a new machine. Its engine repeats w10 and w11 up to global routing (setup -42.88 ps); detailed routing
+  gave 0 markers, and the post-route repair's four rounds took setup from -7.7 ps to +1.2 ps and hold at FF to
+  +13.1 ps on the repair's extraction, with every data pin within 90 ps and 799 instances disturbed (1.37%).
+  Its setup ECO stage split the one clock pin over 85 ps and took setup to +2.0 ps, but left hold at FF at +4.5 ps on
+  the ECO's extraction after its two rounds, under its own 10 ps target (101 instances disturbed); the engine's GDS
+  and views were written 5 hours 4 minutes after the start. The make's engine sign-off gave **SIGNOFF PASS engine: 28 passed**,
+  `record` within 2% of e20's rows: setup +2.00 ps at SS, hold +4.52 ps at FF (a scan path in `u_ctrl`), IR drop
+  0.46% (3.21 mV), 0 DRC, LVS, equivalence, gate-level runs and mutants passing, 8,308.7 um2 of cells, 24.3 mW. At the
+  session's end the make was in the cluster's placement and the engine's stepping ECO.
 
 **Release 1.0** is run w7's databases of both levels in both revisions, built at 61fdfff by one `make -k -j2 signoff`
 from an empty folder and signed off with `signoff run --release` on all four configurations (runs/2026-12-26-run-w7.rst;
@@ -71,8 +83,8 @@ the head of main has these figures so far:
 
 | target | required | RTL at the head of main |
 |---|---|---|
-| core clock at SS | 1,176 ps | engine e20 (w10 continued, e139716's ECO) +5.39 ps at sign-off; cluster c33 +14.6 ps on its setup ECO's extraction, not judged |
-| hold at FF | 5 ps uncertainty | engine e20 +12.84 ps; stepping s12 +7.84 ps with 10 ps |
+| core clock at SS | 1,176 ps | engine e20 (w10 continued, e139716's ECO) +5.39 ps at sign-off; w12's engine (the make from an empty folder) +2.00 ps; cluster c33 +14.6 ps on its setup ECO's extraction, not judged |
+| hold at FF | 5 ps uncertainty | engine e20 +12.84 ps; w12's engine +4.52 ps; stepping s12 +7.84 ps with 10 ps |
 | static IR drop, DRC | 1%, no class beyond a stock block's | engine e20 0.46% (3.21 mV), 0 DRC, LVS passes |
 | engine utilization | 56% | missed: 67.9% after global placement and 71.2% after the tree (w10, floorplan check), in the locked outline |
 | cells | engine about 26,000 | engine 50,246 synthesized (w10, 2a502d3; e16's RTL: 39,293) |
@@ -225,13 +237,17 @@ stepping).
 
 ## Open items
 
-- **The design at the head of main is not signed off.** The engine e20 and its stepping s12 pass sign-off (w10
-  continued). The cluster on e20, c33, was finished, and `make crossing-report` and `make floorplan-checks` pass on
-  it, but its sign-off, its stepping, the rest of the project's checks of the routed levels (flat timing, the clock
-  and threshold reports, the scan shift run) and the release have not been run to the end on the new RTL. The whole
-  `make -k signoff` from an empty folder at the head of main's flow inputs (w11, c3520b2) is under way and takes
-  longer than one session here: its engine took 5 hours 30 minutes to GDS at the lowest priority, and c33 took 5
-  hours 29 minutes from global routing to GDS at 10 threads. `signoff/pending` lists the misses with their figures.
+- **The design at the head of main is not signed off.** The engine e20 and its stepping s12 passed sign-off (w10
+  continued), and the cluster on e20, c33, was finished, with `make crossing-report` and `make floorplan-checks`
+  passing on it; but c33's sign-off, its stepping, the rest of the project's checks of the routed levels (flat timing,
+  the clock and threshold reports, the scan shift run) and the release were not run to the end on the new RTL, and
+  w10's folder was lost with the machine. The whole `make -k signoff` from an empty folder (w12, b3b48aa) takes longer
+  than one session here: w12's engine took 5 hours 4 minutes to GDS on an idle machine, and c33 took 5 hours 29
+  minutes from global routing to GDS at 10 threads. A session's end stops the make, which goes on from its stage
+  files in the next one, if the machine keeps its build cache. The cluster's `record` rows are still c31's, of the
+  earlier RTL (`bench_well_cycles` 26,299 against the 33,304 that the cluster bench gives now), so `cluster:record`
+  stays pending until a cluster of the new RTL is recorded.
+  `signoff/pending` lists the misses with their figures.
 - **The engine's utilization misses the requirement of 56%.** The child rule's logic takes the standard cells from
   5,431 um2 to 6,664 um2 in synthesis, and the outline is locked (the die area is a locked goal), so the placed engine
   stands at 66.7% after global placement and 70.1% after the clock tree in w8, against 56%. The floorplan check now
