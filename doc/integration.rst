@@ -7,8 +7,11 @@ with its own views. Two revisions ship. The base and the second stepping have th
 clock tree, and differ only in buffers and delay cells that the stepping ECO added or resized. Packet formats and
 registers are in the interface specification.
 
-The views and figures below are those of release 1.0 (run w7), whose engines have the earlier child rule, unless a
-figure names another run. No layout of the current RTL has been finished yet.
+The views and figures below are those of release 1.0 (run w7), the last layout signed off at both levels in both
+revisions, whose engines have the earlier child rule, unless a figure names another run. Of the RTL at the head of
+main, engines have been routed and signed off, but no cluster has passed the sign-off command, so this RTL has no
+views to hand over yet. A figure read on c33, the only routed cluster of this RTL, is marked as such: c33 was not
+signed off, and its database is lost.
 
 Views
 -----
@@ -59,9 +62,10 @@ clock         period    notes
 
 The two clocks are timed together as synchronous clocks, and every path between them is timed over one ``clk`` period.
 The cluster is timed with both clock pins switching at the same instant, so the chip must deliver ``axil_clk`` in phase
-with ``clk``. The skew allowed between the two pins is 33 ps with ``axil_clk`` late and 39 ps with ``axil_clk``
-early: the crossing paths' worst hold slack at FF each way, on the routed cluster c33 (``make crossing-report``), while
-their setup slack at SS is 520 ps or more each way. Inside the cluster the ``axil_clk`` root is delayed by buffers at
+with ``clk``. On c33, not signed off, the skew allowed between the two pins is 33 ps with ``axil_clk`` late and
+39 ps with ``axil_clk`` early: the crossing paths' worst hold slack at FF each way (``make crossing-report``), while
+their setup slack at SS is 520 ps or more each way. The figure for hand-off is the one that ``make crossing-report``
+gives on the signed-off cluster. Inside the cluster the ``axil_clk`` root is delayed by buffers at
 its port until its registers' mean arrival matches that of ``clk``, which is balanced against the engines' insertion
 delay. In the ``shift`` mode both clocks run at 10 ns.
 
@@ -191,8 +195,8 @@ chain    clock         flops                                         run
 
 The long wires of the chains, from each ``scan_in`` pin to its north engine and from each tail to its end flop by the
 ``scan_out`` pins, carry BUFx12f repeaters at most 60 um apart. ``make scan-shift`` shifted all 18 chains of the routed
-c31 with e16 intact (13,520 shift cycles; run w7), whose engines have the earlier child rule. No cluster of the new rule
-has been routed, so its chains have not been shifted.
+c31 with e16 intact (13,520 shift cycles; run w7), whose engines have the earlier child rule. The chains of a routed
+cluster of the RTL at the head of main have not been shifted.
 
 To shift, hold ``scan_en`` high, keep both resets released, run both clocks at 10 ns in phase and present one bit a
 chain on each rising edge. The scan flops (``SDFH``) have only an inverting output, so a chain's output is its input
@@ -247,6 +251,10 @@ SIGNOFF PASS on ``signoff/engine.toml``, ``signoff/cluster.toml``, ``signoff/eng
 ``signoff/cluster_stepping.toml`` with ``--release`` after the make, the two cluster configurations after a
 ``--record`` run of their own. The views described above were built from them in w7's folder (``make views
 REVISION=base``, 2 minutes 29 seconds; ``REVISION=stepping``, 2 minutes 9 seconds).
+
+For the RTL at the head of main, the engine's stepping in run w13 (runs/2026-12-28-run-w13.rst) disturbed no
+instance (0 of 59,007 in the ECO report; ``make eco-disturbed`` allows 1,717) and gave SIGNOFF PASS on
+``signoff/engine_stepping.toml``; no stepping of a cluster of this RTL has been built.
 
 The counts come from ``make eco-disturbed LEVEL=engine|cluster`` (``scripts/eco_compare.tcl``), which compares the
 stepping's final database with the base's by instance name and leaves fillers, decaps, taps and end caps out. The

@@ -1011,3 +1011,36 @@ Overflow and DRC are blank until a run reaches global and detailed routing. Flow
      - 0
      - post-route repair +1.2 ps, hold at FF +13.1 ps, 799 instances disturbed (1.37%); setup ECO 101 disturbed; 8,308.7 um2 of cells
      - `run w12 <2026-12-28-run-w12.rst>`_
+   * - w13
+     - 429c9a8, whole make from an empty folder on a new machine, 14 threads
+     - engine
+     - engine to GDS and views (3 h 38 min), SIGNOFF PASS engine: 28 passed
+     - +2.02
+     - 0
+     - +10.60 (FF)
+     - 0
+     - 0
+     - post-route repair -3.4 ps, hold at FF +13.1 ps, 781 instances disturbed (1.34%); setup ECO +2.0 ps, 126 disturbed; 8,308.6 um2 of cells
+     - `run w13 <2026-12-28-run-w13.rst>`_
+   * - w13 stepping
+     - 429c9a8, w13's folder
+     - engine
+     - stepping ECO (no change), SIGNOFF PASS engine_stepping: 29 passed; own checks pass
+     - +2.02
+     - 0
+     - +5.60 (FF, 10 ps)
+     - 0
+     - 0
+     - 0 of 59,007 instances disturbed; every data pin within 90 ps at SS and FF
+     - `run w13 <2026-12-28-run-w13.rst>`_
+   * - w13 cluster
+     - 429c9a8, w13's folder
+     - cluster
+     - synthesis to detailed routing (19,236 cells; global routing 0 overflow, worst setup +31.09 ps on estimates; detailed routing 0 markers, 312,637 um); stopped in the post-route repair at the session's end
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - `run w13 <2026-12-28-run-w13.rst>`_

@@ -28,28 +28,28 @@ cluster_stepping,synth_cells,19228
 cluster_stepping,timed_endpoints,18680
 cluster_stepping,wire_length_um,309623
 engine,bench_well_cycles,33309
-engine,cell_area_um2,8308.98
+engine,cell_area_um2,8308.63
 engine,core_area_um2,14731.6
 engine,die_area_um2,14838.7
 engine,excepted_endpoints,0
 engine,exceptions,2
-engine,hold_slack_ns,0.012842
+engine,hold_slack_ns,0.010603
 engine,period_ns,1.176
-engine,power_mw,24.3027
-engine,setup_slack_ns,0.005394
+engine,power_mw,24.309
+engine,setup_slack_ns,0.002018
 engine,synth_cells,50246
 engine,timed_endpoints,33100
-engine,wire_length_um,266754
+engine,wire_length_um,266881
 engine_stepping,bench_well_cycles,33309
-engine_stepping,cell_area_um2,8308.98
+engine_stepping,cell_area_um2,8308.63
 engine_stepping,core_area_um2,14731.6
 engine_stepping,die_area_um2,14838.7
 engine_stepping,excepted_endpoints,0
 engine_stepping,exceptions,2
-engine_stepping,hold_slack_ns,0.007842
+engine_stepping,hold_slack_ns,0.005603
 engine_stepping,period_ns,1.176
-engine_stepping,power_mw,24.3027
-engine_stepping,setup_slack_ns,0.005394
+engine_stepping,power_mw,24.309
+engine_stepping,setup_slack_ns,0.002018
 engine_stepping,synth_cells,50246
 engine_stepping,timed_endpoints,33100
-engine_stepping,wire_length_um,266754
+engine_stepping,wire_length_um,266881

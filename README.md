@@ -6,88 +6,58 @@ path queue in flops and five SRAMs. A thin spine of top logic (`bc_cluster`) han
 collects their result records and holds the AXI4-Lite register file. The specification is `doc/plan.rst`, the ports and
 registers are in `doc/interface.rst`, and the review findings and their covers are in `doc/design_review.rst`.
 
-**Status: not signed off.** The engine's child rule changed at e15d85e (DR16 in `doc/design_review.rst`), because the
-earlier rule called noise-free wells wrongly once the templates dephase. Each path now keeps an estimate of the signal
-that its next call will give, which adds a lag recursion and a table of 32 estimates to every engine: 22.7% more
-standard-cell area in synthesis, in the locked outline. The engine of that RTL, e20, gave SIGNOFF PASS in both
-revisions (run w10 continued), and its cluster c33 was finished but not judged; their databases were lost with the
-machine they were built on, so no routed database of the RTL at the head of main is left. The requirements call the
-design signed off only when one `make -k signoff` from a clean checkout gives SIGNOFF PASS at every level and the
-project's own checks pass; that make (run w12) is under way, and `signoff/pending` lists what is open.
+**Status: the RTL at the head of main is not signed off.** The last layout signed off at both levels in both
+revisions is release 1.0, built at 61fdfff (run w7), whose engines have the earlier child rule; that rule calls
+noise-free wells wrongly once the templates dephase (DR16 in `doc/design_review.rst`), so release 1.0 does not stand
+for this RTL. The requirements call the design signed off only when one `make -k signoff` from a clean checkout gives
+SIGNOFF PASS at every level and the project's own checks of the routed levels pass. For this RTL:
 
-- **Function.** Model and RTL agree on every case. Both benches require every call of 16 random noise-free wells and
-  of the well with five bases at flow 140 to be right (`noise_free`), and pass at four lanes; on e2acda3's rule 12 of
-  the 16 random wells and the fixed well came back wrong. `tb/run.sh engine` also runs it at two lanes, where the fixed
-  well keeps one wrong call in the tail that the budget's end commits, as the model does (a listed miss below).
-  `signoff run --only lock,design,bench,coverage,mutants` passes on the engine at 2a502d3 and on the cluster at
-  407ea61.
-- **Run w8** (e15d85e, the whole make from an empty folder; runs/2026-12-27-run-w8.rst): the engine e17 gave
-  **SIGNOFF FAIL engine: 26 passed; failed: slack, record**, with setup -2.6 ps at SS on the lag recursion's loop alone
-  (1 of 16,369 endpoints), hold +12.99 ps at FF, IR drop 0.58%, 0 DRC and 8,163 um2 of cells. Its cluster did not
-  finish. Run w9 (521a2d2) read -106.1 ps after global routing, again on the lag loop, and was stopped.
-- **Run w10** (2a502d3 with 8cf9ce4's post-route repair, the whole make from an empty folder;
-  runs/2026-12-27-run-w10.rst): the engine e18 gave **SIGNOFF OPEN engine: 26 passed; open: slack, record**. Setup
-  misses by 0.72 ps at SS on 3 of 16,479 endpoints (1.63 ps in all), from `u_metric.metric[1]` to the queue's
-  entries; hold +12.94 ps at FF, IR drop 0.46%, 0 DRC, LVS, equivalence, gate-level runs and mutants pass; 8,301 um2
-  of cells, 24.3 mW. The post-route repair took four rounds (2 hours 41 minutes) from -8.2 ps. The make was stopped
-  after the engine's GDS, since its cluster could not finish in the session, and the engine was judged alone.
-- **Run w10 continued** (runs/2026-12-27-run-w10-eco.rst): w10's folder taken on with the setup ECO stage
-  (`flow/lib/route_eco.tcl`). At 1477419 it took e18 to e19, **SIGNOFF PASS engine: 27 passed** (setup +6.92 ps), but
-  e19's stepping s11 failed `electrical` on one clock pin of the frozen tree, `clkbuf_leaf_161_clk_regs/A` at 109.5 ps
-  at SS against 90 ps. At e139716 the ECO also splits tree nets whose pins read over 85 ps, and `make engine-gds` took
-  e18 to **e20: SIGNOFF PASS engine: 27 passed**, setup +5.39 ps at SS, hold +12.84 ps at FF, IR drop 0.46%, 0 DRC,
-  8,309 um2 of cells, 24.3 mW; its stepping s12 changed no instance and gave **SIGNOFF PASS engine_stepping** (28
-  passed: setup +5.39 ps, hold +7.84 ps at FF with 10 ps of uncertainty, no pin over 90 ps). Both wrote their rows
-  with `--record`. The cluster c32, built on e19's views, was stopped in its post-route repair once s11 failed.
-- **Cluster c33 and run w11** (runs/2026-12-27-run-w10-cluster.rst): the cluster on e20's views, in w10's folder,
-  routed with 0 overflow and 0 markers; its post-route repair's four rounds ended at setup +5.6 ps and hold at FF
-  +12.9 ps on the repair's extraction, with five data pins over 90 ps at SS (worst 119.9 ps, the base's limit being
-  120 ps). Its setup ECO stage took setup to +14.6 ps and left three such pins (worst still 119.9 ps). On the
-  finished c33 `make crossing-report` and `make floorplan-checks` pass; its sign-off had passed 22 checks, `slack`,
-  `electrical`, `lvs`, `equiv` and `ir` among them, but drc, the gate-level runs, mutants and record had not ended
-  by the session's end, so c33 has no verdict. Run w11, the whole make from an empty clone of c3520b2, finished its engine
-  (GDS and views) in 5 hours 30 minutes at the lowest priority. The folders of w10 and w11 were lost with the machine
-  before either went further.
-- **Run w12** (runs/2026-12-28-run-w12.rst): the whole make again, from an empty clone of b3b48aa (the same flow inputs
-  as w11) on a new machine. Its engine repeats w10 and w11 up to global routing (setup -42.88 ps); detailed routing
-  gave 0 markers, and the post-route repair's four rounds took setup from -7.7 ps to +1.2 ps and hold at FF to
-  +13.1 ps on the repair's extraction, with every data pin within 90 ps and 799 instances disturbed (1.37%).
-  Its setup ECO stage split the one clock pin over 85 ps and took setup to +2.0 ps, but left hold at FF at +4.5 ps on
-  the ECO's extraction after its two rounds, under its own 10 ps target (101 instances disturbed); the engine's GDS
-  and views were written 5 hours 4 minutes after the start. The make's engine sign-off gave **SIGNOFF PASS engine: 28 passed**,
-  `record` within 2% of e20's rows: setup +2.00 ps at SS, hold +4.52 ps at FF (a scan path in `u_ctrl`), IR drop
-  0.46% (3.21 mV), 0 DRC, LVS, equivalence, gate-level runs and mutants passing, 8,308.7 um2 of cells, 24.3 mW. At the
-  session's end the make was in the cluster's placement and the engine's stepping ECO.
+- **Engine.** Runs w12 (b3b48aa) and w13 (429c9a8), the make from an empty clone at the head's flow inputs, gave
+  SIGNOFF PASS engine; w13 with setup +2.02 ps at SS, hold +10.60 ps at FF, IR drop 0.46%, 0 DRC and 8,308.6 um2 of
+  cells. w13's stepping changed no instance and gave SIGNOFF PASS engine_stepping (hold +5.60 ps at FF with 10 ps of
+  uncertainty, every data pin within 90 ps), and the stepping's own checks of the engine pass
+  (runs/2026-12-28-run-w13.rst).
+- **Cluster.** No cluster of this RTL has been judged by the sign-off command, and none has had a stepping. c33, built
+  on e20's views, was routed and repaired (setup +14.6 ps on its ECO's extraction, three data pins over 90 ps at SS,
+  the worst 119.9 ps against the base's 120 ps), and its database was lost with the machine before its sign-off
+  ended. w13's cluster, on w13's engine, routed globally with 0 overflow and setup +31.09 ps at SS on estimates, and
+  in detail with 0 markers, and was in its post-route repair at the session's end.
+- **Why.** The whole make takes longer than a session here. In w13, at 14 threads, the engine took 3 hours 38 minutes
+  to GDS, and the cluster c33 took 5 hours 29 minutes from global routing to GDS at 10 threads, most of it in the
+  post-route repair's detailed routing. A session's end stops the make, which goes on from its stage files only if
+  the machine keeps its build cache, and the machine was replaced with its cache before each of the last two
+  sessions. `signoff/pending` lists what is open, with figures.
 
-**Release 1.0** is run w7's databases of both levels in both revisions, built at 61fdfff by one `make -k -j2 signoff`
-from an empty folder and signed off with `signoff run --release` on all four configurations (runs/2026-12-26-run-w7.rst;
-the make itself failed `record` on both cluster configurations, whose rows then came from `--record` runs). Its engines
-use the earlier child rule, so release 1.0 does not stand for the RTL in this tree. Its figures are in the table below.
+Function. Model and RTL agree on every case. Both benches require every call of 16 random noise-free wells and of the
+well with five bases at flow 140 to be right (`noise_free`), and pass at four lanes; on the earlier rule 12 of the 16
+random wells and the fixed well came back wrong. `tb/run.sh engine` also runs it at two lanes, where the fixed well
+keeps one wrong call in the tail that the budget's end commits, as the model does (a listed miss below). `make ci` runs
+`signoff run --only lock,design,bench,coverage,mutants` on both levels.
 
-![Routed engine e16](runs/pictures/engine_routed.png)
+![Routed engine of run w13](runs/pictures/engine_routed_w13.png)
 
-The routed engine e16 of run w7 (114.144 um by 130 um, the outline fixed at RTL freeze), drawn from its GDS with M4 to
-M9 shown (`scripts/layout_render.py`). The routed cluster c31 of the same run, with the engines drawn as outlines, is in
-`runs/pictures/cluster_routed.png`.
+The routed engine of run w13, the RTL at the head of main (114.144 um by 130 um, the outline fixed at RTL freeze),
+drawn from its GDS with M4 to M9 shown (`scripts/layout_render.py`). Release 1.0's engine e16 and cluster c31 are in
+`runs/pictures/engine_routed.png` and `runs/pictures/cluster_routed.png`.
 
 The RTL was frozen at 21498f3 and changed since only where a sign-off report showed a fault that no script can mend, and
-for the child rule (doc/plan.rst, "RTL freeze and outlines").
+for the child rule (doc/plan.rst, "RTL freeze and outlines"). Each run's figures and story are in its record under
+`runs/`, listed in the runs table (`runs/README.rst`).
 
 ## Targets and measured results
 
 Timing at SS rests on the SRAMs' typical view with the constraints' 10% SRAM derate, in every run. Figures are the
-sign-off command's unless a row says otherwise, all from run w7 at 61fdfff, release 1.0, whose engines have the earlier
-child rule: the engine e16, its stepping s10, the cluster c31 judged with e16's views and its stepping judged with
-s10's views (runs/2026-12-26-run-w7.rst). Earlier runs' figures are in the runs table (`runs/README.rst`). The RTL at
-the head of main has these figures so far:
+sign-off command's unless a row says otherwise. The first table gives the RTL at the head of main; the second gives
+release 1.0 (run w7 at 61fdfff: the engine e16, its stepping s10, the cluster c31 judged with e16's views and its
+stepping judged with s10's views; runs/2026-12-26-run-w7.rst), whose engines have the earlier child rule.
 
 | target | required | RTL at the head of main |
 |---|---|---|
-| core clock at SS | 1,176 ps | engine e20 (w10 continued, e139716's ECO) +5.39 ps at sign-off; w12's engine (the make from an empty folder) +2.00 ps; cluster c33 +14.6 ps on its setup ECO's extraction, not judged |
-| hold at FF | 5 ps uncertainty | engine e20 +12.84 ps; w12's engine +4.52 ps; stepping s12 +7.84 ps with 10 ps |
-| static IR drop, DRC | 1%, no class beyond a stock block's | engine e20 0.46% (3.21 mV), 0 DRC, LVS passes |
+| core clock at SS | 1,176 ps | engine: w12 +2.00 ps, w13 +2.02 ps; cluster: not judged (c33 +14.6 ps on its ECO's extraction) |
+| hold at FF | 5 ps uncertainty (stepping 10 ps) | engine: w12 +4.52 ps, w13 +10.60 ps; engine stepping: s12 on e20 +7.84 ps with 10 ps, w13 +5.60 ps with 10 ps; cluster: not judged |
+| static IR drop, DRC | 1%, no class beyond a stock block's | engine: w12 0.46% (3.21 mV), 0 DRC, LVS passes; w13 0.46% (3.21 mV), 0 DRC, LVS passes |
 | engine utilization | 56% | missed: 67.9% after global placement and 71.2% after the tree (w10, floorplan check), in the locked outline |
-| cells | engine about 26,000 | engine 50,246 synthesized (w10, 2a502d3; e16's RTL: 39,293) |
+| cells | engine about 26,000 | engine 50,246 synthesized (w12; e16's RTL: 39,293) |
 | cycles a well (`bench_well_cycles`) | at most 36,000 | engine 33,309 (largest interval at its call port); cluster 33,304 (mean interval of one engine's records, wells that use the whole budget) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (407ea61) |
 | mutants | 85% of 30, 70% of 20 in control | engine 28 of 30 (2 equivalent) and 20 of 20; cluster 26 of 30 and 19 of 20 (407ea61) |
@@ -151,9 +121,7 @@ lock,design,bench,coverage,mutants` on both levels, takes the engine through glo
 `make bench` runs both testbenches alone
 (`tb/run.sh engine|cluster`), the engine's `noise_free` run also at two lanes, which fails (see the open items).
 
-A clean clone at 4a9779a passed `.ci/run` with an empty HOME in 15 minutes 2 seconds on an otherwise idle machine
-(8cd773d: 17 minutes 2 seconds beside the cluster's flow; 7a9d433: 46 minutes 24 seconds at the lowest priority beside
-three flow runs). The cluster's mutant run is the longest step.
+CI on a clean clone of 429c9a8 passed in 27 minutes 53 seconds on this kind of machine, at its landing. The cluster's mutant run is the longest step.
 
 `make -k signoff` rebuilds both levels from a clean checkout to GDS, writes the engine's views from its finished database,
 runs the sign-off command on each level, and runs the project's own checks: the four-state runs, the floorplan check on
@@ -161,20 +129,20 @@ the finished databases, the scan shift simulation through every chain (`make sca
 with the engines' netlists and parasitics (`make flat-timing`), and the clock and threshold reports of each level
 (`make clock-report vt-share LEVEL=engine|cluster`), the skew allowed between the cluster's clock pins (`make
 crossing-report`), then the second stepping (`make signoff-stepping`, below). It runs
-outside CI. Run from an empty clone of 61fdfff as `make -k -j2 signoff NUM_CORES=10 SIGNOFF_CORES=6 ECO_THREADS=8
-STA_THREADS=2` (run w7), it took 5 hours 24 minutes: the engine 1 hour 7 minutes to GDS (post-route repair 36
-minutes), the cluster 2 hours 38 minutes more to GDS (detailed routing 21 minutes, the post-route repair's two full and
-two final rounds 2 hours 1 minute), 35 minutes of the cluster's sign-off, most of it in drc and mutants, and the
-steppings 1 hour 3 minutes after that. The cluster's ECO ran beside the cluster's sign-off, in one session; it has
-stopped with DRT-1231 in earlier runs (w3 twice, w5 once), and each new session costs about 10 minutes.
+outside CI. From an empty clone at the head of main's flow inputs, `make -k -j2 signoff NUM_CORES=10 SIGNOFF_CORES=6
+ECO_THREADS=8 STA_THREADS=2` took the engine 5 hours 4 minutes to GDS on an otherwise idle machine (run w12: detailed
+routing 48 minutes, the post-route repair 2 hours 14 minutes, the setup ECO stage 1 hour 10 minutes), and the cluster
+c33 took 5 hours 29 minutes from global routing to GDS at 10 threads (detailed routing 56 minutes, the post-route repair
+3 hours 26 minutes, the setup ECO stage 58 minutes). With the sign-off runs and both steppings the whole make is longer
+than a session here. Run w13, the same at `NUM_CORES=14`, took the engine 3 hours 38 minutes to GDS (detailed routing 36 minutes, the post-route repair 1 hour 33 minutes, the setup ECO stage 48 minutes). The cluster's ECO has stopped with DRT-1231 in earlier runs (w3 twice, w5 once), and
+each new session costs about 10 minutes.
 
 Each level's routing ends in three steps: detailed routing, the post-route repair in the filler step
 (`flow/lib/route_repair.tcl`), and a setup ECO on the routed, filled database (`flow/lib/route_eco.tcl`, since
 1477419). The ECO extracts the wires and, only where setup, hold, a transition or a clock pin still misses its target,
 runs up to two more repair rounds with setup repaired to 10 ps on estimates, rerouting only the nets that it touched;
 a clock pin over `ROUTE_REPAIR_CLOCK_SLEW` (85 ps where the level sets none) gets a tree buffer of its own. Its result
-replaces `5_route.odb`, which the finishing steps read. On run w10's engine (e20) it took setup from -0.72 ps to
-+5.39 ps at sign-off and the clock pins over 90 ps at SS from 1 to 0, with 105 instances disturbed.
+replaces `5_route.odb`, which the finishing steps read. On e20 (w10 continued) it took setup from -0.72 ps to +5.39 ps at sign-off with 105 instances disturbed, and on w12's engine from +1.2 ps to +2.0 ps on its own extraction, with hold at FF down from +13.1 ps to +4.5 ps.
 
 For the release, run `signoff run signoff/NAME.toml --release` on the four configurations after the make, the engine's
 base with `--out build/signoff/engine` and before the cluster's: the stepping stage calls `make engine-gds` and `make
@@ -192,26 +160,19 @@ to copies under `build/eco/constraints/`. `make eco-engine eco-cluster` repairs 
 first, since the cluster's ECO runs on the engine's stepping views. `make signoff-stepping` runs the sign-off command with
 `signoff/engine_stepping.toml` and `signoff/cluster_stepping.toml`, then the stepping's own checks (`make eco-checks`):
 instances disturbed against 3% of the base's, buffers and delay cells only, hold buffers under 8% of cell area, SLVT
-share, 90 ps on every data pin at SS and FF, and flat timing. The engine's stepping (s7 on e13 in w5, as s6, s5, s4, s3, s2 and s1 on
-the engines before) passes sign-off with no instance changed. The cluster's stepping missed twice on the old pin
-plan (c18f, c19: port nets from the west pins lay 60 um over engines 0 and 4, and the ECO may not move pins;
-runs/2026-12-24-stepping-cluster-c18f.rst, runs/2026-12-25-stepping-cluster-c19.rst). On c20, whose pins lie within
-30 um of the edge's middle, the third attempt stalled at 6,592 markers: its detailed route had stopped with DRT-1231 and
-was run again in the same session, which keeps the router's state from the stop. Since 531d995 such a stop ends the
-stage and make runs it again in a new session, up to five times, with the named nets unrouted from the start. The
-fourth attempt (c20b) then met every data-net target with 164 instances disturbed (0.49% in the ECO's count, 0.61% in
-`make eco-disturbed`), and all own stepping checks pass; sign-off fails only on the frozen tree, whose inputs reach
-104.4 ps at SS against the stepping's 90 ps (runs/2026-12-25-stepping-cluster-c20b.rst). An ECO reroutes only the
-nets that it touched and the signal nets on the cells beside them, and every data net only where markers remain. The frozen tree then stood over 90 ps at SS, where the sign-off command
-judges a propagated clock's pins at the stepping's data limit too; since ac0a3ae the base's post-route split holds
-the tree under 85 ps at SS, and the stepping on c28 (run w5) passes all 30 checks of `signoff/cluster_stepping.toml`
-with 58 buffers added. On c29 (run w4) the ECO left two data nets at 115.0 ps and 108.8 ps, 45 um and 54 um from
-BUFx12f drivers. Since 3df3836, a data pin that two extractions in a row find over 90 ps, on a net whose driver cannot
-grow, gets a BUFx12f repeater at the start of the next round. The repeater stands half way from the driver to the pins
-over the limit, in the nearest row (`route_repair_insert_repeater` in `flow/lib/route_repair.tcl`). On c29 it mended
-both nets in one round, and `cluster_stepping` passed (runs/2026-12-26-run-w6.rst). On c31 (run w7) the first round's
-transition repair mended the two pins over 90 ps with 8 cells, and no repeater was needed; the engine's stepping s10,
-as s1 to s9 before it, changed no instance.
+share, 90 ps on every data pin at SS and FF, and flat timing.
+
+The ECO reroutes only the nets that it touched and the signal nets on the cells beside them, and every data net only
+where markers remain. A detailed route that stops with DRT-1231 ends the stage, and make runs it again in a new session,
+up to five times, with the nets that the stop names unrouted from the start. The sign-off command judges a propagated
+clock's pins at the stepping's data limit too, and the ECO may not touch the tree, so the base's post-route repair and
+setup ECO stage split every tree net whose pins read over 85 ps at SS. A data pin that two extractions in a row find
+over 90 ps, on a net whose driver cannot grow, gets a BUFx12f repeater half way from the driver to the pins over the
+limit, in the nearest row (`route_repair_insert_repeater` in `flow/lib/route_repair.tcl`).
+
+Release 1.0's steppings pass sign-off: the engine's s10 changed no instance, and the cluster's changed 9 of 28,240
+(run w7). For the RTL at the head of main, s12 on e20 passed with no instance changed (w10 continued). In run w13 the engine's stepping changed no instance and gave SIGNOFF PASS engine_stepping with its own checks passing. No
+stepping of a cluster of this RTL has been built.
 
 ## Hand-off
 
@@ -233,35 +194,41 @@ stepping).
 | `scripts/` | the project's own checks and reports |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
 | `doc/` | specification, interface, review table, integration notes |
-| `runs/` | runs table, run records, pictures and the scripts of trials on copied databases (`runs/trials/`) |
+| `runs/` | runs table, run records, pictures, and in `runs/trials/` the scripts of trials on copied databases, which stand outside the build and CI: `final_rounds_try.tcl` runs at 5e83d5b (trial ft) and `mend_smoke.tcl` at 50c07cd |
 
 ## Open items
 
-- **The design at the head of main is not signed off.** The engine e20 and its stepping s12 passed sign-off (w10
-  continued), and the cluster on e20, c33, was finished, with `make crossing-report` and `make floorplan-checks`
-  passing on it; but c33's sign-off, its stepping, the rest of the project's checks of the routed levels (flat timing,
-  the clock and threshold reports, the scan shift run) and the release were not run to the end on the new RTL, and
-  w10's folder was lost with the machine. The whole `make -k signoff` from an empty folder (w12, b3b48aa) takes longer
-  than one session here: w12's engine took 5 hours 4 minutes to GDS on an idle machine, and c33 took 5 hours 29
-  minutes from global routing to GDS at 10 threads. A session's end stops the make, which goes on from its stage
-  files in the next one, if the machine keeps its build cache. The cluster's `record` rows are still c31's, of the
+- **The RTL at the head of main is not signed off** (see the status above). No cluster of this RTL has passed the
+  sign-off command, nor either cluster revision's own checks (flat timing, the clock and threshold reports, the scan
+  shift run), and the release runs have not been made on this RTL. The cluster's `record` rows are still c31's, of the
   earlier RTL (`bench_well_cycles` 26,299 against the 33,304 that the cluster bench gives now), so `cluster:record`
-  stays pending until a cluster of the new RTL is recorded.
-  `signoff/pending` lists the misses with their figures.
+  and `cluster_stepping:record` stay pending until a cluster of this RTL is recorded. `signoff/pending` lists them.
+- **The whole make does not fit in a session.** The engine takes 3 hours 38 minutes to GDS at 14 threads (w13)
+  and the cluster about 6.5 hours more at 10 (c33), with the post-route repair's detailed routing most of both: its
+  first round routes every data net again (`ROUTE_REPAIR_REROUTE = first`), and each later round, however few nets it
+  touches, still takes about 15 minutes on the engine at 14 threads (w13: 33 nets in a final round). The cluster's
+  flow starts only once the engine's views are written from its finished database: the sign-off command's closing
+  notes (`signoff help closing`, "asap7, at 20,000 cells and more") report that views from the tree stage gave a top
+  40 ps too much clock latency and a hold miss of 27 ps on the final views. Beyond w13's 14 threads, no change to the
+  make's length was tried.
 - **The engine's utilization misses the requirement of 56%.** The child rule's logic takes the standard cells from
   5,431 um2 to 6,664 um2 in synthesis, and the outline is locked (the die area is a locked goal), so the placed engine
-  stands at 66.7% after global placement and 70.1% after the clock tree in w8, against 56%. The floorplan check now
-  holds it to 69% +- 5 (`flow/engine/targets.mk`), and the placement density is 0.74. Meeting 56% needs a larger engine
+  stands at 67.9% after global placement and 71.2% after the clock tree (w10), against 56%. The floorplan check holds
+  it to 69% +- 5 (`flow/engine/targets.mk`), and the placement density is 0.74. Meeting 56% needs a larger engine
   outline, which the locked die area rules out, or less logic.
-- **The engine's timing closes only after the setup ECO, by a few ps.** The filler step's four repair rounds leave
-  e18 at -0.72 ps, and the ECO stage takes it to +5.39 ps (e20). The flow's mapping leaves long paths close to the
+- **The engine's timing closes only after the setup ECO, by a few ps**, and the ECO can cost hold. The filler step's
+  four repair rounds leave the engine near 0 ps (w12: +1.2 ps, w13: -3.4 ps on the repair's extraction), and the
+  setup ECO stage takes it to +2.0 ps in both. Its rounds also add hold buffers and move hold at FF: in w12 from
+  +13.1 ps to +4.5 ps (w11: +4.2 ps), under the ECO's own 10 ps target (`FLW-0973`), so that engine's stepping
+  started short of hold at 10 ps of uncertainty; in w13 to +10.6 ps, and the stepping needed no change. Which of the
+  round's changes cost the hold in w12 was not read from the paths. The flow's mapping leaves long paths close to the
   clock before placement: the lag loop read 1,104.7 ps of 1,105.6 ps on w10's unplaced netlist, and the queue's
   metric comparison is a ripple of 24 MAJ cells into the entries and their clock gates. A target delay for the
   mapping (`ABC_CLOCK_PERIOD_IN_PS` at 1,000) changed nothing. A shorter comparison and lag loop in the RTL were not
   tried.
 - The engine's filler step has no clock target (`ROUTE_REPAIR_CLOCK_SLEW` is the cluster's alone, and the engine's
-  `config.mk` is an input of its floorplan stage), so its tree pins over 85 ps are split by the ECO stage, whose rounds
-  each cost a reroute (e20: two rounds, 58 minutes at 10 threads).
+  `config.mk` is an input of its floorplan stage), so its tree pins over 85 ps are split by the setup ECO stage, whose
+  rounds each cost a reroute.
 - **The two-lane noise-free run fails.** In `tb/run.sh engine "+test=noise_free +lanes=2"` the well with five bases
   at flow 140 keeps one wrong call at flow 462, in the tail that the budget's end commits, as the model does. Only
   9.4% of the templates are in phase there, so a 2-base child's residual costs nothing under the bias, and the search
@@ -273,34 +240,30 @@ stepping).
   of 16 at bit 15.
 - The cluster's scan chains come out within 22 flops of each other rather than one (trial cw): two chains through the
   engines exceed the clk domain's share by a flop, so they take only their end flop (b177e83).
-- The cluster's worst setup path at SS runs from `u_reset_tree.spine_rst_n` to the enable of the dispatcher's capture
-  clock gate: +38.76 ps on c27, +24.74 ps on c28, +8.45 ps on c30 and +9.60 ps on c31. w6's record matched the drop
-  with a late west end of the tree; c31 disproves that match, since its port registers lie within 19.0 ps of the
-  mean. The path's variation is not explained. The stepping's timing repair took it to +19.70 ps with one
-  threshold swap of a BUFx2 on it.
-- The post-route repair's final rounds can be undone within the same round. On c31 two nets cross engine 2 (116 um)
-  with no row near their half way point, so the final round made each driver a BUFx12f; the transition repair that
-  follows in the round then put a new BUFx6f beside it, which drove the long wire again. Two data pins stayed over
-  90 ps (102.4 ps and 99.9 ps at SS), within the base's 120 ps; the stepping ECO mended them. c33 repeats it on two
-  nets near (305, 60) um: five data pins stayed over 90 ps after four rounds, the worst at 119.9 ps at SS on the
-  repair's extraction. Keeping the transition repair off the nets that a final round has just mended is not done.
+- The cluster's worst setup path at SS, from `u_reset_tree.spine_rst_n` to the enable of the dispatcher's capture clock
+  gate, varies from run to run between +8 ps and +39 ps (c27 to c31) with no cause found; the port registers lie within
+  19.0 ps of the mean on c31.
+- The post-route repair's final rounds can be undone within the same round. Where a long net has no row near its half
+  way point, the final round makes its driver a BUFx12f, and the transition repair that follows in the round then puts
+  a new BUFx6f beside it, which drives the long wire again. c33 left five data pins over 90 ps after four rounds this
+  way, the worst at 119.9 ps at SS against the base's 120 ps. Keeping the transition repair off the nets that a final
+  round has just mended is not done.
 - The cluster's post-route repair can leave nets in the spine west of the channel between engines 4 and 5 with long
-  detours after its full reroute (c29: 2 nets up to 115.6 ps at SS; c30: 2 nets at 366.7 ps and 258.6 ps). The final
-  rounds mend such nets after the fact; the crowding itself is not relieved.
-- Stage results do not repeat exactly from run to run at 10 threads. w4's engine differs from w3's e13 from clock
-  tree synthesis on, and w6's engine parts from w4's in the detailed router. w7's engine e16 and its stepping repeat
-  w6's e15 and s9 byte for byte in the final DEF. Each run's figures are its own.
+  detours after its full reroute (c30: 2 nets at 366.7 ps and 258.6 ps). The final rounds mend such nets after the
+  fact; the crowding itself is not relieved.
+- Stage results do not always repeat from run to run at a fixed thread count: w11's engine equals w10's placement
+  byte for byte, and w11 and w12 read w10's slack after global routing, but all three part in detailed routing. Each
+  run's figures are its own.
 - The stage stamps (`flow/lib/stale.sh`) hash the inputs' absolute paths with their content, so a build folder
-  copied to another place redoes every stage; w5's folder needed its stamps written and its results copied back.
+  copied to another place redoes every stage.
 - Every `make engine-gds` or `make cluster-gds` writes the base's GDS anew (ORFS's phony `check-klayout`), with a new
   timestamp inside, and the stepping stage calls both. A sign-off report of the base is then about the GDS before
-  that, and the cluster's `levels` fails until the engine's base is judged again (see the release steps above). In
-  w7 the make's base reports are of the GDS before the merge at 12:21; the release runs judged the GDS after it.
-- The ECO's detailed route stops with DRT-1231 on scan-enable pins of link registers near added cells in most cluster
-  ECOs (c23: two of three sessions, c25: one of two, w3: two of three, w5: one of two; w6 and w7: none); each new session
-  costs its repair and part of a route.
-- The base repair disturbs 6.2% of the cluster's instances (c31: 2,015 of 32,575, 1,837 added in two full and two
-  final rounds); no limit bounds the base.
+  that, and the cluster's `levels` fails until the engine's base is judged again (see the release steps above).
+- The ECO's detailed route stops with DRT-1231 on scan-enable pins of link registers near added cells in some cluster
+  ECOs (about half the sessions of c23, c25, w3 and w5; none in w6 and w7); each new session costs its repair and part
+  of a route.
+- The base repair disturbs over 5% of the cluster's instances (c33: 1,677 of 32,918 in its post-route repair); no
+  limit bounds the base.
 - Global routing can detour a clock net where the spine is crowded: with the pins within 20 um a late-leaf trunk net
   ran 230 um for a 46 um gap and hold read -103 ps at FF. 30 um avoided it on one run; no setting prevents it.
 - Clock tree: `clock_late_branches` and the early-leaf buffers were judged by placement estimates at the tree and on the
@@ -311,4 +274,4 @@ stepping).
   slices have no reset on the data path (doc/interface.rst).
 - Other unpacked register arrays in the engine's extension unit (`held`, `entry_digits`, `s1_*`, `step_word`) are still
   inferred as memories by synthesis, the naming hazard that broke the queue's register match. They pass today.
-- The cells exceed the plan at both levels (see the table).
+- The cells exceed the plan at both levels (see the tables).
